@@ -1,0 +1,393 @@
+Okavango-FLE specification
+==========================
+
+Okavango-FLE is the connection-tracking flow lookup engine of the DPU. It
+returns a 24-bit flow handle for every packet key of the two traffic
+directions. The on-chip table is a two-way cuckoo hash of 4,096 entries
+(4 slices x 2 ways x 2 slots x 256 buckets) that caches the full flow table
+in DRAM. A miss fetches the flow's 64-byte DRAM bucket over AXI, installs
+the record and answers every packet that waited for it. Software owns the
+DRAM table, and the engine never writes it.
+
+Both directions use the same hash and the same table. The parser presents
+each direction's 5-tuple as it is, so the DRAM table holds one record per
+direction of a connection.
+
+The ports, registers and results as seen from outside are specified in
+the interface document. This document describes how the engine produces
+them, with its floorplan, clocking and sizes.
+
+Levels
+------
+
+========== ============ ================================
+level      module       instances
+========== ============ ================================
+top        ``fle_top``  1
+slice      ``fle_slice`` ``u_slice0`` to ``u_slice3``
+========== ============ ================================
+
+The slice is hardened once and placed four times. Its RTL stays in the
+top's file list, and it is instantiated without parameter overrides.
+
+Clocks and resets
+-----------------
+
+============ ============ ===================================== ==========================
+clock        port         period                                relation
+============ ============ ===================================== ==========================
+``core_clk`` ``core_clk`` 1.156 ns (A0), 1.111 ns (B0, target)   main clock
+``ring_clk`` ``ring_clk`` 10 ns                                  asynchronous to the core
+============ ============ ===================================== ==========================
+
+The RTL, synthesis, placement, clock tree and routing all target 1.111 ns.
+A0 signs off the same database at 1.156 ns, and B0 is a timing ECO on it.
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous active-low pins. Each
+passes a two-stage synchronizer in its own domain, and the logic behind it
+uses the synchronized signal as a synchronous reset, because no ASAP7 scan
+flop has an asynchronous reset. The clock must run while a reset is held.
+The top registers the synchronized core reset once more and distributes
+it to the slices, which pipeline it through two more flops. A reset pin
+must be held low for at least 8 cycles of its clock.
+
+Modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, both
+clocks at 10 ns).
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A core reset drops every lookup, miss, fetch and fill in flight and
+  clears the on-chip table's valid bits lazily (see Flush below). The core's
+  working copy of the configuration is cleared, and the core loads the set
+  from the ring again when it leaves reset. ``core_rst_n`` is also the reset
+  of the AXI port, so the fabric's side of the port resets with it. While in
+  reset and until the copy has arrived, ``lk0_ready``, ``lk1_ready``,
+  ``rs0_valid``, ``rs1_valid``, ``axi_arvalid`` and ``axi_rready`` are low.
+* A ring reset returns the ring registers to their defaults and leaves the
+  core's working copy as it was, so traffic continues. A commit or
+  maintenance command whose handshake is cut by a ring reset is either
+  applied whole or not at all. Ring flits are accepted from the third
+  rising edge of ``ring_clk`` after ``ring_rst_n`` rises. Flits before that
+  are discarded, and ``ring_out_valid`` is low.
+
+Data path and hit timing
+------------------------
+
+A lookup passes these registers. Edges are counted from the one that
+accepts the lookup at the port (edge 0).
+
+==== ========================================================== =====
+edge register                                                   level
+==== ========================================================== =====
+0    input register                                             top
+1    hash: slice, bucket 0, bucket 1                            top
+2    request queue and 2:1 arbiter, launch toward the slice     top
+3    channel stage                                              top
+4    slice input FIFO                                           slice
+5    SRAM address and enable, captured by the eight macros      slice
+6    match vector and four handle words                         slice
+7    hit select, miss-status compare and allocate, result queue slice
+8    channel stage toward the east strip                        top
+9    result queue and 4:1 arbiter                               top
+10   ``rs*_valid``                                              top
+==== ========================================================== =====
+
+An uncontended hit thus answers 10 cycles after acceptance, two under the
+limit of 12.
+
+Hash
+~~~~
+
+The secret ``s[128:0]`` is 112 + 18 - 1 bits long, and the keyed hash is
+of Toeplitz form::
+
+    h[j] = XOR over i = 0..111 of (key[i] AND s[i + j]),   j = 0..17
+
+    slice   = h[1:0]
+    bucket0 = h[9:2]
+    bucket1 = h[17:10]
+
+A fixed fold adds 12 bits that are the same for every secret::
+
+    fold[j] = XOR over all i in 0..111 with i mod 12 = j of key[i],   j = 0..11
+
+The two DRAM bucket indices are ``{slice, bucket0, fold}`` and
+``{slice, bucket1, fold}``, 22 bits each, and a bucket's byte address is
+``{TABLE_BASE[11:0], index[21:0], 6'b0}``. The table therefore occupies
+256 MiB aligned to 256 MiB.
+
+Request crossbar
+~~~~~~~~~~~~~~~~
+
+Each direction has one queue per slice, and each slice a round-robin 2:1
+arbiter between the two directions' queues. The arbiter sends a request
+only while it holds a credit of the slice's input FIFO. The slice returns
+one credit for each request it takes from its FIFO. ``lk*_ready`` is a
+register that drops while any request queue of its direction is within two
+entries of full, so a port can stall behind a key for a busy slice while
+the other port runs on. Queue depth and threshold are set so that no queue
+overflows with the input and hash stages full.
+
+Maintenance commands from the ring enter the direction-0 input register in
+a cycle in which ``lk0_ready`` was held low for them. An invalidate is
+hashed like a lookup and goes to its slice. A flush waits until all four
+direction-0 queues have room and enters all of them in one cycle.
+
+Result crossbar
+~~~~~~~~~~~~~~~
+
+The east strip holds a result queue per slice and direction, with credits
+to the slice's result queue of that direction, a round-robin 4:1 arbiter
+per direction and the output registers. An output register holds its
+result until ``rs*_ready`` is high.
+
+Slice
+-----
+
+Table layout
+~~~~~~~~~~~~
+
+Way ``w`` of a slice is read at bucket ``w`` of the key. Each way has two
+slots, and each slot is a key macro (256x128) and a handle macro (256x32)
+at the bucket's address.
+
+============= ========== =====================================================
+macro         bits       field
+============= ========== =====================================================
+key word      111:0      key
+key word      119:112    alternate bucket (the key's bucket of the other way)
+key word      120        valid
+key word      127:121    zero
+handle word   23:0       flow handle
+handle word   29:24      record flags
+handle word   31:30      zero
+============= ========== =====================================================
+
+Input arbiter
+~~~~~~~~~~~~~
+
+One operation enters the probe pipeline per cycle, in this order of
+priority: an install unit operation (table write, install probe, victim
+probe, flush write), a replay, a new request from the input FIFO.
+
+A new lookup is admitted only while each of these covers every new lookup
+already in the probe pipeline plus itself: the free miss-status entries, the
+free park rows, and the free places of the result queue of its direction.
+So the miss stage never finds a table full, and installs and replays never
+allocate. A replay is issued only while its direction's result queue has a
+free place counting every operation in flight. Maintenance commands from
+the FIFO go to the install unit's command queue, in FIFO order.
+
+Probe pipeline
+~~~~~~~~~~~~~~
+
+At edge 5 the four key macros and four handle macros capture their address
+(way 0 at bucket 0, way 1 at bucket 1). At edge 6 four 112-bit compares of
+the key with the valid key words give the match vector, which is registered
+with the four handle words, because the macros hold their read data for
+one cycle only. At edge 7 the hit is selected, the miss-status table is
+searched and, on a miss with no match, allocated. Every operation keeps its
+key, direction, tag and buckets in its pipeline registers.
+
+A table write uses the same stage as a read: all macros that the operation
+writes are written at edge 5, and a lookup in the same cycle is not
+possible. Every lookup therefore sees the table as it is between two
+install-unit writes.
+
+Miss-status table
+~~~~~~~~~~~~~~~~~
+
+``MSHR_ENTRIES`` entries (planned 16, 12 to 16 accepted). Each holds the
+key, the two buckets and the fold, the tag and direction of the lookup that
+allocated it, the head and tail of its park list, the fetch state, the
+outcome (handle, flags and result code) and a no-install mark.
+
+At edge 7 a new lookup is compared with every valid entry, including one
+allocated at the previous edge, so back-to-back duplicates merge:
+
+* it matches an entry: it is parked at the tail of that entry's list, even
+  if the probe hit, so that a flow's results keep arrival order;
+* it does not match and the probe hit: the result is written to the result
+  queue of its direction with code HIT;
+* it does not match and the probe missed: it allocates a free entry, which
+  asks the fetch queue for the DRAM bucket ``{slice, bucket0, fold}``.
+
+An implementation may begin the compare a cycle early, provided that it
+behaves as one compare and allocate at edge 7.
+
+Park store
+~~~~~~~~~~
+
+The 64x28 macro holds one row per parked lookup: ``[15:0]`` tag, ``[16]``
+direction, the rest zero. The next-row pointers of the lists and the free
+list of the 64 rows are registers, so that appending a row needs one macro
+write.
+
+Fetch queue and fills
+~~~~~~~~~~~~~~~~~~~~~
+
+The fetch queue holds one request per entry at most (entry number, bucket,
+fold). The top turns it into one AXI burst with ``ARID = {slice, entry}``.
+The line comes back as two 256-bit beats on the fill bus, beat 0 (line
+bytes 0 to 31) first, with the entry number and an error flag. The slice
+holds one line at a time and returns a fill credit when it has finished
+with it.
+
+DRAM bucket format
+~~~~~~~~~~~~~~~~~~
+
+A 64-byte bucket holds three records of 160 bits. Record ``r`` occupies line
+bits ``[160r + 159 : 160r]``, and line bits 511 to 480 are ignored. Line bit
+``b`` is bit ``b mod 8`` of byte ``b / 8``.
+
+=========== ===============================
+record bits field
+=========== ===============================
+111:0       key
+135:112     flow handle
+141:136     record flags
+142         zero
+143         valid
+159:144     zero
+=========== ===============================
+
+Software places a key's record in its first bucket if that has room and
+otherwise in its second.
+
+Install unit
+~~~~~~~~~~~~
+
+The install unit is the only writer of the table. It takes one line or one
+maintenance command at a time:
+
+1. An error flag on either beat sets the entry's outcome to ERROR.
+2. Otherwise the key is compared with the three valid records of the line.
+   A match sets the outcome to FILLED with the record's handle and flags.
+3. No match after the first bucket: the entry fetches its second bucket
+   ``{slice, bucket1, fold}`` and the line is released. No match after the
+   second sets the outcome to NOT_FOUND.
+4. A FILLED outcome on an entry without the no-install mark is installed.
+   An install probe reads both buckets. A free slot is taken in the order
+   way 0 slot 0, way 0 slot 1, way 1 slot 0, way 1 slot 1. With none free,
+   one victim is chosen by a rotating pointer over the four slots, and a
+   victim probe reads the victim's alternate bucket in the other way. If
+   that has a free slot, the record overwrites the victim and the victim is
+   written to the free slot in the same cycle. Otherwise the victim is
+   dropped. The record then stays in DRAM, and a later lookup fetches it
+   again.
+5. The entry then starts its replays.
+
+An invalidate probes both buckets of its key, clears the valid bit of a
+matching slot by a table write, and sets the no-install mark of a matching
+entry. A flush writes all 256 buckets of both ways with the valid bit clear
+and sets the no-install mark of every valid entry. A fetch in flight for an
+invalidated key therefore still answers its waiting lookups but does not
+install. Both commands finish with a done pulse to the top.
+
+A core reset does not clear the macros. The install unit flushes the table
+after every core reset before the slice takes its first lookup.
+
+Replays and retirement
+~~~~~~~~~~~~~~~~~~~~~~
+
+Once the outcome is set, the entry's allocating lookup is recirculated
+first, then its parked lookups are released in arrival order, one per
+cycle as the arbiter allows. A replay carries a mark and the entry number,
+skips the park decision and takes its result from the entry's outcome, so it
+needs no hit and cannot match its own entry. Parked lookups keep joining the
+tail of the list while the release runs. The entry retires when its list is
+empty and its last replay has passed edge 7, and until then new lookups of
+the flow keep parking.
+
+Result codes: HIT when the probe hit, FILLED, NOT_FOUND and ERROR from the
+entry's outcome.
+
+Slice counters and drain
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice counts its lookups, hits, allocations, parked lookups, fetches,
+installs, victim drops and not-found or error outcomes in 16-bit wrapping
+counters, and its ring node reads a copy that is refreshed through a
+handshake with the core domain. The slice reports idle when its FIFO,
+pipeline, miss-status table, fetch queue and install unit are all empty.
+
+Top
+---
+
+Fetch unit
+~~~~~~~~~~
+
+A round-robin 4:1 arbiter takes the slices' fetch requests onto the AR
+channel. ARLEN is 1, ARSIZE 5 (32 bytes), ARBURST INCR, ARCACHE 0010 and
+ARPROT 000. A pending vector holds one bit per ID. Read data with a pending
+ID is written to the staging store: a beat with ``RLAST`` low to the first
+64x256 macro and the beat with ``RLAST`` high to the second, both at address
+ARID. An ``RRESP`` other than OKAY on either beat marks the line as an error.
+When the last beat has arrived, the ID is queued for its slice. Read data
+whose ID has no pending fetch is accepted, dropped and counted in
+``STRAY_COUNT``. Beats of different IDs may interleave.
+
+The fill sender reads both staging macros at the ID in one cycle, sends
+the two beats on the 256-bit fill bus shared by the four slices, with a
+valid per slice, and clears the pending bit. It holds one fill credit per
+slice. ``axi_rready`` is low in the cycles in which the staging macros are
+read.
+
+Ring and configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ring is a chain of register nodes on ``ring_clk``: the top's node
+first, then slices 0 to 3. The ring registers hold the configuration set
+(secret, table base, enable). The core holds a working copy, which a commit
+replaces whole through one request and acknowledge handshake across the
+clock domains. After every core reset the core asks for the set through the
+same handshake and raises ``lk*_ready`` only once it has a copy and the
+engine is enabled. A commit that changes the secret or the table base is
+accepted only while the working copy's enable bit is clear and the engine
+is drained, and the table must then be flushed. Maintenance commands cross
+by a second handshake of the same kind. Status from the core domain reaches
+the ring through a continuously repeated snapshot handshake.
+
+Scan and clock gates
+--------------------
+
+Every flop except the first stage of each synchronizer is scanned. Core and
+ring flops are on separate chains. ``scan_en`` drives the scan flops and
+the test enable of every clock gate. Clock gates are ICG cells behind the
+``fle_clock_gate`` wrapper and are used for the wide load groups (request
+queue entries, miss-status keys, the line buffer and the staging beat
+registers).
+
+========== ========================= ========================
+level      ``scan_in``/``scan_out``  chain
+========== ========================= ========================
+slice      bit 0                     slice core flops
+slice      bit 1                     slice ring flops
+top        bits 0 to 3               core chain of slice 0 to 3
+top        bits 4 to 7               ring chain of slice 0 to 3
+top        bit 8                     top core flops
+top        bit 9                     top ring flops
+========== ========================= ========================
+
+Memories
+--------
+
+============================ ============ ========= ====== ===== =======================
+macro                        size (um)    per slice at top total wrapper
+============================ ============ ========= ====== ===== =======================
+``fakeram_256x128``          16.72 x 84.0 4                16    ``fle_sram_256x128``
+``fakeram7_256x32``          8.36 x 42.0  4                16    ``fle_sram_256x32``
+``fakeram7_64x28``           14.63 x 6.0  1                4     ``fle_sram_64x28``
+``fakeram7_64x256``          33.25 x 46.8           2      2     ``fle_sram_64x256``
+============================ ============ ========= ====== ===== =======================
+
+Each macro has one read-write port, its signal pins on one long edge (M4),
+M1 to M4 blocked over its area, and a typical-only timing view, which takes
+a 10% derate. A write replaces the whole word, and a read returns the word
+at the next rising edge and holds it until the next enabled access. The
+kit's models OR a write into the old word, and two kinds ship no model,
+so the project has its own models of all four in ``models/``.
+
+Power for IR analysis is taken per macro as 8 mW (256x128), 3 mW (256x32),
+1.5 mW (64x28) and 6 mW (64x256).
