@@ -1,0 +1,211 @@
+// Slice input FIFO, request credits and the arbiter that feeds the probe pipeline.
+module fle_slice_issue #(
+  parameter int MSHR_ENTRIES = 16,
+  parameter int INPUT_DEPTH = 8,
+  parameter int RESULT_DEPTH = 4,
+  parameter int PARK_ROWS = 64
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+
+  // REQUEST CHANNEL
+  input  logic         req_valid,
+  input  logic [1:0]   req_op,
+  input  logic         req_dir,
+  input  logic [111:0] req_key,
+  input  logic [15:0]  req_tag,
+  input  logic [7:0]   req_bucket0,
+  input  logic [7:0]   req_bucket1,
+  output logic         req_credit,
+  output logic         lookup_taken,
+  output logic         fifo_empty,
+
+  // INSTALL UNIT OPERATION
+  input  logic         install_valid,
+  input  logic [2:0]   install_kind,
+  input  logic         install_read,
+  input  logic [3:0]   install_key_write,
+  input  logic [3:0]   install_handle_write,
+  input  logic [111:0] install_key,
+  input  logic [7:0]   install_address0,
+  input  logic [7:0]   install_address1,
+
+  // MAINTENANCE COMMANDS
+  input  logic         install_idle,
+  output logic         command_take,
+  output logic         command_flush,
+  output logic [111:0] command_key,
+  output logic [7:0]   command_bucket0,
+  output logic [7:0]   command_bucket1,
+
+  // REPLAY CANDIDATE
+  input  logic         replay_valid,
+  input  logic         replay_alloc,
+  input  logic [3:0]   replay_entry,
+  input  logic         replay_dir,
+  input  logic [15:0]  replay_tag,
+  input  logic         park_busy,         // a new lookup at the miss stage may write the park store
+  output logic         replay_go,
+  output logic         replay_no_room,
+
+  // OUTCOMES AT THE MISS STAGE
+  input  logic         s2_lookup,
+  input  logic         s2_dir,
+  input  logic         s2_allocate,
+  input  logic         s2_park,
+  input  logic         s2_result,
+  input  logic         retire,
+  input  logic [1:0]   result_sent,
+
+  // PROBE PIPELINE ENTRY
+  output logic         issue_valid,
+  output logic [2:0]   issue_kind,
+  output logic         issue_read,
+  output logic [3:0]   issue_key_write,
+  output logic [3:0]   issue_handle_write,
+  output logic [111:0] issue_key,
+  output logic         issue_dir,
+  output logic [15:0]  issue_tag,
+  output logic [7:0]   issue_bucket0,
+  output logic [7:0]   issue_bucket1,
+  output logic [3:0]   issue_entry,
+  output logic         issue_alloc
+);
+
+  localparam logic [2:0] KIND_LOOKUP = 3'd0;
+  localparam logic [2:0] KIND_REPLAY = 3'd1;
+  localparam int REQUEST_BITS = 2 + 1 + 112 + 16 + 8 + 8;
+  localparam int MSHR_COUNT_BITS = $clog2(MSHR_ENTRIES + 1);
+  localparam int PARK_COUNT_BITS = $clog2(PARK_ROWS + 1);
+  localparam int RESULT_COUNT_BITS = $clog2(RESULT_DEPTH + 1);
+
+  logic [REQUEST_BITS-1:0]      head_data;
+  logic                         head_empty;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                         fifo_full;         // credits keep the FIFO from overflowing
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]                   head_op;
+  logic                         head_dir;
+  logic [111:0]                 head_key;
+  logic [15:0]                  head_tag;
+  logic [7:0]                   head_bucket0;
+  logic [7:0]                   head_bucket1;
+  logic                         head_lookup;
+  logic                         lookup_go;
+  logic                         pop;
+  logic                         admit;
+  logic                         replay_room;
+  logic                         list_pop;
+  logic [MSHR_COUNT_BITS-1:0]   mshr_committed;     // valid entries plus new lookups in the pipeline
+  logic [PARK_COUNT_BITS-1:0]   park_committed;     // used rows plus new lookups in the pipeline
+  logic [RESULT_COUNT_BITS-1:0] result_committed [2];
+
+  // INPUT FIFO
+  fle_fifo #(
+    .WIDTH (REQUEST_BITS),
+    .DEPTH (INPUT_DEPTH)
+  ) u_fifo (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (req_valid),
+    .push_data   ({req_op, req_dir, req_key, req_tag, req_bucket0, req_bucket1}),
+    .pop         (pop),
+    .head_data   (head_data),
+    .empty       (head_empty),
+    .full        (fifo_full)
+  );
+
+  assign {head_op, head_dir, head_key, head_tag, head_bucket0, head_bucket1} = head_data;
+  assign head_lookup = !head_empty && (head_op == 2'd0);
+  assign fifo_empty = head_empty;
+  assign lookup_taken = req_valid && (req_op == 2'd0);
+
+  // The top starts with INPUT_DEPTH (8) credits and gets one back for every request taken from the FIFO.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_credit <= 1'b0;
+    end else begin
+      req_credit <= pop;
+    end
+  end
+
+  // MAINTENANCE COMMANDS
+  assign command_take = !head_empty && (head_op != 2'd0) && install_idle;
+  assign command_flush = head_op[1];
+  assign command_key = head_key;
+  assign command_bucket0 = head_bucket0;
+  assign command_bucket1 = head_bucket1;
+
+  // ADMISSION
+  assign admit = (mshr_committed < MSHR_COUNT_BITS'(MSHR_ENTRIES))
+              && (park_committed < PARK_COUNT_BITS'(PARK_ROWS))
+              && (result_committed[head_dir] < RESULT_COUNT_BITS'(RESULT_DEPTH));
+  assign replay_room = result_committed[replay_dir] < RESULT_COUNT_BITS'(RESULT_DEPTH);
+  assign replay_no_room = replay_valid && !replay_room;
+
+  // PRIORITY: INSTALL UNIT, REPLAY, NEW LOOKUP
+  // A parked replay reads the park store, so it waits while a new lookup at the miss stage may park
+  // there. New lookups wait with it, so the replay goes within two cycles.
+  assign replay_go = !install_valid && replay_valid && replay_room && (replay_alloc || !park_busy);
+  assign lookup_go = !install_valid && !(replay_valid && replay_room) && head_lookup && admit;
+  assign pop = lookup_go || command_take;
+  assign list_pop = replay_go && !replay_alloc;
+
+  assign issue_valid = install_valid || replay_go || lookup_go;
+  assign issue_kind = install_valid ? install_kind : (replay_go ? KIND_REPLAY : KIND_LOOKUP);
+  assign issue_read = install_valid ? install_read : lookup_go;
+  assign issue_key_write = install_valid ? install_key_write : 4'b0000;
+  assign issue_handle_write = install_valid ? install_handle_write : 4'b0000;
+  assign issue_key = install_valid ? install_key : head_key;
+  assign issue_bucket0 = install_valid ? install_address0 : head_bucket0;
+  assign issue_bucket1 = install_valid ? install_address1 : head_bucket1;
+  assign issue_dir = replay_go ? replay_dir : head_dir;
+  assign issue_tag = replay_go ? replay_tag : head_tag;
+  assign issue_entry = replay_entry;
+  assign issue_alloc = replay_alloc;
+
+  // COMMITTED PLACES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mshr_committed <= '0;
+      park_committed <= '0;
+    end else begin
+      mshr_committed <= mshr_committed
+                      + MSHR_COUNT_BITS'(lookup_go)
+                      - MSHR_COUNT_BITS'(s2_lookup && !s2_allocate)
+                      - MSHR_COUNT_BITS'(retire);
+      park_committed <= park_committed
+                      + PARK_COUNT_BITS'(lookup_go)
+                      - PARK_COUNT_BITS'(s2_lookup && !s2_park)
+                      - PARK_COUNT_BITS'(list_pop);
+    end
+  end
+
+  for (genvar d = 0; d < 2; d++) begin : gen_result_count
+    logic taken;
+    logic released;
+
+    assign taken = (lookup_go && (head_dir == 1'(d))) || (replay_go && (replay_dir == 1'(d)));
+    assign released = s2_lookup && !s2_result && (s2_dir == 1'(d));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        result_committed[d] <= '0;
+      end else begin
+        result_committed[d] <= result_committed[d]
+                             + RESULT_COUNT_BITS'(taken)
+                             - RESULT_COUNT_BITS'(released)
+                             - RESULT_COUNT_BITS'(result_sent[d]);
+      end
+    end
+
+    result_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) result_committed[d] <= RESULT_COUNT_BITS'(RESULT_DEPTH));
+  end
+
+  mshr_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) mshr_committed <= MSHR_COUNT_BITS'(MSHR_ENTRIES));
+  park_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) park_committed <= PARK_COUNT_BITS'(PARK_ROWS));
+  one_operation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({install_valid, replay_go, lookup_go}));
+
+endmodule
