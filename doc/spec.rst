@@ -122,8 +122,17 @@ Request crossbar
 
 Each direction has one queue per slice, and each slice a round-robin 2:1
 arbiter between the two directions' queues. The arbiter sends a request
-only while it holds a credit of the slice's input FIFO. The slice returns
-one credit for each request it takes from its FIFO. ``lk*_ready`` is a
+only while it holds a credit of the slice's input FIFO (8 credits, one per
+FIFO place). The slice returns one credit for each request it takes from its
+FIFO.
+
+The slice's input FIFO is shared by both directions, so a lookup of a
+stalled direction at its head would stop the other direction. To avoid
+that, the arbiter also keeps at most 8 lookups per slice and direction
+outstanding, counted from launch until the result leaves the top's result
+queue. Eight is the slice's 4 result places plus the top's 4, so every
+lookup that reaches the head of the FIFO finds a result place eventually
+without waiting for the other direction. ``lk*_ready`` is a
 register that drops while any request queue of its direction is within two
 entries of full, so a port can stall behind a key for a busy slice while
 the other port runs on. Queue depth and threshold are set so that no queue
@@ -167,17 +176,23 @@ handle word   31:30      zero
 Input arbiter
 ~~~~~~~~~~~~~
 
-One operation enters the probe pipeline per cycle, in this order of
-priority: an install unit operation (table write, install probe, victim
-probe, flush write), a replay, a new request from the input FIFO.
+The input FIFO has 8 places. One operation enters the probe pipeline per
+cycle, in this order of priority: an install unit operation (table write,
+install probe, victim probe, flush write), a replay, a new request from the
+input FIFO. A replay of a parked lookup reads the park store, so it is not
+issued while a new lookup is at the miss stage, and new lookups wait behind
+a pending replay.
 
 A new lookup is admitted only while each of these covers every new lookup
 already in the probe pipeline plus itself: the free miss-status entries, the
 free park rows, and the free places of the result queue of its direction.
 So the miss stage never finds a table full, and installs and replays never
 allocate. A replay is issued only while its direction's result queue has a
-free place counting every operation in flight. Maintenance commands from
-the FIFO go to the install unit's command queue, in FIFO order.
+free place counting every operation in flight. A result place is reserved
+when a lookup or replay is issued and released at the miss stage if the
+lookup parks or allocates, or when the result is sent to the top.
+Maintenance commands leave the FIFO only while the install unit is idle,
+and the lookups behind them wait, so commands and lookups keep FIFO order.
 
 Probe pipeline
 ~~~~~~~~~~~~~~
@@ -220,9 +235,11 @@ Park store
 ~~~~~~~~~~
 
 The 64x28 macro holds one row per parked lookup: ``[15:0]`` tag, ``[16]``
-direction, the rest zero. The next-row pointers of the lists and the free
-list of the 64 rows are registers, so that appending a row needs one macro
-write.
+direction, the rest zero. The next-row pointers and the direction bits are
+also kept in registers, so that appending a row needs one macro write and a
+release knows its direction before the row is read. Rows never used since
+reset are handed out in order, and released rows are then reused from a
+stack linked through the same pointers, so the pointers need no reset.
 
 Fetch queue and fills
 ~~~~~~~~~~~~~~~~~~~~~
@@ -231,8 +248,8 @@ The fetch queue holds one request per entry at most (entry number, bucket,
 fold). The top turns it into one AXI burst with ``ARID = {slice, entry}``.
 The line comes back as two 256-bit beats on the fill bus, beat 0 (line
 bytes 0 to 31) first, with the entry number and an error flag. The slice
-holds one line at a time and returns a fill credit when it has finished
-with it.
+holds one line at a time and returns a fill credit when it has compared
+the line's records, so the top starts with one fill credit per slice.
 
 DRAM bucket format
 ~~~~~~~~~~~~~~~~~~
@@ -268,7 +285,8 @@ maintenance command at a time:
    ``{slice, bucket1, fold}`` and the line is released. No match after the
    second sets the outcome to NOT_FOUND.
 4. A FILLED outcome on an entry without the no-install mark is installed.
-   An install probe reads both buckets. A free slot is taken in the order
+   An install probe reads both buckets. A slot that already holds the key
+   is overwritten first. Otherwise a free slot is taken in the order
    way 0 slot 0, way 0 slot 1, way 1 slot 0, way 1 slot 1. With none free,
    one victim is chosen by a rotating pointer over the four slots, and a
    victim probe reads the victim's alternate bucket in the other way. If
@@ -283,7 +301,9 @@ matching slot by a table write, and sets the no-install mark of a matching
 entry. A flush writes all 256 buckets of both ways with the valid bit clear
 and sets the no-install mark of every valid entry. A fetch in flight for an
 invalidated key therefore still answers its waiting lookups but does not
-install. Both commands finish with a done pulse to the top.
+install. Both commands finish with a one-cycle done pulse to the top in the
+cycle after their last table write. The install unit takes one job at a
+time, and a command at the FIFO head goes ahead of a waiting line.
 
 A core reset does not clear the macros. The install unit flushes the table
 after every core reset before the slice takes its first lookup.
@@ -298,7 +318,9 @@ skips the park decision and takes its result from the entry's outcome, so it
 needs no hit and cannot match its own entry. Parked lookups keep joining the
 tail of the list while the release runs. The entry retires when its list is
 empty and its last replay has passed edge 7, and until then new lookups of
-the flow keep parking.
+the flow keep parking. The replay unit serves one entry at a time in
+round-robin order and moves on when the current entry's next result has no
+place, so a blocked direction does not stop the other direction's replays.
 
 Result codes: HIT when the probe hit, FILLED, NOT_FOUND and ERROR from the
 entry's outcome.
@@ -309,8 +331,17 @@ Slice counters and drain
 The slice counts its lookups, hits, allocations, parked lookups, fetches,
 installs, victim drops and not-found or error outcomes in 16-bit wrapping
 counters, and its ring node reads a copy that is refreshed through a
-handshake with the core domain. The slice reports idle when its FIFO,
-pipeline, miss-status table, fetch queue and install unit are all empty.
+handshake with the core domain. The slice's idle output is a register. It is high when the FIFO,
+pipeline, miss-status table, fetch register, install unit, line buffer and
+result queues are all empty, and low during reset and the flush that
+follows it (about 258 cycles).
+
+Result queues
+~~~~~~~~~~~~~
+
+Each direction has a 4-place result queue and an output register. A result
+leaves as a one-cycle valid pulse, and the top returns one credit for each
+place freed in its own result queue, starting from 4.
 
 Top
 ---
