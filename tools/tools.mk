@@ -1,0 +1,95 @@
+# COMMANDS
+SYNTHESIS   = gatesyn
+ROUTER      = laypnr -exit -threads 8
+SIMULATOR   = poppy sim
+EQUIVALENCE = eqcheck
+
+# KIT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR   = $(PLATFORM_DIR)/lib/NLDM
+
+# Slow corner, LVT as base Vt and SLVT for the late paths. The flops come
+# from the LVT sequential library alone, so that scan swaps stay within one Vt.
+KIT_CELL_LIBS = $(foreach vt,LVT SLVT,\
+                  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+                $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+KIT_MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x28 fakeram7_64x256,\
+                   $(KIT_LIB_DIR)/$(macro).lib)
+
+# SYNTHESIS
+# DFFHQx4 has no scan twin, falling-edge flops, latches and the flop with
+# set and clear are not wanted, scan flops come in layout, and the xp and
+# x1p sizes are barred as in the kit.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+SYNTH_THREADS  = 8
+SYNTH_SCRIPT   = tools/synth.tcl
+
+# A view of the placed slice, where layout has written one, times the top's
+# paths to the slice pins; without it the slice is a box with guessed times.
+# It is read as it stands, so that synthesis of the top never waits for the
+# slice's layout.
+SLICE_LIB ?=
+
+define synthesize
+	@mkdir -p $(dir $(2))
+	rm -rf $(2).stages
+	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_BLACKBOXES="$(4)" \
+	SYNTH_LIBS="$(KIT_CELL_LIBS) $(5) $(KIT_MACRO_LIBS)" SYNTH_RTL="$(6)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) CORE_PERIOD=$(CORE_PERIOD) \
+	  $(SYNTHESIS) $(SYNTH_SCRIPT) > $(2).log 2>&1 || (tail -20 $(2).log; false)
+	@grep -h "FLOW-040\|PROOF-001" $(2).log
+endef
+
+$(SYNTH_DIR)/fle_slice.v: $(SLICE_RTL_FILES) constraints/fle_slice.func.sdc $(SYNTH_SCRIPT)
+	$(call synthesize,fle_slice,$(SYNTH_DIR)/fle_slice,constraints/fle_slice.func.sdc,,,$(SLICE_RTL_FILES))
+	cp constraints/fle_slice.func.sdc $(SYNTH_DIR)/fle_slice.func.sdc
+	cp constraints/fle_slice.shift.sdc $(SYNTH_DIR)/fle_slice.shift.sdc
+
+$(SYNTH_DIR)/fle_top.v: $(RTL_FILES) constraints/fle_top.func.sdc $(SYNTH_SCRIPT)
+	$(call synthesize,fle_top,$(SYNTH_DIR)/fle_top,constraints/fle_top.func.sdc,fle_slice,$(SLICE_LIB),$(RTL_FILES))
+	cp constraints/fle_top.func.sdc $(SYNTH_DIR)/fle_top.func.sdc
+	cp constraints/fle_top.shift.sdc $(SYNTH_DIR)/fle_top.shift.sdc
+
+$(SYNTH_DIR)/flat/fle_top.v: $(RTL_FILES) constraints/fle_top.func.sdc $(SYNTH_SCRIPT)
+	$(call synthesize,fle_top,$(SYNTH_DIR)/flat/fle_top,constraints/fle_top.func.sdc,,,$(RTL_FILES))
+
+# EQUIVALENCE
+# The checker refuses paths through symbolic links and inputs in its own
+# folder, so each job runs in the real folder with its inputs in in/.
+EQUIV_DIR     = build/eqcheck
+EQUIV_THREADS = 4
+EQUIV_WALL_S  = 3600
+comma := ,
+EQUIV_LIBS    = $(subst ' ','$(comma) ',$(foreach lib,$(KIT_CELL_LIBS) $(KIT_MACRO_LIBS),'$(abspath $(lib))'))
+
+define prove
+	rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/in
+	$(SYNTHESIS) ref --top $(1) $(foreach lib,$(KIT_CELL_LIBS) $(KIT_MACRO_LIBS),--lib $(lib)) \
+	  $(foreach module,$(4),--blackbox $(module)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/$(1)/in/ref.findings -o $(EQUIV_DIR)/$(1)/in/ref.v $(5) \
+	  > $(EQUIV_DIR)/$(1)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/$(1)/ref.log; false)
+	tclsh tools/eqcheck/drop_output.tcl $(2) scan_out $(EQUIV_DIR)/$(1)/in/net.v
+	cp -r $(3) $(EQUIV_DIR)/$(1)/in/stages
+	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" \
+	    -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	    tools/eqcheck/$(1).yaml > $(EQUIV_DIR)/$(1)/job.yaml
+	cd -P $(EQUIV_DIR)/$(1) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1 \
+	  || (tail -30 check.log; false)
+	@grep -h "Verdict" $(EQUIV_DIR)/$(1)/check.log
+	touch $(EQUIV_DIR)/$(1)/pass
+endef
+
+# The slice is proved on its last netlist of the flow, which the layout
+# include names in SLICE_PROOF_NETLIST, else on the synthesized one.
+$(EQUIV_DIR)/fle_slice/pass: $(SLICE_PROOF_NETLIST) $(SYNTH_DIR)/fle_slice.v $(SLICE_RTL_FILES) tools/eqcheck/fle_slice.yaml
+	$(call prove,fle_slice,$(SLICE_PROOF_NETLIST),$(SYNTH_DIR)/fle_slice.stages,,$(SLICE_RTL_FILES))
+
+$(EQUIV_DIR)/fle_top/pass: $(SYNTH_DIR)/fle_top.v $(RTL_FILES) tools/eqcheck/fle_top.yaml
+	$(call prove,fle_top,$(SYNTH_DIR)/fle_top.v,$(SYNTH_DIR)/fle_top.stages,fle_slice,$(RTL_FILES))
+
+.PHONY: eqcheck-slice eqcheck-top
+eqcheck-slice: equiv-slice
+eqcheck-top: equiv-top
