@@ -1,0 +1,30 @@
+all: synth
+
+# DESIGN
+RTL_DIR   ?= rtl
+RTL_FILES  = $(wildcard $(RTL_DIR)/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+# The top's own units are the files that begin with fle_top.
+SLICE_RTL_FILES = $(filter-out $(RTL_DIR)/fle_top%.sv,$(RTL_FILES))
+
+# The implementation clock. A0 signs off the same database at 1156 ps.
+CORE_PERIOD ?= 1111
+
+SYNTH_DIR = build/synth
+
+# TOOLS AND LAYOUT
+-include flow/layout.mk
+SLICE_PROOF_NETLIST ?= $(SYNTH_DIR)/fle_slice.v
+include tools/tools.mk
+
+# SYNTHESIS
+.PHONY: all synth synth-slice synth-top synth-flat
+synth: synth-slice synth-top
+synth-slice: $(SYNTH_DIR)/fle_slice.v
+synth-top: $(SYNTH_DIR)/fle_top.v
+synth-flat: $(SYNTH_DIR)/flat/fle_top.v
+
+# EQUIVALENCE CHECK
+.PHONY: equiv-slice equiv-top
+equiv-slice: $(EQUIV_DIR)/fle_slice/pass
+equiv-top: $(EQUIV_DIR)/fle_top/pass

@@ -1,0 +1,61 @@
+# CLOCKS
+# Both chains shift at 100 MHz.
+set shift_period 10000
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
+create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
+
+set_clock_uncertainty -setup 300 [get_clocks {core_clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
+
+# MODE
+# Scan enable held high: every scan flop takes its chain input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# The memories have a typical view only, so they take 10% at every corner.
+foreach memory {fakeram_256x128 fakeram7_256x32 fakeram7_64x28} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$memory]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$memory]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT REFERENCE
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival core_clk]
+set ring_reference [at_mean_arrival ring_clk]
+
+# CORE PORTS
+# Every data port gets half the shift period, on the clock of its domain.
+set port_delay [expr {0.50 * $shift_period}]
+set core_inputs [get_ports -filter "direction == input" {req_* res*_credit fetch_ready fill_* core_rst_n scan_in[0]}]
+set core_outputs [get_ports -filter "direction == output" {req_* res0_* res1_* fetch_* fill_* idle maint_done scan_out[0]}]
+set_input_delay {*}$core_reference -max $port_delay $core_inputs
+set_input_delay {*}$core_reference -min 0 $core_inputs
+set_output_delay {*}$core_reference -max $port_delay $core_outputs
+set_output_delay {*}$core_reference -min 0 $core_outputs
+
+# RING PORTS
+set ring_inputs [get_ports {ring_rst_n ring_in_* scan_in[1]}]
+set ring_outputs [get_ports {ring_out_* scan_out[1]}]
+set_input_delay {*}$ring_reference -max $port_delay $ring_inputs
+set_input_delay {*}$ring_reference -min 0 $ring_inputs
+set_output_delay {*}$ring_reference -max $port_delay $ring_outputs
+set_output_delay {*}$ring_reference -min 0 $ring_outputs
+
+# CLOCK CROSSINGS
+# The chains never cross between core and ring, but the functional crossing
+# paths stay in the netlist. They keep the functional form of bound, one
+# shift period without clock latency, and hold is not checked because the
+# capture is asynchronous.
+set_max_delay -ignore_clock_latency $shift_period -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $shift_period -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
