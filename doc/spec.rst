@@ -135,8 +135,15 @@ lookup that reaches the head of the FIFO finds a result place eventually
 without waiting for the other direction. ``lk*_ready`` is a
 register that drops while any request queue of its direction is within two
 entries of full, so a port can stall behind a key for a busy slice while
-the other port runs on. Queue depth and threshold are set so that no queue
-overflows with the input and hash stages full.
+the other port runs on. Each queue has 5 places. ``lk*_ready`` is high in
+the next cycle only while the core is configured and enabled, no
+maintenance command waits (direction 0), and every queue of the direction
+holds at most 2 entries counting this cycle's write from the hash stage.
+With the input and hash stages full a queue then reaches at most 5. A
+throughput model of this rule gave 1.996 lookups per cycle on uniformly
+hashed keys. When a queue is empty and its direction wins the arbiter, the
+hash register feeds the launch register directly, which keeps the 10-cycle
+hit latency.
 
 Maintenance commands from the ring enter the direction-0 input register in
 a cycle in which ``lk0_ready`` was held low for them. An invalidate is
@@ -146,10 +153,11 @@ direction-0 queues have room and enters all of them in one cycle.
 Result crossbar
 ~~~~~~~~~~~~~~~
 
-The east strip holds a result queue per slice and direction, with credits
-to the slice's result queue of that direction, a round-robin 4:1 arbiter
-per direction and the output registers. An output register holds its
-result until ``rs*_ready`` is high.
+The east strip holds a channel stage and a 4-place result queue per slice
+and direction, with credits to the slice's result queue of that direction,
+a round-robin 4:1 arbiter per direction and a two-place output queue whose
+``rs*_valid`` is a register. ``rs*_ready`` reaches only the output queue's
+pointers and ``rs*_valid``.
 
 Slice
 -----
@@ -362,8 +370,13 @@ whose ID has no pending fetch is accepted, dropped and counted in
 The fill sender reads both staging macros at the ID in one cycle, sends
 the two beats on the 256-bit fill bus shared by the four slices, with a
 valid per slice, and clears the pending bit. It holds one fill credit per
-slice. ``axi_rready`` is low in the cycles in which the staging macros are
-read.
+slice and picks round-robin over the slices that have a credit and a
+complete line, lowest entry first, at most one line every 3 cycles. Each
+read beat is first held in a register and written to its macro in the next
+cycle, so ``axi_rready`` is low in the two cycles before a staging read,
+and low until the core is configured. A beat is stored only if its ID is
+pending and its line is not complete yet. Any other beat is counted as
+stray.
 
 Ring and configuration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -383,7 +396,9 @@ the ring through a continuously repeated snapshot handshake.
 Scan and clock gates
 --------------------
 
-Every flop except the first stage of each synchronizer is scanned. Core and
+Every flop except the first stage of each synchronizer is scanned. The
+scan outputs are gated with ``scan_en``, so they are low in functional
+mode. Core and
 ring flops are on separate chains. ``scan_en`` drives the scan flops and
 the test enable of every clock gate. Clock gates are ICG cells behind the
 ``fle_clock_gate`` wrapper and are used for the wide load groups (request
