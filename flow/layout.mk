@@ -1,0 +1,98 @@
+# LAYOUT
+LAYOUT_DIR  = build/layout
+SLICE_DIR   = $(LAYOUT_DIR)/fle_slice
+TOP_DIR     = $(LAYOUT_DIR)/fle_top
+OPENROAD   ?= openroad
+
+SLICE_NETLIST ?= $(SYNTH_DIR)/fle_slice.v
+SLICE_SDC     ?= constraints/fle_slice.func.sdc
+TOP_NETLIST   ?= $(SYNTH_DIR)/fle_top.v
+TOP_SDC       ?= constraints/fle_top.func.sdc
+
+# Views of the placed slice for the top and its synthesis
+SLICE_LEF = $(SLICE_DIR)/fle_slice.lef
+SLICE_LIB ?= $(wildcard $(SLICE_DIR)/fle_slice_slow.lib)
+SLICE_PROOF_NETLIST ?= $(SLICE_DIR)/3_place.v
+
+SETTINGS = flow/settings/platform.tcl flow/settings/floorplan.tcl flow/common.tcl
+SCAN     = flow/settings/scan.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+
+# $(1) level folder, $(2) stage script, $(3) netlist, $(4) SDC
+define layout_stage
+	@mkdir -p $(1)
+	RESULTS_DIR=$(1) NETLIST=$(3) SDC=$(4) SLICE_LEF=$(SLICE_LEF) \
+	SLICE_LIB=$(SLICE_DIR)/fle_slice_slow.lib \
+	  $(ROUTER) $(2) > $(1)/$(basename $(notdir $(2))).log 2>&1 \
+	  || (tail -20 $(1)/$(basename $(notdir $(2))).log; false)
+endef
+
+.PHONY: layout layout-slice layout-top slice-floorplan slice-pdn slice-place slice-abstract \
+        top-floorplan top-pdn top-ir top-place layout-pictures check-floorplan check-floorplan-bad
+layout: layout-slice layout-top
+layout-slice: $(SLICE_DIR)/3_place.odb $(SLICE_LEF)
+layout-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/ir_VSS.csv
+slice-floorplan: $(SLICE_DIR)/1_floorplan.odb
+slice-pdn: $(SLICE_DIR)/2_pdn.odb
+slice-place: $(SLICE_DIR)/3_place.odb
+slice-abstract: $(SLICE_LEF)
+top-floorplan: $(TOP_DIR)/1_floorplan.odb
+top-pdn: $(TOP_DIR)/2_pdn.odb
+top-ir: $(TOP_DIR)/reports/ir_VSS.csv
+top-place: $(TOP_DIR)/3_place.odb
+layout-pictures: $(SLICE_DIR)/place.png $(TOP_DIR)/place.png
+
+# SLICE
+$(SLICE_DIR)/1_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) flow/slice/floorplan.tcl $(SETTINGS) $(SCAN)
+	$(call layout_stage,$(SLICE_DIR),flow/slice/floorplan.tcl,$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(SLICE_DIR)/2_pdn.odb: $(SLICE_DIR)/1_floorplan.odb flow/slice/pdn.tcl flow/settings/pdn.tcl
+	$(call layout_stage,$(SLICE_DIR),flow/slice/pdn.tcl,$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.def $(SLICE_DIR)/3_place.v &: $(SLICE_DIR)/2_pdn.odb \
+    flow/slice/place.tcl flow/settings/place.tcl
+	$(call layout_stage,$(SLICE_DIR),flow/slice/place.tcl,$(SLICE_NETLIST),$(SLICE_SDC))
+	@grep -h "^worst slack\|^tns\|^utilization" $(SLICE_DIR)/place.log
+
+$(SLICE_LEF) $(SLICE_DIR)/fle_slice_slow.lib &: $(SLICE_DIR)/3_place.odb flow/slice/abstract.tcl
+	$(call layout_stage,$(SLICE_DIR),flow/slice/abstract.tcl,$(SLICE_NETLIST),$(SLICE_SDC))
+
+# TOP
+TOP_SLICE_VIEWS = $(SLICE_LEF) $(SLICE_DIR)/fle_slice_slow.lib
+
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_SLICE_VIEWS) flow/top/floorplan.tcl $(SETTINGS) $(SCAN)
+	$(call layout_stage,$(TOP_DIR),flow/top/floorplan.tcl,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/1_floorplan.odb flow/top/pdn.tcl flow/settings/pdn.tcl
+	$(call layout_stage,$(TOP_DIR),flow/top/pdn.tcl,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_DIR)/reports/ir_VSS.csv: $(TOP_DIR)/2_pdn.odb flow/top/ir.tcl flow/settings/ir.tcl
+	$(call layout_stage,$(TOP_DIR),flow/top/ir.tcl,$(TOP_NETLIST),$(TOP_SDC))
+	@grep -h "^Net \|^Percentage drop" $(TOP_DIR)/ir.log
+
+$(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(TOP_DIR)/2_pdn.odb flow/top/place.tcl flow/settings/place.tcl
+	$(call layout_stage,$(TOP_DIR),flow/top/place.tcl,$(TOP_NETLIST),$(TOP_SDC))
+	@grep -h "^worst slack\|^tns" $(TOP_DIR)/place.log
+
+# PICTURES
+$(SLICE_DIR)/place.png: $(SLICE_DIR)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ \
+	  MACROS="fakeram_256x128 fakeram7_256x32 fakeram7_64x28" $(OPENROAD) -no_init -exit flow/picture.tcl > $@.log 2>&1
+
+$(TOP_DIR)/place.png: $(TOP_DIR)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ EXTRA_LEFS=$(SLICE_LEF) \
+	  MACROS="fakeram7_64x256" $(OPENROAD) -no_init -exit flow/picture.tcl > $@.log 2>&1
+
+# FLOORPLAN CHECK
+# Holds the placed layouts and the flow's settings to the floorplan and scan targets. The
+# second target runs the same check on a bad floorplan and passes only when it fails.
+FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
+
+check-floorplan: $(SLICE_DIR)/3_place.def
+	LEVEL=fle_slice DEF=$(SLICE_DIR)/3_place.def $(FLOORPLAN_CHECK)
+	@if [ -f $(TOP_DIR)/3_place.def ]; then \
+	  LEVEL=fle_top DEF=$(TOP_DIR)/3_place.def SLICE_LEF=$(SLICE_LEF) $(FLOORPLAN_CHECK); fi
+
+check-floorplan-bad:
+	@if LEVEL=fle_slice DEF=tests/cases/slice_bad_floorplan.def $(FLOORPLAN_CHECK); then \
+	  echo "floorplan check passed a bad floorplan"; false; \
+	else echo "floorplan check failed the bad floorplan, as it must"; fi

@@ -1,0 +1,3 @@
+# PLACEMENT
+set place_density 0.62
+set max_fanout 24

@@ -1,0 +1,10 @@
+# SCAN
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_skip_patterns {*stage1*}      ;# first stages of the synchronizers stay plain flops
+set scan_stripe_width 4.32             ;# width of the serpentine stripes that order a chain
+
+# Chain number and the clock whose flops it holds, per level
+set scan_chains(fle_slice) {0 core_clk 1 ring_clk}
+set scan_chains(fle_top) {8 core_clk 9 ring_clk}
