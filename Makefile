@@ -28,3 +28,8 @@ synth-flat: $(SYNTH_DIR)/flat/fle_top.v
 .PHONY: equiv-slice equiv-top
 equiv-slice: $(EQUIV_DIR)/fle_slice/pass
 equiv-top: $(EQUIV_DIR)/fle_top/pass
+
+# LANDING CHECKS
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,76 @@
+include = "signoff/fle_slice.limits.toml"
+design = "designs/fle_slice.json"
+
+[files]
+synth = "build/synth/fle_slice.v"
+def = "build/layout/fle_slice/final.def"
+gds = "build/layout/fle_slice/final.gds"
+
+# MODES
+# A0 signs off the implementation database at its own period.
+[[mode]]
+name = "func"
+sdc = ["constraints/fle_slice.func.sdc"]
+vars = { CORE_PERIOD = "1156" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fle_slice.shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
+
+# PORT BUDGETS
+# The request, result, fetch and fill channels face a channel-stage register
+# at the top on each side, so each side of the boundary gets 30% of the
+# period; the derivation is in the constraints notes.
+[[timing.port]]
+name = ["req_*", "res0_*", "res1_*", "fetch_*", "fill_*", "idle", "maint_done"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = ["ring_rst_n", "ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
