@@ -118,7 +118,7 @@ module fle_slice #(
   logic         s2_lookup;
   logic         s2_allocate;
   logic         s2_park;
-  logic [3:0]   s2_park_entry;
+  logic [MSHR_ENTRIES-1:0] s2_park_select;
   logic         s2_hit_result;
   logic         s2_result;
   logic         retire;
@@ -130,10 +130,11 @@ module fle_slice #(
   logic [MSHR_ENTRIES-1:0] list_nonempty;
   logic [MSHR_ENTRIES-1:0] list_head_dir;
   logic [15:0]  replay_entry_tag;
-  logic         replay_entry_dir;
+  logic [MSHR_ENTRIES-1:0] alloc_dir;
   logic         replay_valid;
   logic         replay_alloc;
   logic [3:0]   replay_entry;
+  logic [MSHR_ENTRIES-1:0] replay_select;
   logic         replay_dir;
   logic [15:0]  replay_tag;
   logic [15:0]  park_read_tag;
@@ -141,8 +142,7 @@ module fle_slice #(
 
   // FETCH QUEUE
   logic [MSHR_ENTRIES-1:0] fetch_request;
-  logic         fetch_take;
-  logic [3:0]   fetch_take_entry;
+  logic [MSHR_ENTRIES-1:0] fetch_take_select;
   logic [7:0]   fetch_take_bucket;
   logic [11:0]  fetch_take_fold;
   logic         fetch_sent;
@@ -340,21 +340,21 @@ module fle_slice #(
     .s2_lookup             (s2_lookup),
     .s2_allocate           (s2_allocate),
     .s2_park               (s2_park),
-    .s2_park_entry         (s2_park_entry),
+    .s2_park_select        (s2_park_select),
     .s2_hit_result         (s2_hit_result),
     .s2_result             (s2_result),
     .retire                (retire),
     .replay_go             (replay_go),
     .replay_alloc          (replay_alloc),
     .replay_entry          (replay_entry),
+    .replay_select         (replay_select),
     .list_nonempty         (list_nonempty),
     .entry_ready           (entry_ready),
     .entry_alloc_pending   (entry_alloc_pending),
     .replay_entry_tag      (replay_entry_tag),
-    .replay_entry_dir      (replay_entry_dir),
+    .alloc_dir             (alloc_dir),
     .fetch_request         (fetch_request),
-    .fetch_take            (fetch_take),
-    .fetch_take_entry      (fetch_take_entry),
+    .fetch_take_select     (fetch_take_select),
     .fetch_take_bucket     (fetch_take_bucket),
     .fetch_take_fold       (fetch_take_fold),
     .install_entry         (install_entry),
@@ -376,18 +376,18 @@ module fle_slice #(
   fle_slice_park #(
     .MSHR_ENTRIES (MSHR_ENTRIES)
   ) u_park (
-    .clk           (core_clk),
-    .rst_n         (rst_n),
-    .append        (s2_park),
-    .append_entry  (s2_park_entry),
-    .append_dir    (s2_dir),
-    .append_tag    (s2_tag),
-    .release_row   (replay_go && !replay_alloc),
-    .release_entry (replay_entry),
-    .read_tag      (park_read_tag),
-    .read_dir      (park_read_dir),
-    .list_nonempty (list_nonempty),
-    .list_head_dir (list_head_dir)
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .append         (s2_park),
+    .append_select  (s2_park_select),
+    .append_dir     (s2_dir),
+    .append_tag     (s2_tag),
+    .release_row    (replay_go && !replay_alloc),
+    .release_select (replay_select),
+    .read_tag       (park_read_tag),
+    .read_dir       (park_read_dir),
+    .list_nonempty  (list_nonempty),
+    .list_head_dir  (list_head_dir)
   );
 
   // REPLAYS
@@ -401,11 +401,12 @@ module fle_slice #(
     .list_nonempty       (list_nonempty),
     .list_head_dir       (list_head_dir),
     .entry_tag           (replay_entry_tag),
-    .entry_dir           (replay_entry_dir),
+    .alloc_dir           (alloc_dir),
     .replay_no_room      (replay_no_room),
     .replay_valid        (replay_valid),
     .replay_alloc        (replay_alloc),
     .replay_entry        (replay_entry),
+    .replay_select       (replay_select),
     .replay_dir          (replay_dir),
     .replay_tag          (replay_tag)
   );
@@ -417,8 +418,7 @@ module fle_slice #(
     .clk               (core_clk),
     .rst_n             (rst_n),
     .fetch_request     (fetch_request),
-    .fetch_take        (fetch_take),
-    .fetch_take_entry  (fetch_take_entry),
+    .fetch_take_select (fetch_take_select),
     .fetch_take_bucket (fetch_take_bucket),
     .fetch_take_fold   (fetch_take_fold),
     .fetch_valid       (fetch_valid),

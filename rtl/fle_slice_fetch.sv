@@ -7,8 +7,7 @@ module fle_slice_fetch #(
 
   // REQUESTS
   input  logic [MSHR_ENTRIES-1:0] fetch_request,
-  output logic                    fetch_take,
-  output logic [3:0]              fetch_take_entry,
+  output logic [MSHR_ENTRIES-1:0] fetch_take_select,   // one-hot entry, zero without a take
   input  logic [7:0]              fetch_take_bucket,
   input  logic [11:0]             fetch_take_fold,
 
@@ -22,6 +21,8 @@ module fle_slice_fetch #(
 );
 
   logic [MSHR_ENTRIES-1:0] grant;
+  logic [3:0]              fetch_take_entry;
+  logic                    fetch_take;
   logic                    load;
 
   fle_rr_arbiter #(
@@ -31,13 +32,17 @@ module fle_slice_fetch #(
     .clk         (clk),
     .rst_n       (rst_n),
     .request     (fetch_request),
-    .advance     (fetch_take),
+    .advance     (load),
     .grant       (grant),
     .grant_index (fetch_take_entry)
   );
 
   assign load = !fetch_valid || fetch_ready;
-  assign fetch_take = load && (grant != '0);
+
+  // The arbiter grants whenever there is a request, so the take does not wait for the grant,
+  // and the arbiter, the output registers and the miss-status table each get their own enable.
+  assign fetch_take = load && (fetch_request != '0);
+  assign fetch_take_select = grant & {MSHR_ENTRIES{load}};
   assign fetch_sent = fetch_valid && fetch_ready;
 
   // OUTPUT REGISTER

@@ -99,6 +99,14 @@ module fle_slice_issue #(
   logic                         list_pop;
   logic [MSHR_COUNT_BITS-1:0]   mshr_committed;     // valid entries plus new lookups in the pipeline
   logic [PARK_COUNT_BITS-1:0]   park_committed;     // used rows plus new lookups in the pipeline
+  logic [MSHR_COUNT_BITS-1:0]   mshr_up;
+  logic [MSHR_COUNT_BITS-1:0]   mshr_down;
+  logic [MSHR_COUNT_BITS-1:0]   mshr_down_two;
+  logic [MSHR_COUNT_BITS-1:0]   mshr_next;
+  logic [PARK_COUNT_BITS-1:0]   park_up;
+  logic [PARK_COUNT_BITS-1:0]   park_down;
+  logic [PARK_COUNT_BITS-1:0]   park_down_two;
+  logic [PARK_COUNT_BITS-1:0]   park_next;
   logic [RESULT_COUNT_BITS-1:0] result_committed [2];
 
   // INPUT FIFO
@@ -167,37 +175,69 @@ module fle_slice_issue #(
   assign issue_alloc = replay_alloc;
 
   // COMMITTED PLACES
+  // Each count moves by at most one up and two down in a cycle. The neighbouring values are
+  // formed from the register alone and the cycle's events only select one, so that the late
+  // issue decisions meet no adder.
+  assign mshr_up = mshr_committed + 1'b1;
+  assign mshr_down = mshr_committed - 1'b1;
+  assign mshr_down_two = mshr_committed - MSHR_COUNT_BITS'(2);
+  assign park_up = park_committed + 1'b1;
+  assign park_down = park_committed - 1'b1;
+  assign park_down_two = park_committed - PARK_COUNT_BITS'(2);
+
+  always_comb begin
+    case ({lookup_go, s2_lookup && !s2_allocate, retire})
+      3'b100: mshr_next = mshr_up;
+      3'b010, 3'b001, 3'b111: mshr_next = mshr_down;
+      3'b011: mshr_next = mshr_down_two;
+      default: mshr_next = mshr_committed;
+    endcase
+    case ({lookup_go, s2_lookup && !s2_park, list_pop})
+      3'b100: park_next = park_up;
+      3'b010, 3'b001, 3'b111: park_next = park_down;
+      3'b011: park_next = park_down_two;
+      default: park_next = park_committed;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mshr_committed <= '0;
       park_committed <= '0;
     end else begin
-      mshr_committed <= mshr_committed
-                      + MSHR_COUNT_BITS'(lookup_go)
-                      - MSHR_COUNT_BITS'(s2_lookup && !s2_allocate)
-                      - MSHR_COUNT_BITS'(retire);
-      park_committed <= park_committed
-                      + PARK_COUNT_BITS'(lookup_go)
-                      - PARK_COUNT_BITS'(s2_lookup && !s2_park)
-                      - PARK_COUNT_BITS'(list_pop);
+      mshr_committed <= mshr_next;
+      park_committed <= park_next;
     end
   end
 
   for (genvar d = 0; d < 2; d++) begin : gen_result_count
-    logic taken;
-    logic released;
+    logic                         taken;
+    logic                         released;
+    logic [RESULT_COUNT_BITS-1:0] count_up;
+    logic [RESULT_COUNT_BITS-1:0] count_down;
+    logic [RESULT_COUNT_BITS-1:0] count_down_two;
+    logic [RESULT_COUNT_BITS-1:0] count_next;
 
     assign taken = (lookup_go && (head_dir == 1'(d))) || (replay_go && (replay_dir == 1'(d)));
     assign released = s2_lookup && !s2_result && (s2_dir == 1'(d));
+    assign count_up = result_committed[d] + 1'b1;
+    assign count_down = result_committed[d] - 1'b1;
+    assign count_down_two = result_committed[d] - RESULT_COUNT_BITS'(2);
+
+    always_comb begin
+      case ({taken, released, result_sent[d]})
+        3'b100: count_next = count_up;
+        3'b010, 3'b001, 3'b111: count_next = count_down;
+        3'b011: count_next = count_down_two;
+        default: count_next = result_committed[d];
+      endcase
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         result_committed[d] <= '0;
       end else begin
-        result_committed[d] <= result_committed[d]
-                             + RESULT_COUNT_BITS'(taken)
-                             - RESULT_COUNT_BITS'(released)
-                             - RESULT_COUNT_BITS'(result_sent[d]);
+        result_committed[d] <= count_next;
       end
     end
 

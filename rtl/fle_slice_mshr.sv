@@ -30,7 +30,7 @@ module fle_slice_mshr #(
   output logic                    s2_lookup,
   output logic                    s2_allocate,
   output logic                    s2_park,
-  output logic [3:0]              s2_park_entry,
+  output logic [MSHR_ENTRIES-1:0] s2_park_select,    // one-hot entry of a parked lookup
   output logic                    s2_hit_result,
   output logic                    s2_result,
   output logic                    retire,
@@ -39,16 +39,16 @@ module fle_slice_mshr #(
   input  logic                    replay_go,
   input  logic                    replay_alloc,
   input  logic [3:0]              replay_entry,
+  input  logic [MSHR_ENTRIES-1:0] replay_select,      // replay_entry, one-hot
   input  logic [MSHR_ENTRIES-1:0] list_nonempty,
   output logic [MSHR_ENTRIES-1:0] entry_ready,
   output logic [MSHR_ENTRIES-1:0] entry_alloc_pending,
   output logic [15:0]             replay_entry_tag,
-  output logic                    replay_entry_dir,
+  output logic [MSHR_ENTRIES-1:0] alloc_dir,          // direction of each entry's allocating lookup
 
   // FETCH REQUESTS
   output logic [MSHR_ENTRIES-1:0] fetch_request,
-  input  logic                    fetch_take,
-  input  logic [3:0]              fetch_take_entry,
+  input  logic [MSHR_ENTRIES-1:0] fetch_take_select,
   output logic [7:0]              fetch_take_bucket,
   output logic [11:0]             fetch_take_fold,
 
@@ -94,8 +94,7 @@ module fle_slice_mshr #(
   // COMPARE
   logic [MSHR_ENTRIES-1:0] precompare;         // stage 2 key against the entries as they were a cycle earlier
   logic                    bypass_equal;       // stage 2 key against the key allocated at the last edge
-  logic                    last_allocate;
-  logic [MSHR_ENTRIES-1:0] last_allocate_entry;
+  logic [MSHR_ENTRIES-1:0] bypass_select;      // the entry allocated at the last edge
   logic [MSHR_ENTRIES-1:0] match;
   logic                    any_match;
   logic [MSHR_ENTRIES-1:0] free_entry;
@@ -104,6 +103,10 @@ module fle_slice_mshr #(
   logic                    s2_flush;
   logic                    s2_entry_work;
   logic                    s1_same_replay;
+
+  // READ PORTS
+  logic [MSHR_ENTRIES-1:0] bucket_column [8];
+  logic [MSHR_ENTRIES-1:0] fold_column [12];
 
   // The compare starts a cycle early against the registered keys. The entry allocated at the
   // last edge is not in that compare yet, so its result comes from a direct compare of the two
@@ -117,7 +120,7 @@ module fle_slice_mshr #(
 
   always_comb begin
     for (int i = 0; i < MSHR_ENTRIES; i++) begin
-      if (last_allocate && last_allocate_entry[i]) begin
+      if (bypass_select[i]) begin
         match[i] = valid[i] && bypass_equal;
       end else begin
         match[i] = valid[i] && precompare[i];
@@ -128,14 +131,7 @@ module fle_slice_mshr #(
   assign any_match = (match != '0);
   assign free_entry = ~valid & (valid + 1'b1);
 
-  always_comb begin
-    s2_park_entry = '0;
-    for (int i = 0; i < MSHR_ENTRIES; i++) begin
-      if (match[i]) begin
-        s2_park_entry = 4'(i);
-      end
-    end
-  end
+  assign s2_park_select = match;
 
   // MISS STAGE DECISIONS
   assign s2_lookup = s2_valid && (s2_kind == KIND_LOOKUP);
@@ -152,16 +148,13 @@ module fle_slice_mshr #(
   assign s1_same_replay = s1_valid && (s1_kind == KIND_REPLAY) && (s1_entry == s2_entry);
   assign retire = s2_replay && !s2_entry_work && !s1_same_replay;
 
+  // The allocated entry is registered one-hot, so the match needs no decode after the edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_allocate <= 1'b0;
+      bypass_select <= '0;
     end else begin
-      last_allocate <= s2_allocate;
+      bypass_select <= free_entry & {MSHR_ENTRIES{s2_allocate}};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    last_allocate_entry <= free_entry;
   end
 
   // ENTRY STATE
@@ -187,7 +180,7 @@ module fle_slice_mshr #(
           valid[i] <= 1'b0;
           ready[i] <= 1'b0;
         end
-        if (fetch_take && (fetch_take_entry == 4'(i))) begin
+        if (fetch_take_select[i]) begin
           fetch_request[i] <= 1'b0;
         end
         if (request_second && (install_entry == 4'(i))) begin
@@ -198,7 +191,7 @@ module fle_slice_mshr #(
           ready[i] <= 1'b1;
           alloc_pending[i] <= 1'b1;
         end
-        if (replay_go && replay_alloc && (replay_entry == 4'(i))) begin
+        if (replay_go && replay_alloc && replay_select[i]) begin
           alloc_pending[i] <= 1'b0;
         end
         if ((s2_invalidate && match[i]) || (s2_flush && valid[i])) begin
@@ -266,11 +259,29 @@ module fle_slice_mshr #(
 
   assign entry_ready = ready;
   assign entry_alloc_pending = alloc_pending;
-  assign replay_entry_tag = entry_tag[replay_entry];
-  assign replay_entry_dir = entry_dir[replay_entry];
 
-  assign fetch_take_bucket = second[fetch_take_entry] ? entry_bucket1[fetch_take_entry] : entry_bucket0[fetch_take_entry];
-  assign fetch_take_fold = entry_fold[fetch_take_entry];
+  assign replay_entry_tag = entry_tag[replay_entry];
+
+  for (genvar i = 0; i < MSHR_ENTRIES; i++) begin : gen_alloc_dir
+    assign alloc_dir[i] = entry_dir[i];
+  end
+
+  // The fetch takes its entry one-hot, because the read follows the fetch arbiter late in the
+  // cycle. Each output bit is one reduction over the entries.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < MSHR_ENTRIES; i++) begin
+        bucket_column[b][i] = second[i] ? entry_bucket1[i][b] : entry_bucket0[i][b];
+      end
+      fetch_take_bucket[b] = ((bucket_column[b] & fetch_take_select) != '0);
+    end
+    for (int b = 0; b < 12; b++) begin
+      for (int i = 0; i < MSHR_ENTRIES; i++) begin
+        fold_column[b][i] = entry_fold[i][b];
+      end
+      fetch_take_fold[b] = ((fold_column[b] & fetch_take_select) != '0);
+    end
+  end
 
   assign install_entry_valid = valid[install_entry];
   assign install_entry_key = entry_key[install_entry];

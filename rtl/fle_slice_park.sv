@@ -7,13 +7,13 @@ module fle_slice_park #(
 
   // APPEND AT THE MISS STAGE
   input  logic                    append,
-  input  logic [3:0]              append_entry,
+  input  logic [MSHR_ENTRIES-1:0] append_select,     // one-hot entry
   input  logic                    append_dir,
   input  logic [15:0]             append_tag,
 
   // RELEASE AT REPLAY ISSUE
   input  logic                    release_row,
-  input  logic [3:0]              release_entry,
+  input  logic [MSHR_ENTRIES-1:0] release_select,    // one-hot entry
   output logic [15:0]             read_tag,          // row contents in the cycle after the release
   output logic                    read_dir,
 
@@ -35,6 +35,7 @@ module fle_slice_park #(
   logic [5:0]      release_head;
   logic [5:0]      release_tail;
   logic [5:0]      append_tail;
+  logic            append_nonempty;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [27:0]     read_data;         // bits 27 to 17 are written as zero
   /* verilator lint_on UNUSEDSIGNAL */
@@ -44,9 +45,21 @@ module fle_slice_park #(
   // are taken in order first, so the pointers need no reset and the next row is always a register.
   assign append_row = (free_count != 7'd0) ? free_top : fresh_row[5:0];
 
-  assign release_head = head[release_entry];
-  assign release_tail = tail[release_entry];
-  assign append_tail = tail[append_entry];
+  // ENTRY SELECT
+  // The entries come one-hot from the miss stage and the replay unit, which saves a decode on
+  // both late paths into the pointer registers.
+  always_comb begin
+    release_head = '0;
+    release_tail = '0;
+    append_tail = '0;
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      release_head = release_head | (head[i] & {6{release_select[i]}});
+      release_tail = release_tail | (tail[i] & {6{release_select[i]}});
+      append_tail = append_tail | (tail[i] & {6{append_select[i]}});
+    end
+  end
+
+  assign append_nonempty = ((list_nonempty & append_select) != '0);
 
   // ROW MACRO
   fle_sram_64x28 u_rows (
@@ -76,16 +89,22 @@ module fle_slice_park #(
         end else begin
           fresh_row <= fresh_row + 1'b1;
         end
-        list_nonempty[append_entry] <= 1'b1;
-      end
-      if (append && !list_nonempty[append_entry]) begin
-        list_head_dir[append_entry] <= append_dir;
       end
       if (release_row) begin
         free_count <= free_count + 1'b1;
-        list_head_dir[release_entry] <= next_dir[release_head];
-        if (release_head == release_tail) begin
-          list_nonempty[release_entry] <= 1'b0;
+      end
+      for (int i = 0; i < MSHR_ENTRIES; i++) begin
+        if (append && append_select[i]) begin
+          list_nonempty[i] <= 1'b1;
+          if (!list_nonempty[i]) begin
+            list_head_dir[i] <= append_dir;
+          end
+        end
+        if (release_row && release_select[i]) begin
+          list_head_dir[i] <= next_dir[release_head];
+          if (release_head == release_tail) begin
+            list_nonempty[i] <= 1'b0;
+          end
         end
       end
     end
@@ -99,22 +118,27 @@ module fle_slice_park #(
       free_top <= release_head;
       next_row[release_head] <= free_top;
     end
-    if (append) begin
-      tail[append_entry] <= append_row;
-      if (list_nonempty[append_entry]) begin
-        next_row[append_tail] <= append_row;
-        next_dir[append_tail] <= append_dir;
-      end else begin
-        head[append_entry] <= append_row;
-      end
+    if (append && append_nonempty) begin
+      next_row[append_tail] <= append_row;
+      next_dir[append_tail] <= append_dir;
     end
-    if (release_row) begin
-      head[release_entry] <= next_row[release_head];
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      if (append && append_select[i]) begin
+        tail[i] <= append_row;
+        if (!list_nonempty[i]) begin
+          head[i] <= append_row;
+        end
+      end
+      if (release_row && release_select[i]) begin
+        head[i] <= next_row[release_head];
+      end
     end
   end
 
   no_row_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(append && (free_count == 7'd0) && (fresh_row == 7'(ROWS))));
   one_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(append && release_row));
-  release_of_listed_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(release_row && !list_nonempty[release_entry]));
+  release_of_listed_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(release_row && ((list_nonempty & release_select) == '0)));
+  one_hot_append: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(append && !$onehot(append_select)));
+  one_hot_release: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(release_row && !$onehot(release_select)));
 
 endmodule

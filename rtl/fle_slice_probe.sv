@@ -1,4 +1,4 @@
-// Probe pipeline over the key and handle macros of both ways, from address to hit select.
+// Probe pipeline: stage registers, the two way lanes and the hit select across them.
 module fle_slice_probe (
   input  logic         clk,
   input  logic         rst_n,
@@ -61,70 +61,81 @@ module fle_slice_probe (
   localparam logic [2:0] KIND_REPLAY = 3'd1;
   localparam logic [2:0] KIND_PROBE = 3'd2;
 
-  logic [127:0] key_write_data [4];
-  logic [31:0]  handle_write_data [4];
-  logic [127:0] key_read_data [4];
-  logic [31:0]  handle_read_data [4];
-  logic [3:0]   slot_match;
-  logic [3:0]   slot_valid;
   logic [11:0]  fold;
   logic         s1_dir;
   logic [15:0]  s1_tag;
   logic [7:0]   s1_bucket0;
   logic [7:0]   s1_bucket1;
   logic         s1_alloc;
-  logic [31:0]  s2_handle_word [4];
   logic [23:0]  s2_outcome_handle;
   logic [7:0]   s2_outcome_status;
-  logic [111:0] s2_victim_key;
-  logic [31:0]  s2_victim_handle_word;
-  logic [31:0]  hit_word;
-  logic         victim_clock;
+  logic         victim_capture;
+  logic         s2_victim_way;
 
-  // KEY AND HANDLE MACROS
-  // Slot k is way k/2, slot k%2. Way 0 is addressed by bucket 0 and way 1 by bucket 1.
-  for (genvar k = 0; k < 4; k++) begin : gen_slot
-    logic [7:0] address;
-    logic [7:0] record_alt;
+  // WAY LANES
+  logic [111:0] victim_key [2];
+  logic [7:0]   victim_alt [2];
+  logic [31:0]  victim_handle [2];
+  logic [1:0]   way_match [2];
+  logic [1:0]   way_slot_valid [2];
+  logic [29:0]  way_hit_word [2];
+  logic [29:0]  hit_word;
 
-    assign address = (k < 2) ? issue_bucket0 : issue_bucket1;
-    assign record_alt = (k < 2) ? install_record_alt0 : install_record_alt1;
+  assign victim_capture = s1_valid && (s1_kind == KIND_PROBE);
 
-    always_comb begin
-      if (install_victim_target[k]) begin
-        key_write_data[k] = {7'd0, 1'b1, install_victim_alt, s2_victim_key};
-        handle_write_data[k] = s2_victim_handle_word;
-      end else if (install_record_valid) begin
-        key_write_data[k] = {7'd0, 1'b1, record_alt, issue_key};
-        handle_write_data[k] = {2'd0, install_record_flags, install_record_handle};
-      end else begin
-        key_write_data[k] = '0;
-        handle_write_data[k] = '0;
-      end
-    end
+  // Slot k is way k/2, slot k%2. Way 0 is addressed by bucket 0 and way 1 by bucket 1. Each way
+  // writes the victim of the other, so the victim registers are the only data between the lanes.
+  fle_slice_way u_way0 (
+    .clk            (clk),
+    .test_enable    (test_enable),
+    .address        (issue_bucket0),
+    .read           (issue_read),
+    .key_write      (issue_key_write[1:0]),
+    .handle_write   (issue_handle_write[1:0]),
+    .key            (issue_key),
+    .record_valid   (install_record_valid),
+    .record_alt     (install_record_alt0),
+    .record_handle  (install_record_handle),
+    .record_flags   (install_record_flags),
+    .victim_capture (victim_capture),
+    .victim_slot    (victim_pointer[0]),
+    .victim_key     (victim_key[0]),
+    .victim_alt     (victim_alt[0]),
+    .victim_handle  (victim_handle[0]),
+    .moved_target   (install_victim_target[1:0]),
+    .moved_key      (victim_key[1]),
+    .moved_alt      (install_victim_alt),
+    .moved_handle   (victim_handle[1]),
+    .match          (way_match[0]),
+    .slot_valid     (way_slot_valid[0]),
+    .hit_word       (way_hit_word[0])
+  );
 
-    fle_sram_256x128 u_key (
-      .clk   (clk),
-      .ce    (issue_read || issue_key_write[k]),
-      .we    (issue_key_write[k]),
-      .addr  (address),
-      .wdata (key_write_data[k]),
-      .rdata (key_read_data[k])
-    );
-
-    fle_sram_256x32 u_handle (
-      .clk   (clk),
-      .ce    (issue_read || issue_handle_write[k]),
-      .we    (issue_handle_write[k]),
-      .addr  (address),
-      .wdata (handle_write_data[k]),
-      .rdata (handle_read_data[k])
-    );
-
-    // COMPARE AFTER THE READ
-    assign slot_valid[k] = key_read_data[k][120];
-    assign slot_match[k] = slot_valid[k] && (key_read_data[k][111:0] == s1_key);
-  end
+  fle_slice_way u_way1 (
+    .clk            (clk),
+    .test_enable    (test_enable),
+    .address        (issue_bucket1),
+    .read           (issue_read),
+    .key_write      (issue_key_write[3:2]),
+    .handle_write   (issue_handle_write[3:2]),
+    .key            (issue_key),
+    .record_valid   (install_record_valid),
+    .record_alt     (install_record_alt1),
+    .record_handle  (install_record_handle),
+    .record_flags   (install_record_flags),
+    .victim_capture (victim_capture),
+    .victim_slot    (victim_pointer[0]),
+    .victim_key     (victim_key[1]),
+    .victim_alt     (victim_alt[1]),
+    .victim_handle  (victim_handle[1]),
+    .moved_target   (install_victim_target[3:2]),
+    .moved_key      (victim_key[0]),
+    .moved_alt      (install_victim_alt),
+    .moved_handle   (victim_handle[0]),
+    .match          (way_match[1]),
+    .slot_valid     (way_slot_valid[1]),
+    .hit_word       (way_hit_word[1])
+  );
 
   // STAGE 1 REGISTERS
   always_ff @(posedge clk) begin
@@ -170,13 +181,8 @@ module fle_slice_probe (
     s2_bucket1 <= s1_bucket1;
     s2_fold <= fold;
     s2_entry <= s1_entry;
-    s2_match <= slot_match;
-    s2_slot_valid <= slot_valid;
     s2_outcome_handle <= s1_outcome_handle;
     s2_outcome_status <= s1_outcome_status;
-    for (int k = 0; k < 4; k++) begin
-      s2_handle_word[k] <= handle_read_data[k];
-    end
     if ((s1_kind == KIND_REPLAY) && !s1_alloc) begin
       s2_dir <= park_read_dir;
       s2_tag <= park_read_tag;
@@ -186,30 +192,21 @@ module fle_slice_probe (
     end
   end
 
-  // VICTIM CAPTURE
-  // Loaded only by an install probe and held until the next one, so the install unit can write the victim from it.
-  fle_clock_gate u_victim_gate (
-    .clk         (clk),
-    .enable      (s1_valid && (s1_kind == KIND_PROBE)),
-    .test_enable (test_enable),
-    .gated_clk   (victim_clock)
-  );
-
-  always_ff @(posedge victim_clock) begin
-    s2_victim_key <= key_read_data[victim_pointer][111:0];
-    s2_victim_alt <= key_read_data[victim_pointer][119:112];
-    s2_victim_handle_word <= handle_read_data[victim_pointer];
-  end
-
-  // HIT SELECT
-  always_comb begin
-    hit_word = '0;
-    for (int k = 0; k < 4; k++) begin
-      hit_word = hit_word | (s2_handle_word[k] & {32{s2_match[k]}});
+  // VICTIM WAY
+  // The install unit moves its victim pointer on before it uses the victim, so the way is kept here.
+  always_ff @(posedge clk) begin
+    if (victim_capture) begin
+      s2_victim_way <= victim_pointer[1];
     end
   end
 
+  assign s2_victim_alt = s2_victim_way ? victim_alt[1] : victim_alt[0];
+
+  // HIT SELECT
+  assign s2_match = {way_match[1], way_match[0]};
+  assign s2_slot_valid = {way_slot_valid[1], way_slot_valid[0]};
   assign s2_hit = (s2_match != 4'd0);
+  assign hit_word = way_hit_word[0] | way_hit_word[1];
   assign s2_result_handle = (s2_kind == KIND_REPLAY) ? s2_outcome_handle : hit_word[23:0];
   assign s2_result_status = (s2_kind == KIND_REPLAY) ? s2_outcome_status : {hit_word[29:24], 2'd0};
 
