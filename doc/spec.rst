@@ -86,7 +86,7 @@ edge register                                                   level
 3    channel stage                                              top
 4    slice input FIFO                                           slice
 5    SRAM address and enable, captured by the eight macros      slice
-6    match vector and four handle words                         slice
+6    match bits and one handle word per way                     slice
 7    hit select, miss-status compare and allocate, result queue slice
 8    channel stage toward the east strip                        top
 9    result queue and 4:1 arbiter                               top
@@ -205,13 +205,16 @@ and the lookups behind them wait, so commands and lookups keep FIFO order.
 Probe pipeline
 ~~~~~~~~~~~~~~
 
-At edge 5 the four key macros and four handle macros capture their address
-(way 0 at bucket 0, way 1 at bucket 1). At edge 6 four 112-bit compares of
-the key with the valid key words give the match vector, which is registered
-with the four handle words, because the macros hold their read data for
-one cycle only. At edge 7 the hit is selected, the miss-status table is
-searched and, on a miss with no match, allocated. Every operation keeps its
-key, direction, tag and buckets in its pipeline registers.
+Each way is one lane module with its two key macros, two handle macros,
+its own copy of the key, the two compares, the hit select and the victim
+register. At edge 5 the macros capture their address (way 0 at bucket 0,
+way 1 at bucket 1) and each lane registers the key from the same bus that
+carries the write data. At edge 6 each lane compares its copy with its two
+valid key words and registers the two match bits with one selected handle
+word, because the macros hold their read data for one cycle only. At edge
+7 the two ways' words are combined, the miss-status table is searched and,
+on a miss with no match, allocated. Every operation keeps its key,
+direction, tag and buckets in its pipeline registers.
 
 A table write uses the same stage as a read: all macros that the operation
 writes are written at edge 5, and a lookup in the same cycle is not
@@ -296,8 +299,9 @@ maintenance command at a time:
    An install probe reads both buckets. A slot that already holds the key
    is overwritten first. Otherwise a free slot is taken in the order
    way 0 slot 0, way 0 slot 1, way 1 slot 0, way 1 slot 1. With none free,
-   one victim is chosen by a rotating pointer over the four slots, and a
-   victim probe reads the victim's alternate bucket in the other way. If
+   one victim is chosen by a rotating pointer over the four slots and held
+   in its way's victim register, and a victim probe reads the victim's
+   alternate bucket in the other way. If
    that has a free slot, the record overwrites the victim and the victim is
    written to the free slot in the same cycle. Otherwise the victim is
    dropped. The record then stays in DRAM, and a later lookup fetches it
