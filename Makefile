@@ -16,6 +16,8 @@ SYNTH_DIR = build/synth
 -include flow/layout.mk
 SLICE_PROOF_NETLIST ?= $(SYNTH_DIR)/fle_slice.v
 include tools/tools.mk
+include tools/checks_tools.mk
+include scripts/checks.mk
 
 # SYNTHESIS
 .PHONY: all synth synth-slice synth-top synth-flat

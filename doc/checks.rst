@@ -1,0 +1,157 @@
+Project checks
+==============
+
+The sign-off command judges function, equivalence, crossings, timing per level, port
+budgets, electrical rules, layout, power and the decks. The checks here cover what it does
+not measure: the scan chains, a four-state reset run, the SLVT share, the slice's
+utilization, the clocks at the port registers and timing across the hierarchy. They are
+make targets in ``scripts/checks.mk``. The simulator and the router are called through the
+variables of ``tools/checks_tools.mk``, on at most four threads, and every run is bounded by
+``CHECK_TIMEOUT`` (3600 s). Scratch files go to ``build/checks/``.
+
+Each check exits non-zero with a line that starts with ``FAIL`` or an error of the
+testbench when its figure is over the limit, when an input is missing or cannot be read,
+or when the tool crashes or times out. A simulation passes only when its log holds the
+testbench's own closing line, so a run that stops early fails. Each check has a
+``-bad`` target that runs it on a bad input from ``tests/cases`` and passes only when the
+check fails with its own message.
+
+========================= =========================================== ==============================
+target                    checks                                      limit
+========================= =========================================== ==============================
+``check-reset``           control outputs of the RTL after reset      never X or Z
+``check-reset-netlist``   the same on the latest netlists             never X or Z
+``check-scan``            shift through every chain, slice and top    length and polarity exact
+``check-slvt``            SLVT cells over all standard cells          28% at every level (aim 15%)
+``check-utilization``     slice cell area over its placement rows     the floorplan's band
+``check-clocks``          insertion delay at the port registers       30 ps from the mean
+``check-flat``            setup and hold across both levels           no negative slack
+``checks``                all of the above
+``checks-bad``            every check on its bad input                each must fail
+========================= =========================================== ==============================
+
+The latest layout of a level is ``final.v`` and ``final.def`` where they exist, else the
+placed ``3_place.v`` and ``3_place.def``.
+
+Reset simulation
+----------------
+
+``scripts/reset_sim/reset_tb.sv`` drives ``fle_top`` in four states. Both resets are
+asserted from time 0, for 16 cycles of the core clock and 16 of the ring clock, with every
+input at its idle value (valids low, result and AXI ready high, scan off). From the release
+of both, the testbench checks at every falling edge that these outputs are known:
+
+============================ ==========
+output                       clock
+============================ ==========
+``lk0_ready``, ``lk1_ready`` core
+``rs0_valid``, ``rs1_valid`` core
+``axi_arvalid``              core
+``axi_rready``               core
+``scan_out`` (all 10 bits)   core
+``ring_out_valid``           ring
+============================ ==========
+
+The run then resets the core alone for 16 cycles, and later the ring alone, and goes on
+checking through both. Each phase lasts 3 us (``+phase_ns``), so about 8,000 core and 900
+ring cycles are checked. The RTL run uses ``tb/cells/ICGx2_ASAP7_75t_L.v`` for the clock
+gate. The netlist run takes the latest netlists of both levels, the memory models of
+``models/`` and the kit's cell models (below).
+
+The bad input is ``tests/cases/reset_configured_unreset.patch``, which takes the reset off
+the core's ``configured`` flag. Applied to a copy of the RTL, ``make check-reset-bad`` fails
+with ``axi_rready`` unknown from the first checked cycle.
+
+Left out: the values themselves, which the design's testbench checks (low in reset),
+data outputs, and traffic during the resets.
+
+Scan shift
+----------
+
+``scripts/scan_shift/chains.tcl`` reads the level's ``scan_chains.txt``, whose lines are
+the chain number, the flop's instance name and the parity of inversions up to that flop. It
+fails on a line it cannot read, a chain that the scan settings do not name, a parity that
+does not alternate from 1, a flop listed twice, an SDFH flop of the netlist that is on no
+chain, a chain entry that is no SDFH flop, and a plain flop that is not a synchronizer first
+stage. It then writes the length of the chain behind each ``scan_out`` bit. At the top,
+bits 0 to 3 pass the core chains of the slices and bits 4 to 7 their ring chains, so their
+lengths come from the slice's file.
+
+``scripts/scan_shift/scan_tb.sv`` holds ``scan_en`` high, runs both clocks at 10 ns and
+shifts a random pattern into every chain for the longest chain plus 256 cycles. A chain of
+length L must return each bit unchanged at ``scan_out`` exactly L rising edges after it was
+applied. A chain that returns every bit inverted is reported as such. The top runs with the
+slice netlist in all four copies.
+
+The kit ships RVT models only. ``scripts/cell_models.sh`` renames them for LVT and SLVT in
+``build/checks/cells`` and gives flop and latch outputs 50 ps, so that the zero-delay
+buffers of a clock tree cannot race the data of the next stage. The run is without the
+models' timing checks.
+
+The bad input is ``tests/cases/scan_bypass_flop.tcl``, which writes a copy of the slice
+netlist in which the 100th flop of the core chain is bypassed. ``make check-scan-bad`` fails
+on ``scan_out[0]``, whose bits come one edge early and inverted.
+
+Left out: the order of the flops against the file (only membership and the length are
+checked), capture, and timing of the shift paths, which the sign-off command times.
+
+SLVT share
+----------
+
+``scripts/slvt_share.tcl`` counts the standard cells of a level's DEF by master: taps and
+fill (LEF classes ``CORE WELLTAP`` and ``CORE SPACER``) and macros are left out, and a
+master that ends neither in ``_L`` nor in ``_SL`` fails the check. The limit is the
+specification's 28% of cells at every level, which still holds after an ECO. A0 aims at
+15%. The bad input ``tests/cases/slvt_over_limit.def`` holds 3 SLVT cells of 10.
+
+Utilization
+-----------
+
+``scripts/utilization.tcl`` divides the standard-cell area, taps and fill left out, by the
+area of the placement rows less the macros with their halos and the placement blockages.
+That is the definition in the floorplan document. The band and the halos are read from
+``flow/settings/floorplan.tcl``, so the check follows the floorplan's own target. The top is
+reported without a band. The bad input ``tests/cases/utilization_over_band.def`` fills 79%
+of two short rows.
+
+Clocks at the port registers
+----------------------------
+
+``scripts/clock_report.tcl`` reads the latest database of a level after the clock tree
+(``6_final.odb``, ``5_route.odb`` or ``4_cts.odb``) with the slow and fast libraries, the
+functional SDC at 1.111 ns and propagated clocks. The final database takes its extracted
+SPEF, and earlier ones take wires estimated from placement. A register is a port register
+when a data input reaches it or it reaches a data output; scan ports are idle in this mode,
+and the top's reset pins, which feed synchronizers, are left out. Memories are not counted.
+
+For each clock and corner the report gives the number of port registers, the least and
+greatest insertion delay, their mean, the skew and the register farthest from the mean. A
+clock pin's arrival is taken midway between its early and late arrival. The limit is 5% of
+the period or 30 ps from the mean, and the check takes the smaller of the two, so 30 ps at
+both clocks. When a register's clock pin still hangs on the clock port, the check fails
+with "clock tree not built".
+
+The bad input ``tests/cases/clock_late_register.tcl`` puts four buffers in front of the
+clock pin of the slice's ``idle`` register after the database is read.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` reads the final netlists of both levels, links ``fle_top`` with
+the slice netlist in the four copies, reads the top's SPEF and the slice's SPEF into each
+copy with ``-path``, at the slow and fast corners, and fails when a driver with a load is
+left without parasitics. Drivers of unused outputs have no wire in the SPEF and are left out.
+The copies are linked with their hierarchy kept, because the router reads nets that leave
+an instance by a port only then. Each mode runs in a session of its own with the top's SDC: ``func`` at
+1.111 ns and at 1.156 ns, and ``shift`` at 10 ns. The slices' memories get the same 10%
+derate as in the slice's SDC. The check fails on any negative setup or hold slack at either
+corner.
+
+``check-flat`` needs both final netlists and both SPEF files, and fails on the first one
+missing. ``check-flat-placed`` runs the same script on the placed netlists with ideal clocks
+and no parasitics, which tests its plumbing and gives no timing figure. The bad input
+``tests/cases/flat_empty.spef`` is a SPEF header without nets, which leaves every driver
+unannotated.
+
+Left out: the slices' own SDC exceptions, which the top's SDC does not repeat, and
+crosstalk.

@@ -1,0 +1,186 @@
+# PROJECT CHECKS
+# What the sign-off command does not measure: reset and scan simulations, Vt share,
+# utilization, clocks at the port registers and flat timing. Each check-*-bad target runs a
+# check on a bad input from tests/cases and passes only when the check fails.
+include tools/checks_tools.mk
+
+CHECKS_DIR     = build/checks
+CHECK_TIMEOUT ?= 3600
+LAYOUT_DIR    ?= build/layout
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+RTL_FILES     ?= $(sort $(wildcard rtl/*.sv))
+
+# The latest layout of a level: final, else placed
+latest_layout = $(firstword $(wildcard $(LAYOUT_DIR)/$(1)/final.$(2)) $(LAYOUT_DIR)/$(1)/3_place.$(2))
+
+# $(1) log, $(2) line that the check prints when it fails, $(3) command. Passes only when the
+# command fails with that line, so that a failure of anything else is not taken for it.
+define expect_failure
+	@mkdir -p $(dir $(1))
+	@if $(3) > $(1) 2>&1; then tail -5 $(1); echo "the check passed a bad input, see $(1)"; false; fi
+	@grep -m 5 "$(2)" $(1) || (tail -10 $(1); echo "the check failed, but without '$(2)'"; false)
+	@echo "the check failed the bad input, as it must"
+endef
+
+# $(1) log, $(2) line that a passing run prints
+define require_line
+	@grep -q "$(2)" $(1) || (tail -20 $(1); echo "no '$(2)' in $(1)"; false)
+	@grep -h "$(2)" $(1)
+endef
+
+.PHONY: checks check-reset check-reset-netlist check-reset-bad check-scan check-scan-slice \
+        check-scan-top check-scan-bad check-slvt check-slvt-bad check-utilization \
+        check-utilization-bad check-clocks check-clocks-bad check-flat check-flat-placed \
+        check-flat-bad checks-bad
+checks: check-reset check-reset-netlist check-scan check-slvt check-utilization check-clocks check-flat
+checks-bad: check-reset-bad check-scan-bad check-slvt-bad check-utilization-bad check-clocks-bad \
+            check-flat-bad
+
+# CELL MODELS
+CELL_MODEL_DIR = $(CHECKS_DIR)/cells
+
+$(CELL_MODEL_DIR)/SEQ_L.v: scripts/cell_models.sh
+	scripts/cell_models.sh $(PLATFORM_DIR)/verilog/stdcell $(CELL_MODEL_DIR)
+
+cell_models = $(CELL_MODEL_DIR)/*.v
+
+# RESET
+# $(1) folder, $(2) design files; the run must end with the testbench's own line
+RESET_TB = scripts/reset_sim/reset_tb.sv
+define reset_run
+	@mkdir -p $(1)
+	@printf '%s\n' $(2) $(RESET_TB) > $(1)/files.f
+	timeout $(CHECK_TIMEOUT) $(call check_simulate,$(1)/files.f,reset_tb) $(3) > $(1)/sim.log 2>&1 \
+	  || (grep -m 20 "ERROR\|error" $(1)/sim.log; tail -5 $(1)/sim.log; false)
+	$(call require_line,$(1)/sim.log,reset check passed)
+endef
+
+check-reset:
+	$(call reset_run,$(CHECKS_DIR)/reset_rtl,$(RTL_FILES) $(wildcard models/*.v) tb/cells/ICGx2_ASAP7_75t_L.v)
+
+check-reset-netlist: $(CELL_MODEL_DIR)/SEQ_L.v
+	$(call reset_run,$(CHECKS_DIR)/reset_netlist,$(cell_models) $(wildcard models/*.v) \
+	  $(call latest_layout,fle_slice,v) $(call latest_layout,fle_top,v),$(CHECK_NETLIST_OPTIONS))
+
+RESET_BAD_DIR = $(CHECKS_DIR)/reset_bad
+check-reset-bad:
+	@rm -rf $(RESET_BAD_DIR) && mkdir -p $(RESET_BAD_DIR)
+	cp -r rtl $(RESET_BAD_DIR)/rtl
+	patch -s -d $(RESET_BAD_DIR) -p1 < tests/cases/reset_configured_unreset.patch
+	@printf '%s\n' $(addprefix $(RESET_BAD_DIR)/,$(RTL_FILES)) $(wildcard models/*.v) \
+	  tb/cells/ICGx2_ASAP7_75t_L.v $(RESET_TB) > $(RESET_BAD_DIR)/files.f
+	$(call expect_failure,$(RESET_BAD_DIR)/sim.log,reset check,timeout $(CHECK_TIMEOUT) $(call check_simulate,$(RESET_BAD_DIR)/files.f,reset_tb))
+
+# SCAN SHIFT
+# $(1) folder, $(2) level, $(3) netlists, $(4) chain file, $(5) netlist of the level,
+# $(6) slice chain file
+define scan_prepare
+	@mkdir -p $(1)
+	tclsh scripts/scan_shift/chains.tcl $(2) $(5) $(4) $(1)/scan_chains_pkg.sv $(6)
+	@printf '%s\n' $(1)/scan_chains_pkg.sv $(cell_models) $(wildcard models/*.v) $(3) \
+	  scripts/scan_shift/dut_$(subst fle_,,$(2)).sv scripts/scan_shift/scan_tb.sv > $(1)/files.f
+endef
+
+scan_simulate = timeout $(CHECK_TIMEOUT) $(call check_simulate,$(1)/files.f,scan_tb) $(CHECK_NETLIST_OPTIONS)
+
+define scan_run
+	$(call scan_prepare,$(CHECKS_DIR)/scan/$(1),$(1),$(2),$(3),$(4),$(5))
+	$(call scan_simulate,$(CHECKS_DIR)/scan/$(1)) > $(CHECKS_DIR)/scan/$(1)/sim.log 2>&1 \
+	  || (grep -m 20 "ERROR\|error" $(CHECKS_DIR)/scan/$(1)/sim.log; tail -5 $(CHECKS_DIR)/scan/$(1)/sim.log; false)
+	@grep -h "^scan_out" $(CHECKS_DIR)/scan/$(1)/sim.log
+	$(call require_line,$(CHECKS_DIR)/scan/$(1)/sim.log,scan shift check passed)
+endef
+
+SLICE_SCAN_NETLIST ?= $(call latest_layout,fle_slice,v)
+TOP_SCAN_NETLIST   ?= $(call latest_layout,fle_top,v)
+
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice: $(CELL_MODEL_DIR)/SEQ_L.v
+	$(call scan_run,fle_slice,$(SLICE_SCAN_NETLIST),$(LAYOUT_DIR)/fle_slice/scan_chains.txt,$(SLICE_SCAN_NETLIST))
+
+check-scan-top: $(CELL_MODEL_DIR)/SEQ_L.v
+	$(call scan_run,fle_top,$(SLICE_SCAN_NETLIST) $(TOP_SCAN_NETLIST),$(LAYOUT_DIR)/fle_top/scan_chains.txt,$(TOP_SCAN_NETLIST),$(LAYOUT_DIR)/fle_slice/scan_chains.txt)
+
+# One link of the slice's core chain is cut: the 100th flop is bypassed.
+SCAN_BAD_DIR = $(CHECKS_DIR)/scan_bad
+check-scan-bad: $(CELL_MODEL_DIR)/SEQ_L.v
+	@mkdir -p $(SCAN_BAD_DIR)
+	tclsh tests/cases/scan_bypass_flop.tcl $(SLICE_SCAN_NETLIST) $(LAYOUT_DIR)/fle_slice/scan_chains.txt 0 100 \
+	  $(SCAN_BAD_DIR)/fle_slice.v
+	$(call scan_prepare,$(SCAN_BAD_DIR),fle_slice,$(SCAN_BAD_DIR)/fle_slice.v,$(LAYOUT_DIR)/fle_slice/scan_chains.txt,$(SCAN_BAD_DIR)/fle_slice.v)
+	$(call expect_failure,$(SCAN_BAD_DIR)/sim.log,scan shift: scan_out,$(call scan_simulate,$(SCAN_BAD_DIR)))
+
+# SLVT SHARE AND UTILIZATION
+KIT_LEF_DIR = $(PLATFORM_DIR)/lef
+CELL_LEFS   = $(foreach vt,L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SLICE_LEFS  = $(CELL_LEFS) $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x28,$(KIT_LEF_DIR)/$(macro).lef)
+TOP_LEFS    = $(CELL_LEFS) $(KIT_LEF_DIR)/fakeram7_64x256.lef $(LAYOUT_DIR)/fle_slice/fle_slice.lef
+
+check-slvt:
+	tclsh scripts/slvt_share.tcl fle_slice $(call latest_layout,fle_slice,def) $(SLICE_LEFS)
+	tclsh scripts/slvt_share.tcl fle_top $(call latest_layout,fle_top,def) $(TOP_LEFS)
+
+check-slvt-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,$(CHECKS_DIR)/slvt_bad.log,FAIL slvt share,tclsh scripts/slvt_share.tcl fle_slice tests/cases/slvt_over_limit.def $(CELL_LEFS))
+
+check-utilization:
+	tclsh scripts/utilization.tcl fle_slice $(call latest_layout,fle_slice,def) $(SLICE_LEFS)
+	tclsh scripts/utilization.tcl fle_top $(call latest_layout,fle_top,def) $(TOP_LEFS)
+
+check-utilization-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,$(CHECKS_DIR)/utilization_bad.log,FAIL utilization,tclsh scripts/utilization.tcl fle_slice tests/cases/utilization_over_band.def $(CELL_LEFS))
+
+# CLOCKS AT THE PORT REGISTERS
+# The latest database of a level after the clock tree; the placed one shows that the tree is
+# missing.
+latest_database = $(firstword $(foreach stage,6_final 5_route 4_cts 3_place,$(wildcard $(LAYOUT_DIR)/$(1)/$(stage).odb)))
+
+# $(1) level, $(2) database, $(3) log
+define clock_run
+	@mkdir -p $(CHECKS_DIR)/clocks
+	LEVEL=$(1) DATABASE=$(2) SLICE_DIR=$(LAYOUT_DIR)/fle_slice \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_ROUTER) scripts/clock_report.tcl > $(3) 2>&1 || (tail -20 $(3); false)
+	$(call require_line,$(3),^PASS clocks)
+endef
+
+check-clocks:
+	$(call clock_run,fle_slice,$(call latest_database,fle_slice),$(CHECKS_DIR)/clocks/fle_slice.log)
+	$(call clock_run,fle_top,$(call latest_database,fle_top),$(CHECKS_DIR)/clocks/fle_top.log)
+
+check-clocks-bad:
+	$(call expect_failure,$(CHECKS_DIR)/clocks_bad.log,FAIL clocks,LEVEL=fle_slice DATABASE=$(call latest_database,fle_slice) \
+	  EDIT=tests/cases/clock_late_register.tcl timeout $(CHECK_TIMEOUT) $(CHECK_ROUTER) scripts/clock_report.tcl)
+
+# FLAT TIMING
+# Final netlists with each copy's parasitics, one session per mode. check-flat-placed runs the
+# same script on the placed netlists without parasitics, which tests its plumbing and nothing
+# more.
+FLAT_MODES = func:1111 func:1156 shift:10000
+
+# $(1) slice netlist, $(2) top netlist, $(3) spef or none, $(4) slice SPEF, $(5) top SPEF, $(6) log folder
+define flat_run
+	@mkdir -p $(6)
+	@for run in $(FLAT_MODES); do \
+	  mode=$${run%%:*}; period=$${run##*:}; log=$(6)/$${mode}_$${period}.log; \
+	  MODE=$$mode CORE_PERIOD=$$period SLICE_NETLIST=$(1) TOP_NETLIST=$(2) PARASITICS=$(3) \
+	    SLICE_SPEF=$(4) TOP_SPEF=$(5) timeout $(CHECK_TIMEOUT) $(CHECK_ROUTER) scripts/flat_timing.tcl > $$log 2>&1; \
+	  grep -h "^flat \|^FAIL\|^PASS" $$log || tail -20 $$log; \
+	done
+	@! grep -L "^PASS flat timing" $(6)/*.log | grep . || (echo "flat timing failed"; false)
+endef
+
+check-flat:
+	$(call flat_run,$(LAYOUT_DIR)/fle_slice/final.v,$(LAYOUT_DIR)/fle_top/final.v,spef,$(LAYOUT_DIR)/fle_slice/final.spef,$(LAYOUT_DIR)/fle_top/final.spef,$(CHECKS_DIR)/flat/final)
+
+check-flat-placed:
+	$(call flat_run,$(LAYOUT_DIR)/fle_slice/3_place.v,$(LAYOUT_DIR)/fle_top/3_place.v,none,,,$(CHECKS_DIR)/flat/placed)
+
+# SPEF files that describe one net alone must stop the run.
+check-flat-bad:
+	$(call expect_failure,$(CHECKS_DIR)/flat_bad.log,FAIL flat timing,MODE=func CORE_PERIOD=1111 \
+	  SLICE_NETLIST=$(LAYOUT_DIR)/fle_slice/3_place.v TOP_NETLIST=$(LAYOUT_DIR)/fle_top/3_place.v PARASITICS=spef \
+	  SLICE_SPEF=tests/cases/flat_one_net.spef TOP_SPEF=tests/cases/flat_one_net.spef \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_ROUTER) scripts/flat_timing.tcl)
