@@ -69,7 +69,9 @@ port                dir width description
 ``ring_out_valid``  out 1     register output
 ``ring_out_data``   out 16    register output
 ``core_clk``        in  1     1.111 ns
-``core_rst_n``      in  1     asynchronous, active low, at least 8 cycles
+``core_rst_n``      in  1     asynchronous, active low, at least 8 cycles;
+                              at power-up released after ``ring_rst_n``
+                              has been low for 8 ``ring_clk`` cycles
 ``ring_clk``        in  1     10 ns, asynchronous to ``core_clk``
 ``ring_rst_n``      in  1     asynchronous, active low, at least 8 cycles
 ``scan_en``         in  1     low in functional mode
@@ -256,21 +258,21 @@ it is busy may observe the table before or after it.
 Outcomes where requests meet
 ----------------------------
 
-=================================================== ==============================================================
-case                                                outcome
-=================================================== ==============================================================
-two lookups to one slice in one cycle               both are served; which goes first is free
-two lookups of one key on one port, back to back    the second merges with the first's miss; results in order
-lookups of a key while its miss is pending          each parks; all get the fetch's outcome, in arrival order
-the same key on both ports while its miss is pending both park behind one fetch; order between the ports is free
-an install against a lookup of the same bucket      the lookup sees the bucket before or after the write, never a mix
-two installs on one bucket                          installs in one slice are serialised; order between them is free
-a victim move against a lookup of the victim        the lookup finds the victim in exactly one place, or misses and fetches it
-invalidate or flush against a pending fetch         the waiting lookups are answered; the record is not installed
-a ring write of the set while COMMIT is busy        answered and ignored, so the commit copies the set as it was
-a commit against a core reset                       the core loads the ring set after the reset; the commit completes or is refused
-a lookup in the first cycle after a core reset ends not accepted: ``lk*_ready`` stays low until the set has been loaded
-a ring flit in the first cycle after a ring reset   discarded; flits are taken from the third ``ring_clk`` edge
-AXI read data in the first cycle after a core reset not accepted: ``axi_rready`` is low until the core runs
-read data for an ID with no pending fetch           accepted, dropped and counted in STRAY_COUNT
-=================================================== ==============================================================
+===================================================== ==============================================================
+case                                                  outcome
+===================================================== ==============================================================
+two lookups to one slice in one cycle                 both are served; which goes first is free
+two lookups of one key on one port, back to back      the second merges with the first's miss; results in order
+lookups of a key while its miss is pending            each parks; all get the fetch's outcome, in arrival order
+the same key on both ports while its miss is pending  both park behind one fetch; order between the ports is free
+an install against a lookup of the same bucket        the lookup sees the bucket before or after the write, never a mix
+two installs on one bucket                            installs in one slice are serialised; order between them is free
+a victim move against a lookup of the victim          the lookup finds the victim in exactly one place, or misses and fetches it
+invalidate or flush against a pending fetch           the waiting lookups are answered; the record is not installed
+a ring write of the set while COMMIT is busy          answered and ignored, so the commit copies the set as it was
+a commit against a core reset                         the core loads the ring set after the reset; the commit completes or is refused
+a lookup in the first cycle after a core reset ends   not accepted: ``lk*_ready`` stays low until the set has been loaded
+a ring flit in the first cycle after a ring reset     discarded; flits are taken from the third ``ring_clk`` edge
+AXI read data in the first cycle after a core reset   not accepted: ``axi_rready`` is low until the core runs
+read data for an ID with no pending fetch             accepted, dropped and counted in STRAY_COUNT
+===================================================== ==============================================================

@@ -20,12 +20,12 @@ them, with its floorplan, clocking and sizes.
 Levels
 ------
 
-========== ============ ================================
-level      module       instances
-========== ============ ================================
-top        ``fle_top``  1
+========== ============= ================================
+level      module        instances
+========== ============= ================================
+top        ``fle_top``   1
 slice      ``fle_slice`` ``u_slice0`` to ``u_slice3``
-========== ============ ================================
+========== ============= ================================
 
 The slice is hardened once and placed four times. Its RTL stays in the
 top's file list, and it is instantiated without parameter overrides.
@@ -50,6 +50,12 @@ flop has an asynchronous reset. The clock must run while a reset is held.
 The top registers the synchronized core reset once more and distributes
 it to the slices, which pipeline it through two more flops. A reset pin
 must be held low for at least 8 cycles of its clock.
+
+At power-up the ring domain's flops hold random values until its reset has
+acted, and the core reads the ring's handshake as soon as it leaves reset.
+So ``core_rst_n`` must rise only after ``ring_rst_n`` has been low for at
+least 8 ``ring_clk`` cycles with both clocks running. A later reset of
+either domain alone has no such rule.
 
 Modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, both
 clocks at 10 ns).
