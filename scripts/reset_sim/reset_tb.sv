@@ -152,8 +152,11 @@ module reset_tb;
     void'($value$plusargs("phase_ns=%d", phase_ns));
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
 
+    // Power-up order of the specification: the core leaves reset only after
+    // the ring reset has been low for RESET_CYCLES ring cycles.
     fork
       begin
+        repeat (RESET_CYCLES) @(negedge ring_clk);
         repeat (core_reset_cycles) @(negedge core_clk);
         core_rst_n = 1'b1;
       end
