@@ -4,6 +4,10 @@ ROUTER      = laypnr -exit -threads 8
 SIMULATOR   = poppy sim
 EQUIVALENCE = eqcheck
 
+# CLOCK TREE
+# The router's tree builder spends skew on timing unless it is bounded.
+CLOCK_TREE_OPTIONS = -max_skew 25
+
 # KIT
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR   = $(PLATFORM_DIR)/lib/NLDM
