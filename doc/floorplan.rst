@@ -16,71 +16,153 @@ Arrangement
 ~~~~~~~~~~~
 
 Seen in R0, the pins are on the west edge and the band along it holds the
-miss-status table, install unit, issue FIFO, result queues, ring node and the park
-macro. Each way has a lane between its two key macros, whose pin edges face the
-lane. The handle macros stand below their key macros with the same pin edge. The
-two inner key macros stand back to back, so that their pins face away from each
-other.
+miss-status table, install unit, issue FIFO, result queues, ring node, the
+stage registers of the probe and the park macro. Each way (``u_probe.u_way0``
+and ``u_probe.u_way1``) has a lane between its two key macros, whose pin edges
+face the lane, and holds there its key copy, compares, hit select and victim
+register. The handle macros stand below their key macros with the same pin
+edge, so each lane continues between the two handle macros of its way. The
+two inner key macros stand back to back, so that their pins face away from
+each other.
 
 ===================== ================ ======= ===================== =============
 instance (slot k)     macro            orient  lower left (um)       pins face
 ===================== ================ ======= ===================== =============
-key, slot 0 (way 0)   fakeram_256x128  MY      (37.368, 61.020)      lane 0
-key, slot 1 (way 0)   fakeram_256x128  R0      (67.068, 61.020)      lane 0
-key, slot 2 (way 1)   fakeram_256x128  MY      (83.808, 61.020)      lane 1
-key, slot 3 (way 1)   fakeram_256x128  R0      (113.508, 61.020)     lane 1
-handle, slot 0        fakeram7_256x32  MY      (45.738, 0.540)       lane 0
-handle, slot 1        fakeram7_256x32  R0      (67.068, 0.540)       lane 0
-handle, slot 2        fakeram7_256x32  MY      (92.178, 0.540)       lane 1
-handle, slot 3        fakeram7_256x32  R0      (113.508, 0.540)      lane 1
-park store            fakeram7_64x28   R0      (20.574, 139.050)     band
+key, way 0 slot 0     fakeram_256x128  MY      (50.598, 62.64)       lane 0
+key, way 0 slot 1     fakeram_256x128  R0      (85.698, 62.64)       lane 0
+key, way 1 slot 0     fakeram_256x128  MY      (102.654, 62.64)      lane 1
+key, way 1 slot 1     fakeram_256x128  R0      (137.754, 62.64)      lane 1
+handle, way 0 slot 0  fakeram7_256x32  MY      (58.968, 2.16)        lane 0
+handle, way 0 slot 1  fakeram7_256x32  R0      (85.698, 2.16)        lane 0
+handle, way 1 slot 0  fakeram7_256x32  MY      (111.024, 2.16)       lane 1
+handle, way 1 slot 1  fakeram7_256x32  R0      (137.754, 2.16)       lane 1
+park store            fakeram7_64x28   R0      (33.804, 140.40)      band
 ===================== ================ ======= ===================== =============
 
-Slot k is way k/2, slot k%2 in the probe unit. The scripts find the macros by
-master and take them in order of their instance names, which runs in slot order.
-Every macro sits on the site and row grid. The key macros are flush with the core's
-north and east edges and the handle macros with its south edge, because row pieces
-shorter than 14 um beside a macro get no tap from the tap inserter. The scripts
-still check every row for a tap and add one where it is missing.
+The scripts find the macros by master and take them in order of their
+instance names, which runs in this order. The key macros are flush with the
+core's east edge, and the key and handle rows stand as close to the core's
+north and south edges as the grid below allows.
+
+Every macro sits on the site grid and on a 2.16 um grid in y. The fakeram
+signal pins are on M4, 0.012 um above a multiple of 0.048 um from the macro's
+origin, and the M4 tracks run at 0.048 um from 0.012 um. A pin off its track
+has no access point for the router, so the macro's origin must be a multiple
+of 0.048 um, and on the row grid (0.27 um from 0.54 um) that is every 2.16 um.
+The two inner key macros stand 0.216 um apart, because their M4 supply bars
+reach their edges and break the M4 spacing rule at 0.02 um.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+The placer is guided by inclusive regions, found from the macro instances and
+the cells' hierarchical names. They guide global placement only and are
+released before legalization and repair.
+
+======================= =========================================== ============================================
+region                  cells                                       boxes
+======================= =========================================== ============================================
+``band_interface``      band cells on a net (16 pins at most) with  band, 18 um above and below the channel
+                        a way cell
+``way0_interface``,     way cells on such a net with the band or    lower 18 um of the lane, upper 18 um of the
+``way1_interface``      the other way                               lane's continuation between the handles
+``band``                every other cell outside the ways           band, and under the first key macro west of
+                                                                    its handle macro
+``way0``, ``way1``      every other cell of the way                 the way's lane and its continuation
+======================= =========================================== ============================================
+
+The interface regions keep the nets that cross the key macros at the height
+of the channel. Without them the placer, which sees only the nets' boxes,
+put connected cells at the same height on both sides of a macro, and the
+router then took those nets over the far ends of the key macros through the
+die margin (runs/slice-place-04.rst).
+
+The rows under the two back-to-back key macros, east of their handle macros'
+pair, and those east of the last handle macro are removed. They can be
+reached only through the channel, and repair put its buffers there, halfway
+along the nets that cross the slice.
 
 Height
 ~~~~~~
 
-The height follows from the macros and the routing channel between them:
+The height follows from the macros, the channel and the 2.16 um grid:
 
-* key macro 84.0 um, handle macro 42.0 um;
-* routing channel 18.48 um, from the handle row's top to the key row's bottom row
-  boundary;
+* handle row at 2.16 um, 42.0 um tall, so 1.62 um of rows lie below it;
+* routing channel 18.48 um, from the handle row's top to the key row's bottom;
+* key row 84.0 um, with 0.78 um to the core's top edge;
 * 0.54 um between core and die at both edges.
 
-That gives a core of 536 rows (144.72 um) and a die 145.8 um tall. The channel
-exists because M2 and M4 are the slice's only horizontal layers and both are
-blocked over the macros.
+That gives a core of 544 rows (146.88 um) and a die 147.96 um tall, 2.16 um
+more than the plan's 145.8 um, which is the price of the track grid at an
+unchanged channel. The channel exists because M2 and M4 are the slice's only
+horizontal layers and both are blocked over the macros.
+
+The channel is sized from the nets that cross it. On the placed slice we count
+the nets whose pins lie on both sides of a vertical line:
+
+================================================ ========
+cut                                              nets
+================================================ ========
+band edge, through the first key macro           310
+between the lanes, through the inner key macros  523
+================================================ ========
+
+The router counts 19 horizontal tracks per 0.57 um gcell in the channel, 33
+per um, after it keeps back 30% of M2 (which also carries a rail per row) and
+10% of M4. The 523 nets between the lanes need 15.8 um, and the 18.48 um
+channel leaves 17% for detours and for the wires of the cells placed in it.
 
 Width
 ~~~~~
 
-The width is set so that standard cells fill 53% of the placement rows, which cover
-the core less the macros, their halos and the routing channel. The cell area is
-taken after the scan swap, before taps, buffers and the clock tree.
+The width is the band plus four key macros, two lanes and the gap between the
+inner key macros. The band and the lanes are sized separately, because the
+lanes are set by the routing of the ways and the band by the area of its units.
 
 ======================================== ===============
 item                                     value
 ======================================== ===============
-cells of the first synthesis             22,142
-registers                                7,306
-cell area after the scan swap            4,328 um2
-rows needed at 53%                       8,166 um2
+cells of the synthesis                   22,640
+registers                                7,654
+cell area after the scan swap            4,458 um2
+band units (all but the ways)            4,014 um2
+ways                                     2 x 222 um2
+band rows at 55%                         7,298 um2
+band                                     49.032 um (908 sites)
+lanes                                    2 x 18.36 um
 key macros across                        4 x 16.72 um
-lanes                                    2 x 12.96 um
-core width                               123.228 um (2282 sites)
-band (pin edge to first key macro)       about 30.9 um
-die                                      124.308 x 145.8 um (18,124 um2)
+core width                               153.954 um
+die                                      155.034 x 147.96 um (22,939 um2)
 ======================================== ===============
 
+The band holds its units at 55%, a little above the plan's 53% because the
+band has no macro over its rows but the park store. It takes the full height
+and the rows under the first key macro west of its handle macro (306 um2),
+less the park macro with its halo (119 um2), so 146.88 um x 49.032 um covers
+the 7,298 um2.
+
+The lanes are sized for their vertical wires. Everything that enters or leaves
+a way passes the mouth of its lane on M3 and M5, since the key macros block
+M1 to M4 and M5 over a macro cannot be reached from the lane. The router
+judged three lane widths on the same placement flow:
+
+============ ========================================= =====================
+lane (um)    gcell edges over the kept-back capacity   after the clock tree
+============ ========================================= =====================
+12.96        744, at both lane mouths
+15.12        4                                          5,380 hold buffers,
+                                                        setup +33 ps
+18.36        3                                          3,999 hold buffers,
+                                                        setup +181 ps
+============ ========================================= =====================
+
+We keep 18.36 um. The lanes also take the hold buffers of the memory inputs
+(about 50 ps each), and the narrower lane left little slack after the clock
+tree. The slice is therefore wider than the plan's 53% gives: 38.3% of its
+rows are filled at the floorplan, because the ways need only 444 um2 of the
+lanes and their continuations. The check holds the placed slice to 35% to 48%.
 The width is fixed again at RTL freeze from the last synthesis. The floorplan
-stage prints the row area that the target needs, and the check holds the placed
-slice to 50% to 58%.
+stage prints the row area that the target needs.
 
 Keep-outs
 ~~~~~~~~~
@@ -91,8 +173,8 @@ Keep-outs
   keeps out of it, repair may put buffers there, and its rows stay so that their
   rails join the lane straps to those of the band.
 * No macro comes nearer to the pin edge than a halo.
-* The fakeram pins need about 50 ps of hold at every corner. The lanes, 12.96 um
-  between facing pin edges, leave room for about five hold buffers per input.
+* The fakeram pins need about 50 ps of hold at every corner. The lanes leave room
+  for about five hold buffers per input.
 
 Pins
 ~~~~
@@ -130,9 +212,13 @@ Scan
 ~~~~
 
 Flops are swapped to SDFH of the same drive after the floorplan, and the two
-chains are stitched after the first global placement in serpentine order over
-4.32 um wide vertical stripes. Chain 0 holds the core flops and chain 1 the ring
-flops. The first stages of the synchronizers stay plain flops. SDFH has only QN,
+chains are stitched after the first global placement and again after the clock
+tree. Chain 0 holds the core flops and chain 1 the ring flops. The flops are
+grouped by the net on their clock pin, which after the tree is a leaf of it,
+and the groups are taken in serpentine order over 21.6 um wide vertical stripes
+by their centres, the flops of a group over 4.32 um wide stripes. The chain runs
+east through the groups of the lower half and back west through the upper half,
+so that both its ends lie near the scan ports on the west edge. The first stages of the synchronizers stay plain flops. SDFH has only QN,
 so every stage inverts. A chain of odd length ends in an inverter and one of even
 length in a buffer, so that a full shift returns ``scan_in`` unchanged at
 ``scan_out``. Each flop's place in its chain and its parity are written to
@@ -159,28 +245,44 @@ south       hub                     ``u_slice2`` (MY)       ``u_slice3`` (R0), s
 ============================================ =========================
 item                                         size (um)
 ============================================ =========================
-slice tile                                   124.308 x 145.8
+slice tile                                   155.034 x 147.96
 north and south channel (between facing      11.988
 pin edges)
 row channel                                  11.88
 east strip                                   20.034
 core to die                                  1.08
-die, outer box                               419.094 x 305.64
-notch                                        156.33 x 147.96
-die area                                     104,961 um2
+south row above the core edge                1.08
+die, outer box                               511.272 x 311.04
+notch                                        187.056 x 150.12
+die area                                     130,945 um2
 ============================================ =========================
 
-The widths follow as 2 x 1.08 + 3 x 124.308 + 2 x 11.988 + 20.034 and the height as
-2 x 1.08 + 2 x 145.8 + 11.88. The hub takes the south-west tile and the column
-under the north channel, since ``u_slice2`` turns its back to it. The north channel
-opens at its foot onto the hub's north-east corner. The south channel opens at its
-head onto the notch's inner corner at (262.764, 157.68), where the request and fill
-buses for slices 2 and 3 turn down after running along the row channel. The row
-channel also keeps the supply straps of the two rows apart.
+The widths follow as 2 x 1.08 + 3 x 155.034 + 2 x 11.988 + 20.034 and the height
+as 2 x 1.08 + 1.08 + 2 x 147.96 + 11.88. The slices and the staging macros stand
+on the same 2.16 um grid as the macros inside the slice, so that the slice's M4
+pins land on the top's tracks: the south row starts at 2.16 um and the north row
+at 162.0 um. The hub takes the south-west tile and the column under the north
+channel, since ``u_slice2`` turns its back to it. The north channel opens at its
+foot onto the hub's north-east corner. The south channel opens at its head onto
+the notch's inner corner at (324.216, 160.92), where the request and fill buses
+for slices 2 and 3 turn down after running along the row channel. The row channel
+also keeps the supply straps of the two rows apart.
 
-The two staging macros stand in the hub's south-east corner, 10.8 um from its
-south and east edges, with their pin edges facing a 14.04 um lane (MY at
-(44.928, 11.88), R0 at (92.232, 11.88)).
+The two staging macros stand in the hub's south-east corner, about 10.8 um from
+its south and east edges, with their pin edges facing a 14.04 um lane (MY at
+(75.654, 12.96), R0 at (122.958, 12.96)).
+
+Channel stages
+~~~~~~~~~~~~~~
+
+The registers that face a slice pin are held by inclusive regions during global
+placement, found from the slice instances. Those of slices 0 and 1 (the request
+channel registers, the result channel registers for bits 0 to 95 of each
+direction and their credits) stand at the foot of the north channel, in a box
+that reaches 24 um into the hub, the row channel and the channel itself. Those of
+slices 2 and 3 stand at the head of the south channel below the notch, in a box
+that reaches 24 um along the row channel on both sides and into the channel.
+Each region holds 496 registers.
 
 Pins
 ~~~~
@@ -193,7 +295,7 @@ AXI read master                              hub, south   M5      335
 results                                      east leg     M4      100
 ============================================ ============ ======= ======
 
-The west pins stay below the hub's top (146.88 um) and the south pins west of the
+The west pins stay below the hub's top (150.12 um) and the south pins west of the
 north channel. The pin placer leaves the notch edges empty.
 
 Layers
@@ -231,14 +333,78 @@ each on the nearest strap of its net. SRAMs draw the specification's figures. A
 slice is counted at 80.5 mW: 45.5 mW of SRAMs, 25 mW of logic at placement and
 10 mW allowed for its clock tree.
 
-================================ ========= =========
-grid                             VDD drop  VSS drop
-================================ ========= =========
-M8/M9 1.6 um at 20 um            4.26%     5.95%
-M8/M9 2.0 um at 8 um, chosen     1.37%     1.82%
-chosen, with the top's own cells 2.34%     2.39%
-================================ ========= =========
+======================================== ========= =========
+grid                                     VDD drop  VSS drop
+======================================== ========= =========
+M8/M9 1.6 um at 20 um                    4.26%     5.95%
+M8/M9 2.0 um at 8 um, chosen             1.37%     1.82%
+chosen, with the top's own cells         2.34%     2.39%
+chosen, outline of the 155 um slices     1.08%     1.62%
+======================================== ========= =========
+
+The last row is the outline that follows from the routed slice, with the slices
+and staging macros drawing their power and the top's cells not yet placed. It
+has 88 VDD and 68 VSS feed points inside the L, against 68 and 54 before.
 
 The top's share is 2.5% of the rail. The 40 um feed pitch is kept and the mesh
 carries the spread. The drop with the top's cells is worst in the ingress hash
 logic of the hub. It uses the analysis tool's default activity, not the workload's.
+
+Implementation
+--------------
+
+Both levels run the same stages after placement. Each stage saves its database
+in ``build/layout/<level>/`` and reads only the one before it.
+
+Placement
+~~~~~~~~~
+
+* Every switching port gets a buffer of its own, then design repair runs.
+* ``scan_en`` is left free up to design repair, which builds its buffer tree,
+  and is held low for setup repair. With it free, the scan ports would be timed
+  against the core period, which only the 10 ns shift mode applies to.
+* Setup is repaired at placement with 10 ps kept in hand for the routes.
+* Congestion is judged by the global router with the same share of tracks kept
+  back as at routing: 30% of M2, 25% of M3 and 10% of M4 to M7. The cells' pins
+  are reached on M2 and M3, while M4 and M5 carry the long wires through the
+  slice's channel and lanes, where few pins lie.
+
+Clock tree
+~~~~~~~~~~
+
+* The memories' clock pins are taken off the clock before the tree is built
+  and hung afterwards on the leaf of the register tree whose driver is nearest.
+  Otherwise the tree builder puts them on a tree of their own, clocked well
+  before the registers that face them.
+* The tree is built of BUFx12f, BUFx8 and BUFx4f, and clock wires are
+  estimated on M5 (19 ohm/um, against the platform's 51 ohm/um for clock
+  nets). The tree builder's skew bound (25 ps in the runs recorded here, inside
+  the 30 ps that port registers may spread) is an option of the tool and is
+  set in the tool include.
+* At the top, the slices are sinks with the insertion delay of their views, so
+  their clock pins are reached that much earlier than the hub's and the east
+  strip's registers.
+* The scan chains are stitched again along the leaves of the tree, so that
+  few links cross between branches and need hold buffers. Each chain runs away
+  from the pin edge and back, so that both its ends lie near the scan ports.
+* The SDC is read again with the tree built, so that the port delays count
+  from the registers' mean clock arrival, and hold is repaired at the slow and
+  fast corners together with 10 ps in hand, the scan enable free so that the
+  shift paths are covered. Setup is repaired after it.
+
+Routing and views
+~~~~~~~~~~~~~~~~~
+
+* After global routing, slew, hold and setup are repaired again on the routed
+  wires.
+* The kit's technology LEF has no antenna rules, so ``check_antennas`` must
+  come back empty, and no diode is inserted.
+* Filler and decap cells of both Vt flavours go in before detailed routing.
+* The final database and DEF are written before extraction. The extracted
+  SPEF is read for each corner.
+* The slice's LEF abstract and its timing views for the slow, typical and fast
+  corners are written from the routed database, each corner in a session of
+  its own and from the SDC without ``set_driving_cell``.
+* The GDS is merged in KLayout from the final DEF, the kit's cell layouts and,
+  at the top, the slice's GDS, with the platform's layer map. The fakeram
+  macros have no layout and stay empty cells.

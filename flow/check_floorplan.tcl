@@ -157,10 +157,10 @@ if {$level eq "fle_slice"} {
   set reach {west 1e9 south 1e9 east 1e9}
 } else {
   set sides {lk0_* west lk1_* west ring_* west scan_* west core_* west axi_* south rs0_* east rs1_* east}
-  set tile [[ord::get_db] findMaster $top_slice_master]
-  set hub_top [expr {round($top_core_margin * $dbu) + [$tile getHeight]}]
-  set hub_east [expr {round(($top_core_margin + $top_channel_width) * $dbu) + [$tile getWidth]}]
-  set notch_y [expr {[$tile getHeight] + round($top_row_channel_height * $dbu)}]
+  lassign [macros_of $top_slice_master] - north_slice south_slice
+  set hub_top [[[$block findInst $south_slice] getBBox] yMax]
+  set hub_east [[[$block findInst $south_slice] getBBox] xMin]
+  set notch_y [expr {[[[$block findInst $north_slice] getBBox] yMin] - round($top_core_margin * $dbu)}]
   set reach [list west $hub_top south $hub_east east $notch_y]
 }
 set misplaced {}

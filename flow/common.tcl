@@ -96,3 +96,353 @@ proc report_row_utilization {target} {
           [expr {100.0 * $cell_um2 / $target}] [expr {100.0 * $cell_um2 / $target - $row_um2}]]
   return $utilization
 }
+
+# Names in the database keep the escapes of bus brackets. Patterns are regular expressions on
+# the plain hierarchical name.
+proc insts_matching {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Inclusive region: its cells stay inside the boxes, and other cells may still use them.
+# Fixed cells (macros, taps) and cells of an earlier region stay out of the group.
+proc guide_insts {name boxes insts} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells {}
+  foreach inst $insts {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [$inst getGroup] ne "NULL"} { continue }
+    lappend cells $inst
+  }
+  if {[llength $cells] == 0} { error "region $name: no cell to guide" }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  set area 0.0
+  foreach box $boxes {
+    lassign $box lx ly ux uy
+    odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
+      [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
+    set area [expr {$area + ($ux - $lx) * ($uy - $ly)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set cell_area 0.0
+  foreach inst $cells {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+  puts [format "region %s: %d cells, %.1f um2 in %d boxes of %.1f um2" $name [llength $cells] \
+          $cell_area [llength $boxes] $area]
+}
+
+proc guide_cells {name boxes patterns} {
+  guide_insts $name $boxes [insts_matching $patterns]
+}
+
+# Cells of one group that share a signal net of a few pins with a cell of another
+proc interface_insts {patterns other_patterns {max_pins 16}} {
+  set inside {}
+  foreach inst [insts_matching $patterns] { dict set inside [$inst getName] 1 }
+  set outside {}
+  foreach inst [insts_matching $other_patterns] { dict set outside [$inst getName] 1 }
+  set found {}
+  foreach name [dict keys $inside] {
+    set inst [[ord::get_db_block] findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+      set pins [$net getITerms]
+      if {[llength $pins] > $max_pins} { continue }
+      set crossing 0
+      foreach pin $pins {
+        if {[dict exists $outside [[$pin getInst] getName]]} { set crossing 1; break }
+      }
+      if {$crossing} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc inst_box {name} {
+  set block [ord::get_db_block]
+  set box [[$block findInst $name] getBBox]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  return [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+               [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+
+# Timing summary of a stage, with its reports
+proc report_stage {stage reports} {
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    > $reports/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_drv.rpt
+  puts "$stage timing:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+# MEMORY CLOCK PINS
+# The tree builder would put the memories on a tree of their own, clocked well before the
+# registers that face them. Their clock pins are taken off the clock before the tree is built
+# and hung afterwards on the leaf of the register tree whose driver is nearest to them. A leaf
+# picked by its nearest sink took all four key macros on one long net (482 ps, against 355).
+proc detach_clock_pins {masters pin_name} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} { continue }
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { continue }
+    lappend detached [list [$inst getName] [$net getName]]
+    $iterm disconnect
+  }
+  puts "detached [llength $detached] memory clock pins"
+  return $detached
+}
+
+# Nets of the tree below a root net that reach register clock pins, through buffers only
+proc clock_leaf_nets {root_net} {
+  set leaves {}
+  set queue [list $root_net]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} { continue }
+    dict set seen [$net getName] 1
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+        set leaf 1
+      }
+    }
+    if {$leaf} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+proc reattach_clock_pins {detached pin_name} {
+  set block [ord::get_db_block]
+  set leaves_of {}
+  foreach entry $detached {
+    lassign $entry inst_name net_name
+    if {![dict exists $leaves_of $net_name]} {
+      dict set leaves_of $net_name [clock_leaf_nets [$block findNet $net_name]]
+    }
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set best ""
+    set best_distance 1e18
+    foreach leaf [dict get $leaves_of $net_name] {
+      foreach other [$leaf getITerms] {
+        if {![$other isOutputSignal]} { continue }
+        lassign [[$other getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} { set best [$block findNet $net_name] }
+    $iterm connect $best
+    puts [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
+            [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+
+# Design of a level after its clock tree, at both corners, with its port delays counted from
+# the tree's mean arrival
+proc read_level {level stage} {
+  global results platform_dir slice_key_master slice_handle_master slice_park_master
+  global top_stage_master slice_top_layer top_top_layer clock_wire_layer
+  if {$level eq "fle_slice"} {
+    read_kit_corners [list $slice_key_master $slice_handle_master $slice_park_master]
+    set top_layer $slice_top_layer
+  } else {
+    read_kit_corners [list $top_stage_master] \
+      [dict create slow $::env(SLICE_LIB) fast $::env(SLICE_LIB_FAST)]
+    read_lef $::env(SLICE_LEF)
+    set top_layer $top_top_layer
+  }
+  read_db $results/$stage.odb
+  set ::clock_tree_built 1
+  read_timing $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+
+# The regions guide global placement only. Legalization and the repairs that follow may put
+# new cells anywhere, which fences would refuse.
+proc release_regions {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+  foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+}
+
+proc set_route_adjustments {top_layer} {
+  global route_adjustment
+  set top [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+  foreach {layer share} $route_adjustment {
+    if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] <= $top} {
+      set_global_routing_layer_adjustment $layer $share
+    }
+  }
+}
+
+# Cells made after the regions (scan ends, buffers) join the region that holds their place,
+# else the nearest one.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  if {![llength $regions]} { return }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} { continue }
+    if {[[$inst getMaster] isBlock] || [string match TAP* [[$inst getMaster] getName]]} { continue }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach entry $regions {
+      lassign $entry lx ly ux uy group
+      set dx [expr {$x < $lx ? $lx - $x : ($x > $ux ? $x - $ux : 0)}]
+      set dy [expr {$y < $ly ? $ly - $y : ($y > $uy ? $y - $uy : 0)}]
+      if {$dx + $dy < $best_distance} {
+        set best $group
+        set best_distance [expr {$dx + $dy}]
+      }
+    }
+    $best addInst $inst
+    incr joined
+  }
+  puts "$joined new cells joined their regions"
+}
+
+# Rows that lie wholly inside a box go, with the taps on them
+proc remove_rows {box} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $box { expr {round($value * $dbu)} }] lx ly ux uy
+  set removed 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $lx || [$row_box xMax] > $ux || [$row_box yMin] < $ly || [$row_box yMax] > $uy} {
+      continue
+    }
+    foreach inst [$block getInsts] {
+      lassign [$inst getLocation] x y
+      if {$y == [$row_box yMin] && $x >= [$row_box xMin] && $x < [$row_box xMax]} { odb::dbInst_destroy $inst }
+    }
+    odb::dbRow_destroy $row
+    incr removed
+  }
+  puts "removed $removed rows"
+}
+
+# Lowest (or highest) place on the row grid, at or beyond y, where every signal pin of the
+# master lands on a track of its layer. place_macro -exact keeps the place, and the router
+# finds no access to a pin that lies between tracks.
+proc track_aligned_y {master_name y direction} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set pin_offsets {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} { continue }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} { continue }
+        dict set pin_offsets [$layer getName] [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  set row [lindex [$block getRows] 0]
+  set row_y [lindex [$row getOrigin] 1]
+  set row_step [[$row getSite] getHeight]
+  set start [expr {round($y * $dbu)}]
+  set steps [expr {$direction eq "up" ? int(ceil(double($start - $row_y) / $row_step))
+                                      : int(floor(double($start - $row_y) / $row_step))}]
+  set delta [expr {$direction eq "up" ? 1 : -1}]
+  for {set tries 0} {$tries < 64} {incr tries} {
+    set candidate [expr {$row_y + $steps * $row_step}]
+    set aligned 1
+    dict for {layer_name offset} $pin_offsets {
+      set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+      lassign [$grid getGridPatternY 0] origin - step
+      if {($candidate + $offset - $origin) % $step != 0} { set aligned 0 }
+    }
+    if {$aligned} { return [expr {double($candidate) / $dbu}] }
+    incr steps $delta
+  }
+  error "no place for $master_name near $y on both the row grid and the tracks"
+}
+
+# Signal pins of a placed macro whose centres miss the tracks of their (horizontal) layer
+proc pins_off_track {inst} {
+  set block [ord::get_db_block]
+  set off 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} { continue }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} { continue }
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set y [expr {[lindex [$inst getLocation] 1] + $centre}]
+        set grid [$block findTrackGrid $layer]
+        lassign [$grid getGridPatternY 0] origin - step
+        if {($y - $origin) % $step != 0} { incr off }
+      }
+    }
+  }
+  return $off
+}
+
+# The buffers that buffer_ports put on the ports stay through all later repairs, which
+# would otherwise take some out and leave a port on logic.
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} { continue }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "kept $kept port buffers"
+}

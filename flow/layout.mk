@@ -9,36 +9,59 @@ SLICE_SDC     ?= constraints/fle_slice.func.sdc
 TOP_NETLIST   ?= $(SYNTH_DIR)/fle_top.v
 TOP_SDC       ?= constraints/fle_top.func.sdc
 
-# Views of the placed slice for the top and its synthesis
+# Views of the routed slice for the top and its synthesis
 SLICE_LEF = $(SLICE_DIR)/fle_slice.lef
+SLICE_VIEWS = $(foreach corner,slow typical fast,$(SLICE_DIR)/fle_slice_$(corner).lib)
 SLICE_LIB ?= $(wildcard $(SLICE_DIR)/fle_slice_slow.lib)
 SLICE_PROOF_NETLIST ?= $(SLICE_DIR)/3_place.v
 
 SETTINGS = flow/settings/platform.tcl flow/settings/floorplan.tcl flow/common.tcl
 SCAN     = flow/settings/scan.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+CTS      = flow/settings/place.tcl flow/settings/cts.tcl flow/scan_stitch.tcl
+ROUTE    = flow/route.tcl flow/settings/route.tcl flow/settings/cts.tcl
 
-# $(1) level folder, $(2) stage script, $(3) netlist, $(4) SDC
+# $(1) level folder, $(2) stage script, $(3) netlist, $(4) SDC, $(5) log name, $(6) further settings
 define layout_stage
 	@mkdir -p $(1)
-	RESULTS_DIR=$(1) NETLIST=$(3) SDC=$(4) SLICE_LEF=$(SLICE_LEF) \
-	SLICE_LIB=$(SLICE_DIR)/fle_slice_slow.lib \
-	  $(ROUTER) $(2) > $(1)/$(basename $(notdir $(2))).log 2>&1 \
-	  || (tail -20 $(1)/$(basename $(notdir $(2))).log; false)
+	RESULTS_DIR=$(1) NETLIST=$(3) SDC=$(4) LEVEL=$(notdir $(1)) SLICE_LEF=$(SLICE_LEF) $(6) \
+	CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)" \
+	SLICE_LIB=$(SLICE_DIR)/fle_slice_slow.lib SLICE_LIB_FAST=$(SLICE_DIR)/fle_slice_fast.lib \
+	  $(ROUTER) $(2) > $(1)/$(or $(5),$(basename $(notdir $(2)))).log 2>&1 \
+	  || (tail -20 $(1)/$(or $(5),$(basename $(notdir $(2)))).log; false)
 endef
 
-.PHONY: layout layout-slice layout-top slice-floorplan slice-pdn slice-place slice-abstract \
-        top-floorplan top-pdn top-ir top-place layout-pictures check-floorplan check-floorplan-bad
+# GDS of a routed level: $(1) level folder, $(2) macro LEFs, $(3) macro layouts
+KIT_DIR = $(PLATFORM_DIR)
+define stream
+	klayout -zz -r flow/stream.py -rd def_file=$(1)/final.def -rd gds_file=$(1)/final.gds \
+	  -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(2)" \
+	  -rd layouts="$(foreach vt,L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(3)" \
+	  > $(1)/stream.log 2>&1 || (tail -20 $(1)/stream.log; false)
+endef
+
+.PHONY: layout layout-slice layout-top slice-floorplan slice-pdn slice-place slice-cts slice-route \
+        slice-final slice-gds slice-views top-floorplan top-pdn top-ir top-place top-cts top-route \
+        top-final top-gds layout-pictures check-floorplan check-floorplan-bad
 layout: layout-slice layout-top
-layout-slice: $(SLICE_DIR)/3_place.odb $(SLICE_LEF)
-layout-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/ir_VSS.csv
+layout-slice: $(SLICE_DIR)/final.gds $(SLICE_LEF) $(SLICE_VIEWS)
+layout-top: $(TOP_DIR)/final.gds $(TOP_DIR)/reports/ir_VSS.csv
 slice-floorplan: $(SLICE_DIR)/1_floorplan.odb
 slice-pdn: $(SLICE_DIR)/2_pdn.odb
 slice-place: $(SLICE_DIR)/3_place.odb
-slice-abstract: $(SLICE_LEF)
+slice-cts: $(SLICE_DIR)/4_cts.odb
+slice-route: $(SLICE_DIR)/5_route.odb
+slice-final: $(SLICE_DIR)/6_final.odb
+slice-gds: $(SLICE_DIR)/final.gds
+slice-views: $(SLICE_LEF) $(SLICE_VIEWS)
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
 top-ir: $(TOP_DIR)/reports/ir_VSS.csv
 top-place: $(TOP_DIR)/3_place.odb
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/final.gds
 layout-pictures: $(SLICE_DIR)/place.png $(TOP_DIR)/place.png
 
 # SLICE
@@ -53,8 +76,25 @@ $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.def $(SLICE_DIR)/3_place.v &: $(SL
 	$(call layout_stage,$(SLICE_DIR),flow/slice/place.tcl,$(SLICE_NETLIST),$(SLICE_SDC))
 	@grep -h "^worst slack\|^tns\|^utilization" $(SLICE_DIR)/place.log
 
-$(SLICE_LEF) $(SLICE_DIR)/fle_slice_slow.lib &: $(SLICE_DIR)/3_place.odb flow/slice/abstract.tcl
-	$(call layout_stage,$(SLICE_DIR),flow/slice/abstract.tcl,$(SLICE_NETLIST),$(SLICE_SDC))
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb flow/slice/cts.tcl $(CTS)
+	$(call layout_stage,$(SLICE_DIR),flow/slice/cts.tcl,$(SLICE_NETLIST),$(SLICE_SDC))
+	@grep -h "^worst slack\|^tns" $(SLICE_DIR)/cts.log
+
+$(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/4_cts.odb $(ROUTE)
+	$(call layout_stage,$(SLICE_DIR),flow/route.tcl,$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v &: $(SLICE_DIR)/5_route.odb flow/final.tcl
+	$(call layout_stage,$(SLICE_DIR),flow/final.tcl,$(SLICE_NETLIST),$(SLICE_SDC))
+	@grep -h "^worst slack\|^tns" $(SLICE_DIR)/final.log
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/stream.py
+	$(call stream,$(SLICE_DIR),$(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x28,$(KIT_DIR)/lef/$(macro).lef),)
+
+# Each corner's view is written in a session of its own.
+$(SLICE_DIR)/fle_slice_%.lib: $(SLICE_DIR)/6_final.odb flow/slice/abstract.tcl
+	$(call layout_stage,$(SLICE_DIR),flow/slice/abstract.tcl,$(SLICE_NETLIST),$(SLICE_SDC),abstract_$*,VIEW_CORNER=$*)
+
+$(SLICE_LEF): $(SLICE_DIR)/fle_slice_slow.lib
 
 # TOP
 TOP_SLICE_VIEWS = $(SLICE_LEF) $(SLICE_DIR)/fle_slice_slow.lib
@@ -72,6 +112,20 @@ $(TOP_DIR)/reports/ir_VSS.csv: $(TOP_DIR)/2_pdn.odb flow/top/ir.tcl flow/setting
 $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(TOP_DIR)/2_pdn.odb flow/top/place.tcl flow/settings/place.tcl
 	$(call layout_stage,$(TOP_DIR),flow/top/place.tcl,$(TOP_NETLIST),$(TOP_SDC))
 	@grep -h "^worst slack\|^tns" $(TOP_DIR)/place.log
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(SLICE_DIR)/fle_slice_fast.lib flow/top/cts.tcl $(CTS)
+	$(call layout_stage,$(TOP_DIR),flow/top/cts.tcl,$(TOP_NETLIST),$(TOP_SDC))
+	@grep -h "^worst slack\|^tns" $(TOP_DIR)/cts.log
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(ROUTE)
+	$(call layout_stage,$(TOP_DIR),flow/route.tcl,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/5_route.odb flow/final.tcl
+	$(call layout_stage,$(TOP_DIR),flow/final.tcl,$(TOP_NETLIST),$(TOP_SDC))
+	@grep -h "^worst slack\|^tns" $(TOP_DIR)/final.log
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds flow/stream.py
+	$(call stream,$(TOP_DIR),$(KIT_DIR)/lef/fakeram7_64x256.lef $(SLICE_LEF),$(SLICE_DIR)/final.gds)
 
 # PICTURES
 $(SLICE_DIR)/place.png: $(SLICE_DIR)/3_place.def flow/picture.tcl

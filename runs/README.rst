@@ -2,24 +2,43 @@ Runs
 ====
 
 Layout runs that decided something. Timing is at the slow corner (SS, 0.63 V,
-100 C) at 1.111 ns with ideal clocks and placement parasitics, and rests on the
-typical-only SRAM views with their 10% derate, so every slack here is an estimate.
-Overflow counts global-route gcell edges over capacity after ten repair iterations.
-No run has reached detailed routing, so no DRC count exists yet.
+100 C) at 1.111 ns, and hold at the slow and fast corners, with placement
+parasitics up to the clock tree, global-route parasitics after global routing
+and extracted parasitics when routed. It rests on the typical-only SRAM views
+with their 10% derate, and at the top on the slice's views, so every slack here
+is an estimate. Overflow counts global-route gcell edges over the capacity
+that the router keeps after its reserve. From slice-place-04 on, the reserve is
+30% of M2, 25% of M3 and 10% above, and every edge counted still had free
+tracks. Sign-off figures are at 1.156 ns (A0) from the sign-off command, run for
+slack and electrical checks only.
 
-=========================== ========== ========== =========== ========= ============ ===== ==============================
-run                         stage      WNS (ps)   TNS (ps)    hold (ps) overflow     DRC   area
-=========================== ========== ========== =========== ========= ============ ===== ==============================
-`slice-place-01`_ before    placement  -8.7       -59         +26.6     1,208 edges  --    scratch netlist, 17,581 um2
-`slice-place-01`_ after     placement  -112.6     -11,599     +30.6     0 edges      --    scratch netlist, 17,581 um2
-`slice-place-02`_           placement  +60.9      0           -8.1      25,245 edges --    16,447 um2, 53.0% rows
-`slice-place-03`_           placement  -18.4      -18.4       -11.1     19,397 edges --    18,124 um2, 53.4% rows
-`top-ir-01`_                floorplan  --         --          --        --           --    104,961 um2, drop 1.82%
-`top-place-01`_             placement  -104.1     -649        -7.0      0 edges      --    104,961 um2
-=========================== ========== ========== =========== ========= ============ ===== ==============================
+=========================== ============ ========== ========== =========== ============ ===== ==============================
+run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overflow     DRC   area
+=========================== ============ ========== ========== =========== ============ ===== ==============================
+`slice-place-01`_ before    placement    -8.7       -59        +26.6       1,208 edges  --    scratch netlist, 17,581 um2
+`slice-place-01`_ after     placement    -112.6     -11,599    +30.6       0 edges      --    scratch netlist, 17,581 um2
+`slice-place-02`_           placement    +60.9      0          -8.1        25,245 edges --    16,447 um2, 53.0% rows
+`slice-place-03`_           placement    -18.4      -18.4      -11.1       19,397 edges --    18,124 um2, 53.4% rows
+`slice-place-04`_           placement    +287.6     0          -11.2       3 edges      --    22,939 um2, 39.5% rows
+`slice-route-01`_           placement    +93.6      0          +7.0        6 edges      --    port buffers, 39.6% rows
+`slice-route-01`_           clock tree   +70.5      0          +9.9        --           --    44.0% rows
+`slice-route-01`_           routed       +208.1     0          +10.8       7 edges      0     30,147 cells, 44.5% rows
+`slice-route-01`_ sign-off  routed, A0   +229.3     0          +10.3       --           --    slack and electrical pass
+`top-ir-01`_                floorplan    --         --         --          --           --    104,961 um2, drop 1.82%
+`top-place-01`_             placement    -104.1     -649       -7.0        0 edges      --    104,961 um2
+`top-place-02`_             placement    +153.4     0          -8.0        0 edges      --    104,961 um2, placed slice view
+`top-route-01`_             placement    +72.1      0          +11.8       5 edges      --    130,945 um2, drop 1.62%
+`top-route-01`_             clock tree   +1.4       0          +10.1       --           --    23.2% rows
+`top-route-01`_             routed       +42.8      0          +10.3       5 edges      0     50,495 cells
+`top-route-01`_ sign-off    routed, A0   +65.1      0          +10.0       --           --    slack and electrical pass
+=========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
 .. _slice-place-02: slice-place-02.rst
 .. _slice-place-03: slice-place-03.rst
+.. _slice-place-04: slice-place-04.rst
+.. _slice-route-01: slice-route-01.rst
 .. _top-ir-01: top-ir-01.rst
 .. _top-place-01: top-place-01.rst
+.. _top-place-02: top-place-02.rst
+.. _top-route-01: top-route-01.rst

@@ -1,9 +1,10 @@
 # SLICE OUTLINE
-set slice_rows 536                     ;# core height 144.72 um, die 145.8 um
+set slice_rows 544                     ;# core height 146.88 um, die 147.96 um (floorplan notes)
 set slice_core_margin 0.54
-set slice_core_width 123.228           ;# 2282 sites, from 53% utilization (floorplan notes)
-set slice_lane_width 12.96             ;# between the pin edges of a facing key pair
-set slice_back_gap 0.0                ;# the two inner key macros stand back to back
+set slice_top_margin 0.54
+set slice_band_width 49.032           ;# 908 sites, the band units at 55% (floorplan notes)
+set slice_lane_width 18.36             ;# between the pin edges of a facing key pair (floorplan notes)
+set slice_back_gap 0.216              ;# the inner key macros back to back, clear of each other's M4 bars
 set slice_pin_layer M4
 set slice_top_layer M5
 
@@ -21,8 +22,8 @@ set slice_park_orient R0
 set macro_halo_x 1.08                  ;# rows stop this far from a macro's side
 set macro_halo_y 0.54                  ;# and this far from its top and bottom
 set tap_distance 20                    ;# stays inside the 30 um well-tap rule
-set utilization_target 53.0
-set utilization_band {50.0 58.0}
+set utilization_target 38.0                ;# slice rows at the floorplan (floorplan notes)
+set utilization_band {35.0 48.0}
 
 # TOP OUTLINE
 set top_core_margin 1.08
@@ -35,5 +36,6 @@ set top_stage_master fakeram7_64x256
 set top_stage_orient {MY R0}
 set top_stage_lane_width 14.04
 set top_stage_margin 10.8              ;# staging macros stand this far from the hub's south and east edges
+set top_macro_grid 2.16                ;# rows of 0.27 from 1.08 meet M4 tracks of 0.048 from 0.012
 set top_pin_layers {M4 M5}
 set top_top_layer M7

@@ -8,3 +8,8 @@ set scan_stripe_width 4.32             ;# width of the serpentine stripes that o
 # Chain number and the clock whose flops it holds, per level
 set scan_chains(fle_slice) {0 core_clk 1 ring_clk}
 set scan_chains(fle_top) {8 core_clk 9 ring_clk}
+
+# Flops that share a clock net are chained together, so that a link rarely crosses between
+# branches of the tree and needs no hold buffer. The nets are then ordered in serpentine over
+# wider stripes by their centre.
+set scan_group_stripe_width 21.6

@@ -13,15 +13,19 @@ link_design fle_slice
 read_timing $::env(SDC)
 
 # OUTLINE
+# The band along the pin edge, then the key macros of both ways with their lanes
 set site_width 0.054
 set row_height 0.27
+lassign [master_size $slice_key_master] key_width key_height
+set core_width [expr {$slice_band_width + $macro_halo_x + 4 * $key_width + 2 * $slice_lane_width + $slice_back_gap}]
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
 set core_height [expr {$slice_rows * $row_height}]
-set die_width [expr {$slice_core_width + 2 * $slice_core_margin}]
-set die_height [expr {$core_height + 2 * $slice_core_margin}]
+set die_width [expr {$core_width + 2 * $slice_core_margin}]
+set die_height [expr {$core_height + $slice_core_margin + $slice_top_margin}]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $slice_core_margin $slice_core_margin \
-                [expr {$die_width - $slice_core_margin}] [expr {$die_height - $slice_core_margin}]]
+                [expr {$die_width - $slice_core_margin}] [expr {$die_height - $slice_top_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-$slice_top_layer -clock M2-$slice_top_layer
 
@@ -29,7 +33,7 @@ set_routing_layers -signal M2-$slice_top_layer -clock M2-$slice_top_layer
 set core_lx $slice_core_margin
 set core_ly $slice_core_margin
 set core_ux [expr {$die_width - $slice_core_margin}]
-set core_uy [expr {$die_height - $slice_core_margin}]
+set core_uy [expr {$die_height - $slice_top_margin}]
 
 set keys [macros_of $slice_key_master]
 set handles [macros_of $slice_handle_master]
@@ -37,13 +41,12 @@ set parks [macros_of $slice_park_master]
 if {[llength $keys] != 4 || [llength $handles] != 4 || [llength $parks] != 1} {
   error "slice needs 4 key, 4 handle and 1 park macro, found [llength $keys], [llength $handles], [llength $parks]"
 }
-lassign [master_size $slice_key_master] key_width key_height
 lassign [master_size $slice_handle_master] handle_width handle_height
 lassign [master_size $slice_park_master] park_width park_height
 
 # Key macros flush with the core's east and north edges, the band along the west edge
 # taking what is left.
-set key_y [expr {$core_ly + floor(($core_uy - $key_height - $core_ly) / $row_height) * $row_height}]
+set key_y [track_aligned_y $slice_key_master [expr {$core_uy - $key_height}] down]
 set key3_x [expr {$core_lx + floor(($core_ux - $key_width - $core_lx) / $site_width) * $site_width}]
 set key2_x [snap [expr {$key3_x - $slice_lane_width - $key_width}] $core_lx $site_width]
 set key1_x [snap [expr {$key2_x - $slice_back_gap - $key_width}] $core_lx $site_width]
@@ -51,7 +54,7 @@ set key0_x [snap [expr {$key1_x - $slice_lane_width - $key_width}] $core_lx $sit
 set key_x [list $key0_x $key1_x $key2_x $key3_x]
 
 # Handle macros below their key macros, pin edge in line with the key macro's pin edge
-set handle_y $core_ly
+set handle_y [track_aligned_y $slice_handle_master $core_ly up]
 set handle_x {}
 foreach x $key_x orient $slice_handle_orient {
   if {$orient eq "MY"} {
@@ -63,7 +66,7 @@ foreach x $key_x orient $slice_handle_orient {
 
 # Park macro in the top corner of the band, backed against the first key macro
 set park_x [snap [expr {$key0_x - 2 * $macro_halo_x - $park_width}] $core_lx $site_width]
-set park_y [expr {$core_ly + floor(($core_uy - $park_height - $core_ly) / $row_height) * $row_height}]
+set park_y [track_aligned_y $slice_park_master [expr {$core_uy - $park_height}] down]
 
 foreach name $keys x $key_x orient $slice_key_orient {
   place_macro -macro_name $name -location [list $x $key_y] -orientation $orient -exact
@@ -74,12 +77,22 @@ foreach name $handles x $handle_x orient $slice_handle_orient {
 place_macro -macro_name [lindex $parks 0] -location [list $park_x $park_y] \
   -orientation $slice_park_orient -exact
 foreach name [concat $keys $handles $parks] {
-  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setPlacementStatus FIRM
+  if {[pins_off_track $inst]} { error "$name: [pins_off_track $inst] pins off their tracks" }
 }
 
 # ROWS AND TAPS
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# CLOSED POCKETS
+# The rows under the back-to-back key macros and east of the last handle macro are reached
+# only through the channel. Repair would put its buffers there, halfway along the nets that
+# cross the slice, and send their wires through the channel twice. These rows are removed.
+set handle_top [expr {$handle_y + $handle_height}]
+remove_rows [list [expr {[lindex $handle_x 1] + $handle_width}] $core_ly [lindex $handle_x 2] $handle_top]
+remove_rows [list [expr {[lindex $handle_x 3] + $handle_width}] $core_ly $core_ux $handle_top]
 add_missing_taps $tap_master
 
 # ROUTING CHANNEL

@@ -11,41 +11,100 @@ set_thread_count 8
 read_kit [list $slice_key_master $slice_handle_master $slice_park_master]
 read_db $results/2_pdn.odb
 read_timing $::env(SDC)
-# Shift paths are repaired in the same run, so the enable stays free here.
-unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-$slice_top_layer -clock M2-$slice_top_layer
 set_max_fanout $max_fanout [current_design]
 
+# REGIONS
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / $dbu}]
+set core_ly [expr {[$core yMin] / $dbu}]
+set core_ux [expr {[$core xMax] / $dbu}]
+set core_uy [expr {[$core yMax] / $dbu}]
+foreach name [macros_of $slice_key_master] index {0 1 2 3} {
+  set key($index) [inst_box $name]
+}
+foreach name [macros_of $slice_handle_master] index {0 1 2 3} {
+  set handle($index) [inst_box $name]
+}
+lassign $key(0) key0_lx key_ly key0_ux
+lassign $key(1) key1_lx - key1_ux
+lassign $key(2) key2_lx - key2_ux
+lassign $key(3) key3_lx
+lassign $handle(0) handle0_lx - handle0_ux handle_uy
+lassign $handle(1) handle1_lx
+lassign $handle(2) - - handle2_ux
+lassign $handle(3) handle3_lx
+
+# Cells on the nets between the band and the ways, and between the two ways, stand near the
+# channel, so that these nets cross the key macros there and not over their far ends.
+set reach $interface_reach
+set low [expr {$handle_uy - $reach}]
+set high [expr {$key_ly + $reach}]
+guide_insts band_interface [list [list $core_lx $low $key0_lx $high]] \
+  [interface_insts $band_cells [concat $way_cells(0) $way_cells(1)]]
+guide_insts way0_interface [list [list $key0_ux $key_ly $key1_lx $high] \
+                                 [list $handle0_ux $low $handle1_lx $key_ly]] \
+  [interface_insts $way_cells(0) [concat $band_cells $way_cells(1)]]
+guide_insts way1_interface [list [list $key2_ux $key_ly $key3_lx $high] \
+                                 [list $handle2_ux $low $handle3_lx $key_ly]] \
+  [interface_insts $way_cells(1) [concat $band_cells $way_cells(0)]]
+
+# The rest of each way in its lane and the lane's continuation between the handle macros,
+# the band units in the band and under the first key macro, west of its handle macro
+guide_cells band [list [list $core_lx $core_ly $key0_lx $core_uy] \
+                       [list $key0_lx $core_ly $handle0_lx $key_ly]] $band_cells
+guide_cells way0 [list [list $key0_ux $key_ly $key1_lx $core_uy] \
+                       [list $handle0_ux $core_ly $handle1_lx $key_ly]] $way_cells(0)
+guide_cells way1 [list [list $key2_ux $key_ly $key3_lx $core_uy] \
+                       [list $handle2_ux $core_ly $handle3_lx $key_ly]] $way_cells(1)
+
 # FIRST GLOBAL PLACEMENT
+# The scan enable is left free up to design repair, so that it gets a buffer tree.
+unset_case_analysis [get_ports scan_en]
 global_placement -density $place_density -skip_io
 source $flow_dir/scan_stitch.tcl
+join_regions
 global_connect
 
 # GLOBAL PLACEMENT
-global_placement -density $place_density -timing_driven -routability_driven -incremental
+# The regions cover every row that is open to cells, so the placer may add no buffers of its
+# own: they would belong to no region. Repair follows once the regions are released.
+global_placement -density $place_density -timing_driven -routability_driven -incremental \
+  -keep_resize_below_overflow 0
+release_regions
 write_db $results/3_1_global.odb
 
-# REPAIR
+# DESIGN REPAIR
+# Every port that switches gets a buffer of its own, as sign-off asks.
 estimate_parasitics -placement
+buffer_ports
+keep_port_buffers
 repair_design
+detailed_placement
+write_db $results/3_2_repaired.odb
+
+# TIMING REPAIR
+# Setup is repaired in the functional mode, where the scan ports are held.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+report_stage place_before_repair $reports
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-write_db $results/3_2_repaired.odb
 
 # PLACED TIMING
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
-  > $reports/place_setup.rpt
-report_checks -path_delay min -group_path_count 5 > $reports/place_hold.rpt
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
+report_stage place $reports
 report_row_utilization $utilization_target
 report_design_area
 
 # CONGESTION
+# Judged with the same share of tracks kept back as the router's global stage
+source $flow_dir/settings/route.tcl
+set_route_adjustments $slice_top_layer
 file delete -force $reports/place_congestion.rpt
 global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $reports/place_congestion.rpt

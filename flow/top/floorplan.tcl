@@ -23,8 +23,10 @@ set m $top_core_margin
 set channel $top_channel_width
 set row_channel $top_row_channel_height
 
-set south_y $m
-set north_y [expr {$m + $tile_height + $row_channel}]
+# Macros stand on a grid of top_macro_grid, where the rows and their M4 pins' tracks meet.
+set grid $top_macro_grid
+set south_y [expr {ceil($m / $grid - 1e-9) * $grid}]
+set north_y [expr {ceil(($south_y + $tile_height + $row_channel) / $grid - 1e-9) * $grid}]
 set column_x [list $m [expr {$m + $tile_width + $channel}] [expr {$m + 2 * ($tile_width + $channel)}]]
 set strip_x [expr {[lindex $column_x 2] + $tile_width}]
 set core_ux [expr {$strip_x + $top_east_strip_width}]
@@ -61,10 +63,15 @@ lassign [master_size $top_stage_master] stage_width
 set hub_ux [expr {[lindex $column_x 1] - $macro_halo_x}]
 set stage1_x [snap [expr {$hub_ux - $top_stage_margin - $stage_width}] $m 0.054]
 set stage0_x [snap [expr {$stage1_x - $top_stage_lane_width - $stage_width}] $m 0.054]
-set stage_y [snap [expr {$m + $top_stage_margin}] $m 0.27]
+set stage_y [expr {ceil(($m + $top_stage_margin) / $grid - 1e-9) * $grid}]
 foreach name $stages orient $top_stage_orient x [list $stage0_x $stage1_x] {
   place_macro -macro_name $name -location [list $x $stage_y] -orientation $orient -exact
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+foreach name [concat $slices $stages] {
+  set off [pins_off_track [[ord::get_db_block] findInst $name]]
+  if {$off} { error "$name: $off pins off their tracks" }
 }
 
 # ROWS AND TAPS
@@ -75,7 +82,7 @@ add_missing_taps $tap_master
 # PINS
 # Lookup, ring, scan, clocks and resets on the hub's west edge, AXI on the hub's south
 # edge, results on the east leg.
-set hub_top [expr {$m + $tile_height}]
+set hub_top [expr {$south_y + $tile_height}]
 set_io_pin_constraint -pin_names [get_ports {lk0_* lk1_* ring_* scan_* core_clk core_rst_n}] \
   -region left:0-$hub_top
 set_io_pin_constraint -pin_names [get_ports axi_*] -region bottom:0-$hub_ux

@@ -1,0 +1,13 @@
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+# The tree builder's own options, such as its skew bound, come from the tool include.
+set clock_tree_options [expr {[info exists ::env(CLOCK_TREE_OPTIONS)] ? $::env(CLOCK_TREE_OPTIONS) : ""}]
+# The platform prices clock wires at 51 ohm/um. The tree is routed on M5 and above, at 19.
+set clock_wire_layer M5
+set memory_clock_pin clk
+
+# HOLD REPAIR
+# The memories want about 50 ps of hold at their inputs at every corner, which their view
+# states. The margin covers the routes still to come.
+set hold_margin 10.0
