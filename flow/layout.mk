@@ -136,6 +136,15 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ EXTRA_LEFS=$(SLICE_LEF) \
 	  MACROS="fakeram7_64x256" $(OPENROAD) -no_init -exit flow/picture.tcl > $@.log 2>&1
 
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ EXTRA_LEFS=$(SLICE_LEF) RESOLUTION=0.5 \
+	  MACROS="fakeram7_64x256" $(OPENROAD) -no_init -exit flow/picture.tcl > $@.log 2>&1
+
+# The README's picture of the routed top
+.PHONY: readme-picture
+readme-picture: $(TOP_DIR)/final.png
+	cp $< doc/images/fle_top.png
+
 # FLOORPLAN CHECK
 # Holds the placed layouts and the flow's settings to the floorplan and scan targets. The
 # second target runs the same check on a bad floorplan and passes only when it fails.

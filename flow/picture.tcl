@@ -6,4 +6,8 @@ if {[info exists ::env(EXTRA_LEFS)]} {
   foreach lef [split $::env(EXTRA_LEFS)] { read_lef $lef }
 }
 read_def $::env(DEF)
-save_image -resolution 0.1 $::env(IMAGE)
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE)
