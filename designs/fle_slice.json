@@ -17,6 +17,7 @@
   "rtl/fle_slice_replay.sv",
   "rtl/fle_slice_results.sv",
   "rtl/fle_slice_status.sv",
+  "rtl/fle_slice_way.sv",
   "rtl/fle_sram_256x128.sv",
   "rtl/fle_sram_256x32.sv",
   "rtl/fle_sram_64x256.sv",

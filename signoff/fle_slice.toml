@@ -30,6 +30,23 @@ model = ["models/fakeram7_256x32.v"]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.v"]
 
+# The bench runs the whole engine, so the top's staging memory needs its model here too.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status.u_snapshot.request", "u_status.u_snapshot.acknowledge"]
+reason = "four-phase handshake that copies the slice counters to the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.u_snapshot.hold"]
+to = ["u_status.u_snapshot.dst_data"]
+reason = "the counter word is held from before the request rises until the acknowledge falls, and the ring side loads it only on the synchronized request"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
