@@ -18,6 +18,7 @@ SLICE_PROOF_NETLIST ?= $(SYNTH_DIR)/fle_slice.v
 include tools/tools.mk
 include tools/checks_tools.mk
 include scripts/checks.mk
+include model/model.mk
 
 # SYNTHESIS
 .PHONY: all synth synth-slice synth-top synth-flat
