@@ -154,7 +154,10 @@ Throughput: with hashed hits on both ports and ``rs*_ready`` high, the
 engine accepts two lookups per cycle on average. ``lk*_ready`` drops when a
 request queue of the port's direction is within two entries of full, so a
 port can stall behind a key for a busy slice. ``rs0_ready`` held low does
-not stop direction 1.
+not stop direction-1 hits. A direction-1 lookup that waits behind a
+direction-0 lookup of the same key, or that needs a miss-status entry or
+park row while stalled direction-0 misses hold all of them, waits for
+direction 0.
 
 Flow control on AXI: at most one fetch is outstanding per miss-status entry,
 so at most 64 in all. The engine takes read data of any ID in any order of
@@ -251,7 +254,8 @@ Maintenance
 MAINT_CMD 1 removes the key in MAINT_KEY from the on-chip table. MAINT_CMD 2
 removes every key. A fetch in flight for a removed key still answers its
 waiting lookups, but its record is not installed. BUSY clears when the
-command has finished in every slice that it reaches. Lookups accepted after
+command has finished in every slice that it reaches, including the
+retirement of every miss that it marked. Lookups accepted after
 BUSY has been seen clear observe the command's effect. Lookups accepted while
 it is busy may observe the table before or after it.
 

@@ -287,7 +287,9 @@ record bits field
 =========== ===============================
 
 Software places a key's record in its first bucket if that has room and
-otherwise in its second.
+otherwise in its second. Software must not move a live record between its
+two buckets: the two reads of one miss are not atomic, so a moved record
+can be missed in both and the lookup answered NOT_FOUND.
 
 Install unit
 ~~~~~~~~~~~~
@@ -319,8 +321,11 @@ matching slot by a table write, and sets the no-install mark of a matching
 entry. A flush writes all 256 buckets of both ways with the valid bit clear
 and sets the no-install mark of every valid entry. A fetch in flight for an
 invalidated key therefore still answers its waiting lookups but does not
-install. Both commands finish with a one-cycle done pulse to the top in the
-cycle after their last table write. The install unit takes one job at a
+install. Both commands finish with a one-cycle done pulse to the top once
+their last table write has passed and every entry that they marked has
+retired. An earlier pulse would let a lookup accepted after the command
+park behind a marked entry and receive the record read before the command
+(found by the messages model). The install unit takes one job at a
 time, and a command at the FIFO head goes ahead of a waiting line.
 
 A core reset does not clear the macros. The install unit flushes the table
