@@ -41,29 +41,33 @@ set ring_reference [at_mean_arrival ring_clk]
 # Every core port faces a channel-stage register of the top. Inputs arrive
 # 30% into the period, and outputs leave 30% for the wire and the capture.
 set channel_delay [expr {0.30 * $core_period}]
+# The earliest input is the clock-to-output of the top's channel-stage register
+# (SDFHx1, 39.5 ps at the fast corner), less 16 ps for its clock ahead of the
+# slice's mean (constraints notes).
+set channel_hold_delay [expr {0.02 * $core_period}]
 
 set request_inputs [get_ports -filter "direction == input" req_*]
 set_input_delay {*}$core_reference -max $channel_delay $request_inputs
-set_input_delay {*}$core_reference -min 0 $request_inputs
+set_input_delay {*}$core_reference -min $channel_hold_delay $request_inputs
 set_output_delay {*}$core_reference -max $channel_delay [get_ports req_credit]
 set_output_delay {*}$core_reference -min 0 [get_ports req_credit]
 
 set result_inputs [get_ports {res0_credit res1_credit}]
 set result_outputs [get_ports -filter "direction == output" {res0_* res1_*}]
 set_input_delay {*}$core_reference -max $channel_delay $result_inputs
-set_input_delay {*}$core_reference -min 0 $result_inputs
+set_input_delay {*}$core_reference -min $channel_hold_delay $result_inputs
 set_output_delay {*}$core_reference -max $channel_delay $result_outputs
 set_output_delay {*}$core_reference -min 0 $result_outputs
 
 set fetch_outputs [get_ports -filter "direction == output" fetch_*]
 set_input_delay {*}$core_reference -max $channel_delay [get_ports fetch_ready]
-set_input_delay {*}$core_reference -min 0 [get_ports fetch_ready]
+set_input_delay {*}$core_reference -min $channel_hold_delay [get_ports fetch_ready]
 set_output_delay {*}$core_reference -max $channel_delay $fetch_outputs
 set_output_delay {*}$core_reference -min 0 $fetch_outputs
 
 set fill_inputs [get_ports -filter "direction == input" fill_*]
 set_input_delay {*}$core_reference -max $channel_delay $fill_inputs
-set_input_delay {*}$core_reference -min 0 $fill_inputs
+set_input_delay {*}$core_reference -min $channel_hold_delay $fill_inputs
 set_output_delay {*}$core_reference -max $channel_delay [get_ports fill_credit]
 set_output_delay {*}$core_reference -min 0 [get_ports fill_credit]
 

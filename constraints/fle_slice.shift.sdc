@@ -39,6 +39,12 @@ set core_inputs [get_ports -filter "direction == input" {req_* res*_credit fetch
 set core_outputs [get_ports -filter "direction == output" {req_* res0_* res1_* fetch_* fill_* idle maint_done scan_out[0]}]
 set_input_delay {*}$core_reference -max $port_delay $core_inputs
 set_input_delay {*}$core_reference -min 0 $core_inputs
+
+# The channel-stage registers of the top launch these inputs in shift as in
+# func, so they keep the functional minimum, 2% of the 1111 ps period
+# (constraints notes).
+set channel_inputs [get_ports -filter "direction == input" {req_* res*_credit fetch_ready fill_*}]
+set_input_delay {*}$core_reference -min 22.2 $channel_inputs
 set_output_delay {*}$core_reference -max $port_delay $core_outputs
 set_output_delay {*}$core_reference -min 0 $core_outputs
 

@@ -81,6 +81,13 @@ set_input_delay {*}$core_reference -min 0 $core_scan_inputs
 set_output_delay {*}$core_reference -max $core_half $core_scan_outputs
 set_output_delay {*}$core_reference -min 0 $core_scan_outputs
 
+# Exception: scan_en is held at 0 by case analysis in this mode, so the core
+# scan inputs reach only the deselected scan inputs of flops, in the slices
+# and in chain 8. These are shift paths, which the shift constraints time at
+# 10 ns, and here they are bounded by that period instead of half the core
+# period. Their hold check stays.
+set_max_delay 10000 -from $core_scan_inputs
+
 set ring_scan_inputs [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[9]}]
 set ring_scan_outputs [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9]}]
 set_input_delay {*}$ring_reference -max 5000 $ring_scan_inputs

@@ -133,10 +133,31 @@ ports                                                       clock     input dela
 ``scan_in[1]``, ``scan_out[1]``                             ring_clk  50%          50%
 =========================================================== ========= ============ =============
 
-The minimum delay of every slice port is 0. This is pessimistic for hold
-at the slice inputs by the clock-to-output time of the top's launching
-flop, which we keep as margin against skew between the levels. In
-``shift`` every data port takes 50% of the shift period, as at the top.
+The minimum delay of the core channel inputs (``req_*``, ``res0_credit``,
+``res1_credit``, ``fetch_ready``, ``fill_*``) is 2% of the period. Each of
+them is driven by a channel-stage register of the top, so the earliest that
+such an input can change is that register's clock-to-output, with no wire at
+all. We count, at the fast corner with the 5% early derate:
+
+======================================================== ===========
+item                                                     time
+======================================================== ===========
+clock to output of the channel-stage register (SDFHx1)   39.5 ps
+its clock ahead of the slice's mean, at most             16 ps
+earliest change at the slice pin                         23.5 ps
+======================================================== ===========
+
+2% is 22.2 ps at 1111 ps and 23.1 ps at 1156 ps. The 16 ps holds only
+while the top's tree is balanced to the slice's insertion delay, which the
+flat timing checks across both levels. With a minimum of 0 the slice put
+hold buffers on nearly every input for delay that the top's register
+already gives, and it did so in each of the four copies.
+
+The minimum delay of every other slice port is 0. The reset comes from a
+register too, but it is one pin, and the ring and scan ports have their own
+clocks. In ``shift`` every data port takes 50% of the shift period, as at
+the top. The channel inputs keep their minimum of 22.2 ps there, because the
+same registers launch them.
 
 Exceptions
 ----------
@@ -149,6 +170,15 @@ Scan enable
   analysis. In ``func`` the flops take their functional data and the clock
   gates follow their enables. In ``shift`` every scan flop takes its chain
   input and every clock gate is open.
+
+Scan inputs of the top in ``func``
+  With ``scan_en`` held at 0, the core scan inputs (``scan_in`` 0 to 3 and
+  8) reach only deselected scan inputs of flops, in the slices and in
+  chain 8, so their paths are shift paths. In ``func`` they are bounded by
+  the 10 ns shift period (``set_max_delay``) instead of being timed at half
+  the core period, and their hold check stays. The scan outputs need no
+  exception, because each passes an AND with ``scan_en`` and is constant in
+  ``func``.
 
 Reset pins of the top
   ``core_rst_n`` and ``ring_rst_n`` are asynchronous, and each feeds the
@@ -174,4 +204,8 @@ Sign-off entries
 Sign-off holds the SDC files to these budgets through the port entries of
 each level's configuration. Besides the locked entries of the top, both
 levels need an entry for the scan ports in ``func``, and the slice needs
-entries for all its budgets above.
+entries for all its budgets above. The entry of the slice's core channel
+ports allows a minimum input delay of up to 2% in ``func``
+(``input_pct = [2, 30]``), and an entry for the channel inputs in
+``shift``, ahead of the entry for every port, allows 22.2 ps
+(``input_ns = [0.0222, 5.0]``).

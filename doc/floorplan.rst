@@ -222,7 +222,10 @@ so that both its ends lie near the scan ports on the west edge. The first stages
 so every stage inverts. A chain of odd length ends in an inverter and one of even
 length in a buffer, so that a full shift returns ``scan_in`` unchanged at
 ``scan_out``. Each flop's place in its chain and its parity are written to
-``scan_chains.txt`` beside the layout. ``scan_en`` is buffered as a tree by the
+``scan_chains.txt`` beside the layout. At the top, where the RTL gates
+``scan_out`` 0 to 7 with ``scan_en``, the ends of chains 8 and 9 pass an
+AND2 with ``scan_en`` too, so that every scan output is low in functional
+mode. ``scan_en`` is buffered as a tree by the
 placement repair, to 24 loads per net at most.
 
 Top
@@ -372,10 +375,14 @@ Placement
 Clock tree
 ~~~~~~~~~~
 
-* The memories' clock pins are taken off the clock before the tree is built
-  and hung afterwards on the leaf of the register tree whose driver is nearest.
+* The memories' clock pins are taken off the clock before the tree is built.
   Otherwise the tree builder puts them on a tree of their own, clocked well
-  before the registers that face them.
+  before the registers that face them. Afterwards each memory gets a BUFx8 of
+  its own beside its clock pin, fed from the branch one level above the
+  leaves whose driver is nearest. The key macros' pins lie at the far end of
+  the key row, up to 85 um from that driver. Hung on a leaf directly, they
+  arrived 80 ps after the registers and slowed that leaf's clock to 84 ps of
+  slew at the typical corner, over the 60 ps that ASAP7 allows at a clock pin.
 * The tree is built of BUFx12f, BUFx8 and BUFx4f, and clock wires are
   estimated on M5 (19 ohm/um, against the platform's 51 ohm/um for clock
   nets). The tree builder's skew bound (25 ps in the runs recorded here, inside
@@ -383,7 +390,8 @@ Clock tree
   set in the tool include.
 * At the top, the slices are sinks with the insertion delay of their views, so
   their clock pins are reached that much earlier than the hub's and the east
-  strip's registers.
+  strip's registers. The view gives the latest clock pin of the slice, so a
+  late memory in the slice makes every slice register early against the top.
 * The scan chains are stitched again along the leaves of the tree, so that
   few links cross between branches and need hold buffers. Each chain runs away
   from the pin edge and back, so that both its ends lie near the scan ports.

@@ -239,7 +239,8 @@ proc reaches_port {net port} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [is_repeater $inst]} {
+      set gate [expr {[[$inst getMaster] getName] eq $::scan_gate_master}]
+      if {[$iterm isInputSignal] && ([is_repeater $inst] || $gate)} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
         }

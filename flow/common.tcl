@@ -199,8 +199,10 @@ proc report_stage {stage reports} {
 # MEMORY CLOCK PINS
 # The tree builder would put the memories on a tree of their own, clocked well before the
 # registers that face them. Their clock pins are taken off the clock before the tree is built
-# and hung afterwards on the leaf of the register tree whose driver is nearest to them. A leaf
-# picked by its nearest sink took all four key macros on one long net (482 ps, against 355).
+# and get a buffer of their own afterwards, beside the pin and fed from the net one level above
+# the leaves, so that they are clocked about when the registers are. Hung on a leaf directly,
+# the key macros' pins (up to 79 um from the nearest leaf driver) arrived 80 ps after the
+# registers and pushed the slew on that leaf's registers past 60 ps at the typical corner.
 proc detach_clock_pins {masters pin_name} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -213,6 +215,13 @@ proc detach_clock_pins {masters pin_name} {
   }
   puts "detached [llength $detached] memory clock pins"
   return $detached
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
 }
 
 # Nets of the tree below a root net that reach register clock pins, through buffers only
@@ -243,34 +252,55 @@ proc clock_leaf_nets {root_net} {
   return $leaves
 }
 
-proc reattach_clock_pins {detached pin_name} {
+# Nets that drive the buffers of the leaves
+proc clock_branch_nets {leaves} {
+  set branches {}
+  foreach leaf $leaves {
+    set driver [net_driver $leaf]
+    if {$driver eq ""} { continue }
+    set input [[$driver findITerm A] getNet]
+    if {$input ne "NULL"} { dict set branches [$input getName] $input }
+  }
+  return [dict values $branches]
+}
+
+proc reattach_clock_pins {detached pin_name buffer_master} {
   set block [ord::get_db_block]
-  set leaves_of {}
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set branches_of {}
+  set index 0
   foreach entry $detached {
     lassign $entry inst_name net_name
-    if {![dict exists $leaves_of $net_name]} {
-      dict set leaves_of $net_name [clock_leaf_nets [$block findNet $net_name]]
+    if {![dict exists $branches_of $net_name]} {
+      dict set branches_of $net_name [clock_branch_nets [clock_leaf_nets [$block findNet $net_name]]]
     }
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin_name]
     lassign [$iterm getAvgXY] - pin_x pin_y
     set best ""
     set best_distance 1e18
-    foreach leaf [dict get $leaves_of $net_name] {
-      foreach other [$leaf getITerms] {
-        if {![$other isOutputSignal]} { continue }
-        lassign [[$other getInst] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-          set best $leaf
-          set best_distance $distance
-        }
+    foreach branch [dict get $branches_of $net_name] {
+      lassign [[net_driver $branch] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $branch
+        set best_distance $distance
       }
     }
     if {$best eq ""} { set best [$block findNet $net_name] }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
-            [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+    set buffer [odb::dbInst_create $block $master "clkbuf_memory_$index"]
+    set buffered [odb::dbNet_create $block "clknet_memory_$index"]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $buffered
+    $iterm connect $buffered
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/%s on %s through %s, %.1f um from the branch driver" $inst_name $pin_name \
+            [$best getName] [$buffer getName] [expr {$best_distance / double($dbu)}]]
+    incr index
   }
 }
 

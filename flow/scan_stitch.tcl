@@ -23,6 +23,16 @@ proc scan_port_net {block name} {
   return $net
 }
 
+# The enable behind the port's own buffer, once the placement has put one there
+proc scan_enable_net {block} {
+  set net [scan_port_net $block $::scan_enable_port]
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [$load isDoNotTouch]} { return [[$load findITerm Y] getNet] }
+  }
+  return $net
+}
+
 # Sort key of a point in serpentine order over stripes of the given width
 proc serpentine_key {x y stripe} {
   set column [expr {int($x / $stripe)}]
@@ -152,16 +162,36 @@ foreach {chain clock} $scan_chains($level) {
     puts $chain_file "$chain [$inst getName] $parity"
   }
 
+  # Repair may have put buffers between an earlier gate and the port, so the gate is found
+  # by its name.
   set old_end [$block findInst "scan_end_$chain"]
   if {$old_end ne "NULL"} { odb::dbInst_destroy $old_end }
+  set old_gate [$block findInst "scan_gate_$chain"]
+  if {$old_gate ne "NULL"} { odb::dbInst_destroy $old_gate }
+  set old_gated [$block findNet "scan_${chain}_gated"]
+  if {$old_gated ne "NULL"} { odb::dbNet_destroy $old_gated }
 
   set last [lindex $flops end]
   set end_master [expr {$parity ? "INVx2_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
   set end_cell [odb::dbInst_create $block [[ord::get_db] findMaster $end_master] "scan_end_$chain"]
   [$end_cell findITerm A] connect $previous
-  [$end_cell findITerm Y] connect $out_net
   $end_cell setLocation {*}[$last getLocation]
   $end_cell setPlacementStatus PLACED
+  if {$scan_out_gated($level)} {
+    # The chain end passes an AND with the scan enable, so that the scan output stays low in
+    # the functional mode, as the other scan outputs of the level do.
+    set gated [odb::dbNet_create $block "scan_${chain}_gated"]
+    [$end_cell findITerm Y] connect $gated
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_gate_master] "scan_gate_$chain"]
+    [$gate findITerm A] connect $gated
+    [$gate findITerm B] connect [scan_enable_net $block]
+    [$gate findITerm Y] connect $out_net
+    $gate setLocation {*}[$last getLocation]
+    $gate setPlacementStatus PLACED
+    set end_master "$end_master and $scan_gate_master"
+  } else {
+    [$end_cell findITerm Y] connect $out_net
+  }
   puts "scan chain $chain ($clock): [llength $flops] flops in [dict size $groups] clock nets, ends in $end_master"
 }
 close $chain_file

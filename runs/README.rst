@@ -31,6 +31,11 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `top-route-01`_             clock tree   +1.4       0          +10.1       --           --    23.2% rows
 `top-route-01`_             routed       +42.8      0          +10.3       5 edges      0     50,495 cells
 `top-route-01`_ sign-off    routed, A0   +65.1      0          +10.0       --           --    slack and electrical pass
+`slice-route-02`_           clock tree   +168.8     0          +10.1       --           --    memory clock buffers, 2% minimum
+`slice-route-02`_           routed       +189.4     0          +10.6       3 edges      0     26,570 cells, 1,176 hold buffers
+`slice-route-02`_ sign-off  routed, A0   +228.4     0          +11.3       --           --    clock slew at TT 28.2 ps
+`top-route-02`_             clock tree   +105.0     0          +10.1       --           --    balanced to the slice
+`top-route-02`_             routed       +107.1     0          +11.5       10 edges     0     48,515 cells, 5,044 hold buffers
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -42,3 +47,5 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _top-place-01: top-place-01.rst
 .. _top-place-02: top-place-02.rst
 .. _top-route-01: top-route-01.rst
+.. _slice-route-02: slice-route-02.rst
+.. _top-route-02: top-route-02.rst

@@ -57,11 +57,13 @@ reason = "scan flops are swapped in and chains stitched after placement"
 # PORT BUDGETS
 # The request, result, fetch and fill channels face a channel-stage register
 # at the top on each side, so each side of the boundary gets 30% of the
-# period; the derivation is in the constraints notes.
+# period. The earliest input arrives 2% into the period, the top register's
+# clock-to-output at the fast corner less its clock lead; the derivation is
+# in the constraints notes.
 [[timing.port]]
 name = ["req_*", "res0_*", "res1_*", "fetch_*", "fill_*", "idle", "maint_done"]
 modes = ["func"]
-input_pct = [0, 30]
+input_pct = [2, 30]
 output_pct = [0, 30]
 
 [[timing.port]]
@@ -80,6 +82,12 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# The same channel inputs in shift mode keep their earliest arrival.
+[[timing.port]]
+name = ["req_*", "res0_credit", "res1_credit", "fetch_ready", "fill_*"]
+modes = ["shift"]
+input_ns = [0.0222, 5.0]
 
 [[timing.port]]
 name = ["*"]

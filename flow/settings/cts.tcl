@@ -6,6 +6,7 @@ set clock_tree_options [expr {[info exists ::env(CLOCK_TREE_OPTIONS)] ? $::env(C
 # The platform prices clock wires at 51 ohm/um. The tree is routed on M5 and above, at 19.
 set clock_wire_layer M5
 set memory_clock_pin clk
+set memory_clock_buffer BUFx8_ASAP7_75t_L  ;# one per memory, beside its clock pin
 
 # HOLD REPAIR
 # The memories want about 50 ps of hold at their inputs at every corner, which their view

@@ -13,3 +13,9 @@ set scan_chains(fle_top) {8 core_clk 9 ring_clk}
 # branches of the tree and needs no hold buffer. The nets are then ordered in serpentine over
 # wider stripes by their centre.
 set scan_group_stripe_width 21.6
+
+# Scan outputs that pass an AND with the scan enable. The top's RTL gates its other scan
+# outputs so, and the slice's outputs are gated at the top.
+set scan_out_gated(fle_slice) 0
+set scan_out_gated(fle_top) 1
+set scan_gate_master AND2x2_ASAP7_75t_L
