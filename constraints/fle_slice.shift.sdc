@@ -61,7 +61,7 @@ set_output_delay {*}$ring_reference -min 0 $ring_outputs
 # paths stay in the netlist. They keep the functional form of bound, one
 # shift period without clock latency, and hold is not checked because the
 # capture is asynchronous.
-set_max_delay -ignore_clock_latency $shift_period -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency $shift_period -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $shift_period -from [get_clocks core_clk] -to [get_clocks ring_clk] ;# core to ring: handshake levels and held words
+set_max_delay -ignore_clock_latency $shift_period -from [get_clocks ring_clk] -to [get_clocks core_clk] ;# ring to core: handshake levels and held words
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk] ;# core to ring: asynchronous capture, no hold relation
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk] ;# ring to core: asynchronous capture, no hold relation

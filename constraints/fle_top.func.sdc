@@ -101,8 +101,8 @@ set_output_delay {*}$ring_reference -min 0 $ring_scan_outputs
 # pin-to-synchronizer wire short enough that the release reaches every
 # first stage in the same cycle, and hold is not checked because the
 # synchronizer samples the pin at any time.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n ring_rst_n}] ;# reset pins: bounded wire to the first stages
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}] ;# reset pins: the synchronizer samples at any time
 
 # CLOCK CROSSINGS
 # Core and ring meet only at two-stage synchronizers and at the words that
@@ -110,7 +110,7 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # latency, lands every crossing path well inside the two destination edges
 # that a handshake waits, and hold is not checked because the capture is
 # asynchronous anyway.
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks ring_clk] ;# core to ring: handshake levels and held words
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks core_clk] ;# ring to core: handshake levels and held words
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk] ;# core to ring: asynchronous capture, no hold relation
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk] ;# ring to core: asynchronous capture, no hold relation

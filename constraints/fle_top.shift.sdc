@@ -53,15 +53,15 @@ set_output_delay {*}$ring_reference -min 0 $ring_outputs
 # keep the functional form of bound, one shift period without clock
 # latency, and hold is not checked because the synchronizer samples the
 # pin at any time.
-set_max_delay -ignore_clock_latency $shift_period -from [get_ports {core_rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports {core_rst_n ring_rst_n}] ;# reset pins: bounded wire to the first stages
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}] ;# reset pins: the synchronizer samples at any time
 
 # CLOCK CROSSINGS
 # The chains never cross between core and ring, but the functional crossing
 # paths stay in the netlist. They keep the functional form of bound, one
 # shift period without clock latency, and hold is not checked because the
 # capture is asynchronous.
-set_max_delay -ignore_clock_latency $shift_period -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency $shift_period -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $shift_period -from [get_clocks core_clk] -to [get_clocks ring_clk] ;# core to ring: handshake levels and held words
+set_max_delay -ignore_clock_latency $shift_period -from [get_clocks ring_clk] -to [get_clocks core_clk] ;# ring to core: handshake levels and held words
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk] ;# core to ring: asynchronous capture, no hold relation
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk] ;# ring to core: asynchronous capture, no hold relation

@@ -31,5 +31,22 @@ for cell in layout.each_cell():
 if empty:
     raise RuntimeError("cells without layout: " + " ".join(sorted(empty)[:20]))
 
+# The DEF reader mirrors a block with a drawn layout about the placement point
+# instead of about its own box, so a block placed FN, FS or S lands one width or
+# height off. DEF places the lower left of the oriented box at the location, so
+# each such instance is moved until its box starts there.
+moved = 0
+for instance in top.each_inst():
+    box = instance.cell.bbox()
+    if box.empty() or (instance.trans.rot == 0 and not instance.trans.is_mirror()):
+        continue
+    placed = instance.bbox()
+    target = instance.trans.disp
+    shift = pya.Vector(target.x - placed.left, target.y - placed.bottom)
+    if box.left == 0 and box.bottom == 0 and (shift.x != 0 or shift.y != 0):
+        instance.transform(pya.Trans(shift))
+        moved += 1
+print("moved %d mirrored or rotated blocks onto their DEF boxes" % moved)
+
 layout.write(gds_file)
 print("wrote %s, top cell %s, %d cells" % (gds_file, top.name, layout.cells()))
