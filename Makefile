@@ -36,3 +36,16 @@ equiv-top: $(EQUIV_DIR)/fle_top/pass
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# SIGN-OFF
+# Rebuilds both levels to GDS, runs the sign-off command on the slice and then
+# the top, and the project's own checks. Every step runs; the last line says
+# which failed.
+.PHONY: signoff
+signoff: layout
+	@failed=""; \
+	signoff run signoff/fle_slice.toml --record || failed="$$failed fle_slice"; \
+	signoff run signoff/fle_top.toml --record || failed="$$failed fle_top"; \
+	$(MAKE) -k checks || failed="$$failed checks"; \
+	$(MAKE) -k checks-bad || failed="$$failed checks-bad"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; false; else echo "signoff: every level and check passed"; fi

@@ -94,7 +94,8 @@
  "macros": [
   "fakeram_256x128",
   "fakeram7_256x32",
-  "fakeram7_64x28"
+  "fakeram7_64x28",
+  "fakeram7_64x256"
  ],
  "platform": "asap7",
  "flow": {
