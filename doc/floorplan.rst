@@ -203,10 +203,42 @@ Power
 * Rails on M1 and M2 along every row.
 * M5 straps of 0.12 um, one VDD and one VSS per 5.4 um, over the whole slice. They
   are the supply pins, and the top lands on them from M6.
-* The macros' M4 supply bars join the straps where they cross.
+* Over the park memory the pitch is 1.35 um. Three more pairs per 5.4 um run the
+  full height of the slice, from half a pitch left of the memory to half a pitch
+  right of it (11 pairs, 31.9 to 49.5 um).
+* The macros' M4 supply bars join the straps where they cross, with two V4 cuts
+  at each crossing.
 
-The slice's share of the static drop is 0.5% of the rail. It has not been run at
-the slice level yet.
+The slice's share of the static drop is 0.5% of the rail. The sign-off check
+feeds each net over its M5 pins, so all of the drop lies below M5: the V4 cuts
+into the macros' bars, the bars themselves, and the via stacks and rails of the
+cells. The analysis hangs a macro's current on each of its bars at the middle of
+the macro.
+
+The park memory sets the drop. It draws 4.0 mW (2.5 mW from its Liberty view and
+the specification's 1.5 mW) over only eight bars, 0.7 mA a bar, against 0.14 mA
+a bar in the handle memories. A bar of 0.096 um has 5.1 ohm per um and a crossing
+5.9 ohm. With straps every 5.4 um the nearest VDD strap crossed the bars 1.1 um
+from the middle and the next 4.3 um from it, 7.6 ohm a bar.
+
+=========================================== ========= ========= =====================
+M5 straps over the park memory              VDD drop  VSS drop  worst point
+=========================================== ========= ========= =====================
+0.12 um every 5.4 um                        0.77%     0.81%     park memory
+0.216 um every 5.4 um, whole slice          0.46%     0.55%     park memory
+0.12 um every 2.7 um                        0.56%     0.57%     park memory
+0.216 um every 2.7 um                       0.37%     0.38%     cells, top row
+0.12 um every 1.35 um                       0.33%     0.34%     cells, top row
+0.12 um every 1.35 um, routed again         0.33%     0.28%     park memory
+=========================================== ========= ========= =====================
+
+All but the last row were taken from the earlier routed slice with only the grid
+drawn again, and the last is the sign-off run of the slice placed and routed on
+the chosen grid (slice-ir-01). All use the workload's power. Straps of 0.312 um
+gave more drop than those of 0.216 um, whose width has a via rule of its own. The
+next worst points are cells of the top row beside the key memories, where the
+current of a cell runs through its M2 to M5 via stack. The extra straps cost 4% of
+the M5 tracks of the slice.
 
 Scan
 ~~~~
@@ -343,11 +375,17 @@ M8/M9 1.6 um at 20 um                    4.26%     5.95%
 M8/M9 2.0 um at 8 um, chosen             1.37%     1.82%
 chosen, with the top's own cells         2.34%     2.39%
 chosen, outline of the 155 um slices     1.08%     1.62%
+same, slices with the park column        1.52%     2.13%
 ======================================== ========= =========
 
-The last row is the outline that follows from the routed slice, with the slices
+The fourth row is the outline that follows from the routed slice, with the slices
 and staging macros drawing their power and the top's cells not yet placed. It
 has 88 VDD and 68 VSS feed points inside the L, against 68 and 54 before.
+
+The top's analysis spreads a slice's current evenly over the points where its M6
+straps land on the slice's pins, so the 11 extra pairs of the park column draw a
+quarter of each slice's current in the model, and the drop rises (last row). Pins
+that stop at the park memory's halo gave 1.18% and 1.60%.
 
 The top's share is 2.5% of the rail. The 40 um feed pitch is kept and the mesh
 carries the spread. The drop with the top's cells is worst in the ingress hash

@@ -36,6 +36,7 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `slice-route-02`_ sign-off  routed, A0   +228.4     0          +11.3       --           --    clock slew at TT 28.2 ps
 `top-route-02`_             clock tree   +105.0     0          +10.1       --           --    balanced to the slice
 `top-route-02`_             routed       +107.1     0          +11.5       10 edges     0     48,515 cells, 5,044 hold buffers
+`slice-ir-01`_              routed       +235.3     0          +11.2       7 edges      0     park column, drop 0.33%
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -49,3 +50,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _top-route-01: top-route-01.rst
 .. _slice-route-02: slice-route-02.rst
 .. _top-route-02: top-route-02.rst
+.. _slice-ir-01: slice-ir-01.rst

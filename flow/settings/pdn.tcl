@@ -7,6 +7,7 @@ set slice_strap_width 0.12
 set slice_strap_spacing 0.072
 set slice_strap_pitch 5.4
 set slice_strap_offset 1.5
+set slice_pair_width [expr {2 * $slice_strap_width + $slice_strap_spacing}]
 
 # TOP STRAPS AND MESH
 # Each entry is layer, width, spacing between the VDD and VSS strap, pitch and offset.
