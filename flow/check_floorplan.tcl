@@ -197,6 +197,7 @@ if {$level eq "fle_slice"} {
 
 # SCAN CHAINS
 # Each chain is followed from its scan input through buffers and inverters, from SI to QN,
+# and through its closing scan_en gate, whatever size repair gave it,
 # to its scan output.
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
@@ -239,7 +240,7 @@ proc reaches_port {net port} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      set gate [expr {[[$inst getMaster] getName] eq $::scan_gate_master}]
+      set gate [expr {[string match scan_gate_* [$inst getName]] && [string match AND2* [[$inst getMaster] getName]]}]
       if {[$iterm isInputSignal] && ([is_repeater $inst] || $gate)} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
