@@ -164,6 +164,7 @@ module fle_slice #(
   logic [7:0]   install_entry_bucket1;
   logic         install_entry_second;
   logic         install_entry_mark;
+  logic         marked;
   logic         outcome_write;
   logic [23:0]  outcome_handle;
   logic [7:0]   outcome_status;
@@ -369,6 +370,7 @@ module fle_slice #(
     .outcome_status        (outcome_status),
     .start_replay          (start_replay),
     .request_second        (request_second),
+    .marked                (marked),
     .busy                  (mshr_busy)
   );
 
@@ -475,6 +477,7 @@ module fle_slice #(
     .install_entry_bucket1 (install_entry_bucket1),
     .install_entry_second  (install_entry_second),
     .install_entry_mark    (install_entry_mark),
+    .marked                (marked),
     .outcome_write         (outcome_write),
     .outcome_handle        (outcome_handle),
     .outcome_status        (outcome_status),

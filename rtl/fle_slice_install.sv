@@ -29,6 +29,7 @@ module fle_slice_install (
   input  logic [7:0]   install_entry_bucket1,
   input  logic         install_entry_second,
   input  logic         install_entry_mark,
+  input  logic         marked,            // a valid entry holds the no-install mark or takes it now
   output logic         outcome_write,
   output logic [23:0]  outcome_handle,
   output logic [7:0]   outcome_status,
@@ -97,6 +98,8 @@ module fle_slice_install (
   state_type   state;
   state_type   next_state;
   logic        flush_command;        // the flush was a command and ends with maint_done
+  logic        command_end;          // the command's last operation has passed
+  logic        done_wait;            // the command has ended, its marked entries have not retired
   logic [7:0]  flush_bucket;
   logic [3:0]  work_entry;
   logic [111:0] key;
@@ -207,6 +210,14 @@ module fle_slice_install (
     endcase
   end
 
+  // COMMAND DONE
+  // The done waits for every entry that the command marked to retire, so that no later lookup
+  // parks behind one of them. Lines are still served meanwhile, because those entries need
+  // their fills.
+  assign command_end = ((state == FLUSH) && (next_state == IDLE) && flush_command)
+                    || ((state == INVALIDATE_WAIT) && (next_state == IDLE))
+                    || (state == INVALIDATE_WRITE);
+
   // The operation flag is a register of its own because it selects the macro addresses.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -216,13 +227,13 @@ module fle_slice_install (
       flush_bucket <= '0;
       victim_pointer <= '0;
       maint_done <= 1'b0;
+      done_wait <= 1'b0;
     end else begin
       state <= next_state;
       install_valid <= (next_state == FLUSH) || (next_state == PROBE) || (next_state == VICTIM)
                     || (next_state == WRITE) || (next_state == INVALIDATE) || (next_state == INVALIDATE_WRITE);
-      maint_done <= ((state == FLUSH) && (next_state == IDLE) && flush_command)
-                 || ((state == INVALIDATE_WAIT) && (next_state == IDLE))
-                 || (state == INVALIDATE_WRITE);
+      maint_done <= (command_end || done_wait) && !marked;
+      done_wait <= (command_end || done_wait) && marked;
       if ((state == IDLE) && command_take) begin
         flush_command <= 1'b1;
         flush_bucket <= '0;
@@ -369,6 +380,21 @@ module fle_slice_install (
   assign unresolved_event = (state == RESOLVE) && (error || (!found && second));
   assign busy = (state != IDLE) || line_full;
 
-  fill_for_valid_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !((state == LOAD) && !install_entry_valid));
+  // CHECKS
+  // The checks start after three low edges of the reset, because the flops and the reset stages
+  // may start at random values in simulation.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_history = 2'b11;   // rst_n at the last two edges
+  logic       reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], rst_n};
+    if (!rst_n && (reset_history == 2'b00)) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  fill_for_valid_entry: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !((state == LOAD) && !install_entry_valid));
 
 endmodule

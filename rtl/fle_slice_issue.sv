@@ -108,6 +108,10 @@ module fle_slice_issue #(
   logic [PARK_COUNT_BITS-1:0]   park_down_two;
   logic [PARK_COUNT_BITS-1:0]   park_next;
   logic [RESULT_COUNT_BITS-1:0] result_committed [2];
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_history = 2'b11;   // rst_n at the last two edges
+  logic       reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   // INPUT FIFO
   fle_fifo #(
@@ -241,11 +245,21 @@ module fle_slice_issue #(
       end
     end
 
-    result_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) result_committed[d] <= RESULT_COUNT_BITS'(RESULT_DEPTH));
+    result_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) result_committed[d] <= RESULT_COUNT_BITS'(RESULT_DEPTH));
   end
 
-  mshr_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) mshr_committed <= MSHR_COUNT_BITS'(MSHR_ENTRIES));
-  park_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) park_committed <= PARK_COUNT_BITS'(PARK_ROWS));
-  one_operation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({install_valid, replay_go, lookup_go}));
+  // CHECKS
+  // The checks start after three low edges of the reset, because the flops and the reset stages
+  // may start at random values in simulation.
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], rst_n};
+    if (!rst_n && (reset_history == 2'b00)) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  mshr_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) mshr_committed <= MSHR_COUNT_BITS'(MSHR_ENTRIES));
+  park_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) park_committed <= PARK_COUNT_BITS'(PARK_ROWS));
+  one_operation: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0({install_valid, replay_go, lookup_go}));
 
 endmodule

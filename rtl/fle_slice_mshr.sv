@@ -65,6 +65,7 @@ module fle_slice_mshr #(
   input  logic [7:0]              outcome_status,
   input  logic                    start_replay,
   input  logic                    request_second,
+  output logic                    marked,             // a valid entry holds the no-install mark or takes it now
 
   output logic                    busy
 );
@@ -290,10 +291,29 @@ module fle_slice_mshr #(
   assign install_entry_second = second[install_entry];
   assign install_entry_mark = mark[install_entry];
 
+  // An entry that the miss stage marks now counts at once, so that a command that marks no entry
+  // reports done as early as before.
+  assign marked = ((valid & mark) != '0) || (s2_invalidate && any_match) || (s2_flush && (valid != '0));
+
   assign busy = (valid != '0);
 
-  no_allocation_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(s2_allocate && (valid == '1)));
-  single_entry_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(match));
-  replay_of_ready_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(s2_replay && !ready[s2_entry]));
+  // CHECKS
+  // The checks start after three low edges of the reset, because the flops and the reset stages
+  // may start at random values in simulation.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_history = 2'b11;   // rst_n at the last two edges
+  logic       reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], rst_n};
+    if (!rst_n && (reset_history == 2'b00)) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_allocation_when_full: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(s2_allocate && (valid == '1)));
+  single_entry_match: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0(match));
+  replay_of_ready_entry: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(s2_replay && !ready[s2_entry]));
 
 endmodule

@@ -135,10 +135,25 @@ module fle_slice_park #(
     end
   end
 
-  no_row_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(append && (free_count == 7'd0) && (fresh_row == 7'(ROWS))));
-  one_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(append && release_row));
-  release_of_listed_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(release_row && ((list_nonempty & release_select) == '0)));
-  one_hot_append: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(append && !$onehot(append_select)));
-  one_hot_release: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(release_row && !$onehot(release_select)));
+  // CHECKS
+  // The checks start after three low edges of the reset, because the flops and the reset stages
+  // may start at random values in simulation.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_history = 2'b11;   // rst_n at the last two edges
+  logic       reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], rst_n};
+    if (!rst_n && (reset_history == 2'b00)) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_row_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(append && (free_count == 7'd0) && (fresh_row == 7'(ROWS))));
+  one_port: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(append && release_row));
+  release_of_listed_row: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(release_row && ((list_nonempty & release_select) == '0)));
+  one_hot_append: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(append && !$onehot(append_select)));
+  one_hot_release: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(release_row && !$onehot(release_select)));
 
 endmodule

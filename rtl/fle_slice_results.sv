@@ -78,7 +78,22 @@ module fle_slice_results #(
 
   assign empty = queue_empty;
 
-  no_result_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_push && queue_full && !queue_pop));
-  credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= CREDIT_BITS'(CREDITS));
+  // CHECKS
+  // The checks start after three low edges of the reset, because the flops and the reset stages
+  // may start at random values in simulation.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_history = 2'b11;   // rst_n at the last two edges
+  logic       reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], rst_n};
+    if (!rst_n && (reset_history == 2'b00)) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_result_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(queue_push && queue_full && !queue_pop));
+  credit_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) credit <= CREDIT_BITS'(CREDITS));
 
 endmodule

@@ -346,8 +346,19 @@ module fle_top_config (
   );
 
   // CHECKS
+  // The checks start after three low edges of the reset, because the flops and the reset stages
+  // may start at random values in simulation.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_history = 2'b11;   // rst_n at the last two edges
+  logic       reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    reset_history <= {reset_history[0], core_rst_n};
+    if (!core_rst_n && (reset_history == 2'b00)) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && core_rst_n) begin
       assert (!(maint_taken && !maint_request));
       assert (!(hash_valid && (hash_op != 2'd0) && !maint_inflight));
       assert ((done_return & ~maint_waiting) == 4'd0);

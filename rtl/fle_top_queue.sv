@@ -65,8 +65,19 @@ module fle_top_queue #(
   end
 
   // CHECKS
+  // The checks start after three low edges of the reset, because the flops and the reset stages
+  // may start at random values in simulation.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_history = 2'b11;   // rst_n at the last two edges
+  logic       reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[0], rst_n};
+    if (!rst_n && (reset_history == 2'b00)) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
       assert (!(write && !read && (count == CW'(DEPTH))));
       assert (!(read && (count == '0)));
     end

@@ -43,6 +43,10 @@ module fle_top_request_xbar #(
   logic [1:0][3:0][CW-1:0]   count;
   logic [1:0][3:0]           room_slice;
   logic [3:0]                slice_busy;
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0]                reset_history = 2'b11;   // rst_n at the last two edges
+  logic                      reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   // HASH STAGE ENTRIES
   for (genvar d = 0; d < 2; d++) begin : g_direction
@@ -170,7 +174,7 @@ module fle_top_request_xbar #(
 
     // CHECKS
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert (credits <= KW'(SLICE_CREDITS));
         assert (!(credits == KW'(SLICE_CREDITS) && credit_return && !launch));
         assert (grant != 2'b11);
@@ -179,6 +183,16 @@ module fle_top_request_xbar #(
         assert (!(result_leave[0][s] && (outstanding[0] == '0)));
         assert (!(result_leave[1][s] && (outstanding[1] == '0)));
       end
+    end
+  end
+
+  // CHECK ENABLE
+  // The checks start after three low edges of the reset, because the flops and the reset stages
+  // may start at random values in simulation.
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], rst_n};
+    if (!rst_n && (reset_history == 2'b00)) begin
+      reset_seen <= 1'b1;
     end
   end
 

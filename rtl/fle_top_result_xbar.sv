@@ -22,6 +22,10 @@ module fle_top_result_xbar #(
   localparam int CW = $clog2(QUEUE_DEPTH + 1);
 
   logic [1:0] direction_busy;
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_history = 2'b11;   // rst_n at the last two edges
+  logic       reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   for (genvar d = 0; d < 2; d++) begin : g_direction
     logic [3:0]           channel_valid;
@@ -140,10 +144,20 @@ module fle_top_result_xbar #(
 
     // CHECKS
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert (!(take && (held == 2'd2)));
         assert (rs_valid[d] == (held != 2'd0));
       end
+    end
+  end
+
+  // CHECK ENABLE
+  // The checks start after three low edges of the reset, because the flops and the reset stages
+  // may start at random values in simulation.
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], rst_n};
+    if (!rst_n && (reset_history == 2'b00)) begin
+      reset_seen <= 1'b1;
     end
   end
 

@@ -39,12 +39,26 @@ module fle_top_rr_arbiter #(
   end
 
   // CHECKS
+  // The grant check starts after three low edges of the reset, because the flops and the reset stages
+  // may start at random values in simulation.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_history = 2'b11;   // rst_n at the last two edges
+  logic       reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], rst_n};
+    if (!rst_n && (reset_history == 2'b00)) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   initial begin
     assert ((N & (N - 1)) == 0);
   end
 
   always_comb begin
-    assert (((grant & (grant - N'(1))) == '0) || !rst_n);
+    assert (((grant & (grant - N'(1))) == '0) || !reset_seen || !rst_n);
   end
 
 endmodule
