@@ -49,7 +49,9 @@ uses the synchronized signal as a synchronous reset, because no ASAP7 scan
 flop has an asynchronous reset. The clock must run while a reset is held.
 The top registers the synchronized core reset once more and distributes
 it to the slices, which pipeline it through two more flops. A reset pin
-must be held low for at least 8 cycles of its clock.
+must be held low for at least 8 cycles of its clock. The RTL's assertions are
+checked only after their module has seen its reset low for three cycles in a
+row, because simulations may start from random state with the reset high.
 
 At power-up the ring domain's flops hold random values until its reset has
 acted, and the core reads the ring's handshake as soon as it leaves reset.
@@ -197,9 +199,11 @@ input FIFO. A replay of a parked lookup reads the park store, so it is not
 issued while a new lookup is at the miss stage, and new lookups wait behind
 a pending replay.
 
-A new lookup is admitted only while each of these covers every new lookup
-already in the probe pipeline plus itself: the free miss-status entries, the
-free park rows, and the free places of the result queue of its direction.
+A new lookup is admitted only while each of these covers every operation
+that may need it in the probe pipeline plus itself: the free miss-status
+entries and free park rows against the new lookups, and the free places of
+the result queue of its direction against every lookup and replay of that
+direction.
 So the miss stage never finds a table full, and installs and replays never
 allocate. A replay is issued only while its direction's result queue has a
 free place counting every operation in flight. A result place is reserved
@@ -326,7 +330,10 @@ their last table write has passed and every entry that they marked has
 retired. An earlier pulse would let a lookup accepted after the command
 park behind a marked entry and receive the record read before the command
 (found by the messages model). The install unit takes one job at a
-time, and a command at the FIFO head goes ahead of a waiting line.
+time, and a command at the FIFO head goes ahead of a waiting line. While a
+command waits for its marked entries to retire, the unit keeps serving
+lines, because those entries need their fills to retire. The top sends no
+further command to a slice before its done pulse.
 
 A core reset does not clear the macros. The install unit flushes the table
 after every core reset before the slice takes its first lookup.
