@@ -1,0 +1,313 @@
+Verification
+============
+
+The engine is verified at its top level by one self-checking testbench,
+``fle_tb``, which holds ``fle_top`` once as ``dut`` and drives every port
+as the DPU would: two lookup ports, two result ports, an AXI read slave with
+the DRAM flow table behind it, and the configuration ring. The testbench and
+its reference model were written from the specification and the interface
+document alone, without reading the RTL. A run passes when its last line is
+``BENCH PASS``. Any failed check prints an ``ERROR`` line, and the run then
+ends with ``BENCH FAIL`` and ``$error``.
+
+Testbench
+---------
+
+================================ =============================================================
+file                             contents
+================================ =============================================================
+``tb/fle_tb.sv``                 top module: clocks, resets, the design, port watch, watchdogs,
+                                 ring helpers and the twelve tests
+``tb/fle_tb_pkg.sv``             result codes, register map, hash, fold and DRAM index, the
+                                 pseudo-random source, and the hash solver and kernel used to
+                                 build keys of chosen buckets
+``tb/fle_ref_model.sv``          reference model: the DRAM table and the scoreboard
+``tb/fle_lookup_driver.sv``      one lookup port: directed lookups and random streams
+``tb/fle_result_monitor.sv``     one result port: ``rs*_ready`` patterns and result checks
+``tb/fle_axi_memory.sv``         AXI read slave: latency, interleave, errors, holds, strays
+``tb/fle_ring_driver.sv``        ring transactions on ``ring_clk`` with response checks
+``tb/fle_tb.f``                  the testbench files in compile order
+``tb/cells/``                    a behavioural model of the clock gate cell for our own runs
+================================ =============================================================
+
+The core clock takes its period from ``+period_ns`` (1.111 ns by default).
+The ring clock runs at 10 ns and starts at an offset of 3.217 ns, so its
+edges walk across the core clock. Both resets are low from time zero, and
+both clocks run while they are held. ``scan_en`` and ``scan_in`` are held
+low.
+
+Inputs change on the falling edge of their clock, and the testbench judges
+each handshake there. This is race free because every ready and valid that
+the design drives is a register output. Test steps that follow a ring access
+resume on a core rising edge, and the random source is our own, so a seed
+gives the same run, cycle for cycle, in Verilator and in the four-state
+simulator (see ``tools/README.rst``).
+
+Every run starts the same way. Both resets are released, and the testbench
+checks that the core has loaded the ring's default set (CONFIGURED set,
+ENABLED clear) and that ``lk*_ready`` stays low. It then writes a random
+secret and table base with ENABLE set, commits, checks that the commit was
+accepted, and waits for ``lk0_ready`` and ``lk1_ready``.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The DRAM table is kept as software would keep it: three 160-bit records per
+64-byte bucket, a flow in its first bucket when that has room and otherwise
+in its second. Line bits 511 to 480 carry a pattern, since the engine must
+ignore them. The hash, fold and both DRAM indices follow the specification's
+formulas. Any bucket can be marked to return an error on its first beat, its
+second beat or both.
+
+For every accepted lookup the scoreboard computes the fetch outcome from the
+current table: ERROR when the first bucket reads with an error, FILLED when
+the first bucket holds the key, then the same two steps for the second
+bucket, and otherwise NOT_FOUND. A result is checked against it as follows.
+
+* Exactly one result per accepted lookup, on the port of its direction. Tags
+  are unique per port, and port 1 tags have bit 15 set, so a result on the
+  wrong port or for a lookup that was never accepted is caught.
+* Results of one key on one port come back in acceptance order.
+* Handle, flags and code must match the outcome. HIT and FILLED carry the
+  record's handle and ``{flags, code}``, NOT_FOUND and ERROR carry a zero
+  handle and the status 2 or 3.
+* A found key may come back HIT or FILLED, except that a HIT needs an
+  install, and an install needs another lookup of that key since the table
+  last lost it: an earlier one on the same port, or any one on the other
+  port. The table loses a key at a core reset, a flush or an invalidate of
+  that key, unless a lookup of it was in flight while the command ran.
+* Directed steps state the exact code, for example FILLED on the first
+  lookup and HIT on the next, or FILLED for every lookup that was parked
+  behind a fetch.
+* Every AXI read must be explained by a lookup still waiting for its answer:
+  the first bucket of its key, or the second bucket when the first neither
+  holds the key nor failed.
+
+The port watch checks, after the first reset, that ``lk*_ready``,
+``axi_arvalid`` and ``axi_rready`` are known and that ``scan_out`` is zero.
+From six core edges after ``core_rst_n`` falls until it rises, ``lk*_ready``,
+``rs*_valid``, ``axi_arvalid`` and ``axi_rready`` must be low. After the
+release, ``lk*_ready``, ``rs*_valid`` and ``axi_arvalid`` must stay low for
+eight edges, because the configuration must first cross the ring clock
+domain, and ``axi_rready`` must stay low for two. A result that is not taken
+must stay on the port unchanged.
+
+Memory model
+~~~~~~~~~~~~
+
+The AXI slave checks every read address: ARLEN 1, ARSIZE 5, ARBURST INCR,
+ARCACHE 0010, ARPROT 000, 64-byte alignment, the table base in bits 39 to 28,
+the slice field of ARID equal to the slice field of the bucket index, and no
+second read of an ID whose last beat has not been sent. A read address that
+was offered and not taken must stay unchanged.
+
+Read latency is drawn per read between two limits. Beats of different IDs
+interleave at random, ARREADY and idle beats can be drawn at random, and the
+read of any bucket can be held until the test releases it. The slave forgets
+every read when ``core_rst_n`` falls, as the fabric side of the port resets
+with the core. It can also send read data under an ID that has no fetch
+pending, either at once or from the first cycle after a core reset.
+``+interleave=0`` turns interleaving off, which helps to tell a failure
+apart from an interleave fault.
+
+Ring driver
+~~~~~~~~~~~
+
+The ring driver sends a list of transactions back to back and checks each
+answer: the response bit (set for hops 0 to 4, clear above), the write bit,
+the address, and for a write the unchanged data flit. Idle cycles carry
+random data with ``ring_in_valid`` low. A flit that comes out with no
+transaction in progress is an error, and so is ``ring_out_valid`` during a
+ring reset. Waiting for COMMIT or MAINT_CMD polls the register until BUSY
+clears, and counters are read 40 ring cycles after the traffic has stopped,
+since the core copies them within 32.
+
+Runs
+----
+
+Sign-off starts the testbench once for each run below, from the project's
+root, and appends ``+period_ns``. Each run has a cycle watchdog, and a
+second watchdog fails a run in which lookups wait 20,000 cycles with no
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 72 14
+
+   * - run
+     - what it checks
+     - review
+   * - ``workload``
+     - 256 flows, warmed up by one lookup each, then both ports at full rate
+       with ``rs*_ready`` high. Accepted lookups per cycle are counted over
+       a 4,000-cycle steady window.
+     - throughput
+   * - ``latency``
+     - 32 flows, eight per slice. Single hits on either port and pairs on
+       both ports give the worst latency from acceptance to ``rs*_valid``,
+       at most 12. Back-to-back hits of one slice from both ports, each with
+       its own handle. Two bucket pairs are filled and installed over four
+       times, with lookups of every flow after each install. Every slot of
+       every slice is filled in a known order at buckets one address bit
+       apart, and each flow must then hit. In each slice, a full pair whose
+       four flows all have a free slot in their other bucket takes one more
+       flow, which must move its victim, and all five flows must hit.
+     - R10
+   * - ``buckets``
+     - Records at every position of the first and second bucket, an invalid
+       record and a one-bit neighbour ahead of the real one, keys in neither
+       bucket, and errors on either beat of either bucket, with exact codes,
+       exact fetch counts and all eight slice counters from zero. Then nine
+       lookups parked behind a FILLED, a second-bucket FILLED, a NOT_FOUND
+       and an ERROR fetch, and mixed traffic with random readiness.
+     - R1, R6
+   * - ``park``
+     - 120 lookups of one flow from both ports behind one held fetch, until
+       the port stalls. Parked lookups behind a second-bucket fetch, a
+       NOT_FOUND and an ERROR. Eleven flows of one bucket pair, where the
+       target's release runs while eight later installs drop victims.
+     - R1, R2
+   * - ``mshr_full``
+     - 40 misses in one slice against a 1,000-cycle memory (12 to 16 fetches
+       in flight), 20 flows looked up five times each to fill the miss table
+       and the park store together, and 100 misses over all slices. Slice
+       counters.
+     - R2
+   * - ``maint``
+     - Invalidate after the DRAM record changed (a reused 5-tuple),
+       invalidate of an absent key, invalidate and flush while a fetch is
+       held (BUSY clears within 40 polls, the waiting lookups are answered
+       FILLED, and the record is not installed), flush, and both commands
+       under full traffic.
+     - R7
+   * - ``config``
+     - Commits of a new secret or base refused while enabled. A write of
+       SECRET0 while COMMIT is busy is ignored. Disable with a fetch
+       pending, a refused commit while not drained, then the hash and base
+       change through disable, commit, flush and enable. Register read-back,
+       read-only and unused addresses, hops 5 to 7.
+     - R4
+   * - ``core_reset``
+     - Core reset in mid-traffic with reads outstanding and the memory reset
+       alongside, with lookups offered through the reset and in its first
+       cycle. Stray read data under the old IDs from the first cycle after
+       it, and stray data while idle, counted in STRAY_COUNT. The table is
+       empty after the reset. A commit cut by a core reset.
+     - R3, R4
+   * - ``ring_reset``
+     - Ring reset in mid-traffic, with both ports at 0.9 lookups per cycle
+       or more. Registers back at zero while the core keeps its copy. Flits
+       in the first two ring cycles after the reset are discarded and the
+       third is taken. An invalidate and a commit cut by a ring reset.
+     - R4
+   * - ``backpressure``
+     - ``rs0_ready`` low for 2,300 cycles while direction 1 keeps 0.9
+       lookups per cycle or more, then the same for ``rs1_ready``. Random
+       readiness on both ports with misses in the mix.
+     - R8
+   * - ``hot_slice``
+     - Both ports on one slice, where both must stall. Port 0 behind a slice
+       whose miss table is full, while port 1 keeps 0.9 lookups per cycle or
+       more on the other slices.
+     - R12
+   * - ``random``
+     - 166 flows of every kind, including two groups that share a bucket
+       pair. Random rates, readiness, latency and ARREADY, withdrawn offers,
+       invalidates, flushes and a reused 5-tuple. Slice HITS and FETCHES
+       counters.
+     - all
+
+The plusargs are ``+test=NAME``, and ``+seed=N`` for the random run
+(``+test=random +seed=1``). All twelve runs take about 5.5 s of CPU time
+together in Verilator, between 0.3 and 1.1 s each.
+
+Findings R5, R9, R11 and R13 concern timing, the floorplan, the top's cell
+count and IR drop. They are covered by synthesis and the layout runs, not by
+the testbench.
+
+Figures
+~~~~~~~
+
+======================================== ====================================================================
+figure                                   meaning
+======================================== ====================================================================
+``lookups_per_cycle``                    workload: accepted lookups per cycle over the steady window (goal 1.95)
+``steady_start_ns``, ``steady_end_ns``   workload: the steady window, for the power run
+``hit_latency_cycles``                   latency: worst uncontended hit, acceptance edge to ``rs*_valid`` (goal 12)
+``miss_entries_in_flight``               mshr_full: most fetches of one slice in flight at once
+``other_direction_rate_rs0_held``        backpressure: direction 1 lookups per cycle while ``rs0_ready`` is low
+``other_direction_rate_rs1_held``        backpressure: direction 0 lookups per cycle while ``rs1_ready`` is low
+``hot_slice_lookups_per_cycle``          hot_slice: both ports together on one slice
+``cycles``                               every run: core cycles simulated
+======================================== ====================================================================
+
+Latency is counted from the edge that accepts the lookup to the edge that
+sets ``rs*_valid``, so the specification's table gives 10.
+
+Readings of the specification
+-----------------------------
+
+Where the documents leave a choice, the testbench takes the reading below.
+
+* A lookup that waits in a request queue while its flow's entry releases and
+  retires reaches the probe after the install and is answered HIT. Only
+  lookups that have reached the slice park. With the park store full, we
+  therefore require FILLED only for the first 30 lookups of port 0 and the
+  first 10 of port 1, which fit the entry and its 64 park rows whatever the
+  arbiter does.
+* An invalidate or flush against a pending fetch only marks the entry, so we
+  require its BUSY to clear while the fetch is still held by the memory.
+* Whether a core reset clears STRAY_COUNT is not stated. After the reset we
+  accept either count, and while idle we require the exact increase.
+* The slice counters are taken to read zero after a core reset, before any
+  lookup. Later checks use differences.
+* The hop field of an answered header is not checked, since the documents
+  do not say whether the executing node decrements it.
+* Upper bits of TABLE_BASE and CONTROL are not checked on read-back, since
+  only SECRET8 states that its other bits read zero.
+* The throughput figure is left to the goal and does not fail a run. The
+  latency limit of 12 cycles does fail it, because the interface states it.
+
+Open misses
+-----------
+
+The RTL fails two runs, for three faults.
+
+* ``park``: while a flow's fetch is pending, only eight lookups per
+  direction are admitted to the slice and parked. Further lookups of the
+  flow, accepted at the port with no backlog, wait at the slice input until
+  the entry has retired and are then answered HIT, or they miss again and
+  fetch the bucket once more. In the run at 1.156 ns, the first eight
+  lookups of each port came back FILLED, and lookup tag 0008 on port 0,
+  accepted at cycle 1466, came back HIT. With that check set aside, a
+  NOT_FOUND flow looked up 40 times was fetched six times instead of three.
+  The specification admits a new lookup while free entries, free park rows
+  and free places of its direction's result queue cover the lookups in the
+  probe (slice, Input arbiter), and parked lookups hold no place in the
+  result queue until they are replayed. The interface requires every lookup of a key while its miss
+  is pending to park and get the fetch's outcome (Outcomes where requests
+  meet). Because of this the 64-row park store never fills, and the full
+  park store case of R2 is not reached.
+* ``maint``: an invalidate of a key whose fetch is pending, and a flush
+  while any fetch is pending, keep MAINT_CMD BUSY until the AXI read has
+  returned. With the read held they stayed busy for over 20,000 cycles.
+  Invalidates of other keys finish at once. The specification has the
+  command set the entry's no-install mark and finish (slice, Install unit),
+  so an unbounded memory latency must not hold it.
+* ``maint``: after that invalidate has finished, the record is on chip. The
+  lookup of the key accepted at cycle 6499, after BUSY was seen clear, came
+  back HIT. The interface requires that a fetch in flight for a removed key
+  is not installed, and that lookups accepted after BUSY has cleared observe
+  the command (Maintenance, Outcomes where requests meet). A flush against a
+  pending fetch leaves the record out as required.
+
+What is not checked
+-------------------
+
+* Which slot a record or victim takes, except where the test builds the
+  bucket contents so that only one place is possible. Otherwise this is seen
+  only through HIT and FILLED codes and the INSTALLS and VICTIM_DROPS
+  counters.
+* The exact cycle at which ``lk*_ready`` rises after a core reset, beyond
+  the first eight edges.
+* Scan shift. It has its own simulation through every chain.
