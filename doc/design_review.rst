@@ -26,8 +26,9 @@ covers it, and says plainly where that is still open.
        decision and take the entry's outcome in arrival order. The entry
        retires after its last release, and new lookups of the flow park
        until then.
-     - Pipeline model; bench runs for found, not found and error outcomes
-       and an eviction of the flow during its release.
+     - Pipeline model (replay never parks behind its own entry); bench runs
+       ``buckets`` (lookups parked behind each outcome) and ``park``
+       (eviction during the release). ``park`` fails and is pending.
    * - R2
      - One flow at line rate fills the 64 park rows in 93 cycles, or 16
        misses fill the table. The next lookup stalls the miss stage, the
@@ -37,16 +38,18 @@ covers it, and says plainly where that is still open.
      - Credit admission at the slice input: a new lookup enters only while
        free entries, free park rows and result places cover every new
        lookup in the probe. Installs and replays never allocate.
-     - Both protocol models (deadlock); bench runs with a slow memory for
-       a full park store and a full table.
+     - Both protocol models (deadlock, full park store and full table
+       reached); bench run ``mshr_full`` (16 misses in flight with a slow
+       memory). The full park store is not reached by the bench, because the
+       top holds 8 lookups per slice and direction; pending with ``park``.
    * - R3
      - A core reset alone with reads outstanding: the first new miss reuses
        an ARID, and the old bucket's data is installed for the new key.
      - high
      - ``core_rst_n`` is also the AXI port's reset. Read data whose ID has
        no pending fetch is accepted, dropped and counted.
-     - Bench: core reset in mid-traffic with the memory reset alongside,
-       and a stray read ID after it.
+     - Bench run ``core_reset``: reset in mid-traffic with the memory reset
+       alongside, stray IDs after it, STRAY_COUNT.
    * - R4
      - A reset of one domain alone leaves the ring and the core with
        different configurations, and a hash rewrite during traffic moves
@@ -56,24 +59,27 @@ covers it, and says plainly where that is still open.
        core on commit and on every core reset exit before ``lk*_ready``
        rises. Hash or base changes only while disabled and drained, then a
        flush.
-     - Bench: each reset alone in mid-traffic, an access in the first
-       cycle after each reset, a commit refused while enabled, a hash
-       change.
+     - Bench runs ``core_reset`` and ``ring_reset`` (each reset alone in
+       mid-traffic, an access in the first cycle after it) and ``config``
+       (commit refused while enabled, hash change); the four-state reset
+       simulation of RTL and netlists.
    * - R5
      - A layout closed at 1.156 ns gives its slack back, and the B0 repair
        of every critical path would touch more than 3% of the cells.
      - high
      - RTL, synthesis, placement, tree and routing target 1.111 ns from
        the first run, and A0 signs off the same database at 1.156 ns.
-     - Placed timing at 1.111 ns in the run records; ECO cell counts are
-       open until the B0 ECO exists.
+     - Run records slice-place-04 to top-route-02: both levels placed and
+       routed at 1.111 ns with positive slack. ECO cell counts are open
+       until the B0 ECO exists.
    * - R6
      - One DRAM bucket per key holds three records, and about 6,800 of 2M
        records fall into full buckets and can never be found.
      - high
      - Two DRAM buckets per key. The second is fetched under the same
        entry only when the first lacks the key.
-     - Bench: record in the first bucket, in the second and in neither.
+     - Bench run ``buckets``: record in the first bucket, the second,
+       neither, and read errors on either beat.
    * - R7
      - A reused 5-tuple gets the old connection's handle for as long as the
        record stays on chip, and a new secret does not flush it.
@@ -81,16 +87,18 @@ covers it, and says plainly where that is still open.
      - Ring commands invalidate one key and flush the table, carried
        through the request crossbar. A fetch in flight for an invalidated
        key answers but does not install.
-     - Bench: invalidate then look up, invalidate during a pending fetch,
-       flush.
+     - Bench run ``maint`` (reused 5-tuple, invalidate and flush against a
+       held fetch, flush under traffic) and the messages model. ``maint``
+       fails against the done rule that the model required, and is
+       pending.
    * - R8
      - ``rs0_ready`` low for 50 cycles blocks each slice's shared result
        register and starves direction 1.
      - medium
      - Result queues per direction in the slice, with result credits per
        direction in the admission rule.
-     - Bench: ``rs0_ready`` low for a long stretch while direction 1 keeps
-       its rate.
+     - Bench run ``backpressure``: each result port held low while the
+       other direction keeps 0.9 lookups per cycle or more.
    * - R9
      - Stacked key macros do not fit a 125 um slice, and mirrored copies
        would cover the pin edge with macros.
@@ -98,29 +106,33 @@ covers it, and says plainly where that is still open.
      - Pins on one vertical edge that no macro touches, key macros in
        facing pairs with a lane per way, handle macros below with a
        routing channel, slices mirrored in facing pairs, about 145 um tall.
-     - Floorplan check script and slice placement.
+     - Floorplan check (``make check-floorplan``, seen to fail on
+       ``tests/cases/slice_bad_floorplan.def``) and run records
+       slice-place-04 and slice-route-02.
    * - R10
      - Handle words visible for one cycle only, and the kit's OR-on-write
        models hide an install over a victim.
      - high
      - The four handle words are registered with the match vector, and the
        project has overwrite models of all four macros.
-     - Bench: back-to-back probes of one slice with different handles, and
-       an install over a victim followed by lookups of both flows.
+     - Bench run ``latency``: back-to-back probes of one slice, installs
+       over a victim and forced victim moves, then lookups of both flows.
    * - R11
      - A full 112 x 28 hash matrix in registers for both directions costs
        more cells than the whole top.
      - high
      - Toeplitz hash with one 129-bit secret, and a fixed fold for the 12
        further DRAM index bits.
-     - First synthesis cell count of the top.
+     - First synthesis of the top: the two hashes take 7,820 cells, and
+       the top's own logic is 31,588 cells (above the 17,000 estimate,
+       mainly for the request queues).
    * - R12
      - ``lk*_ready`` computed from the key's slice needs about 440 ps
        against 190 ps left in the budget.
      - medium
      - ``lk*_ready`` is a register that drops when any request queue of its
        direction is within two entries of full.
-     - Port timing at sign-off; bench run of a hot slice.
+     - Sign-off slack of the top's ports; bench run ``hot_slice``.
    * - R13
      - The top's static drop with one feed per bump at 50 um reaches 2.4 to
        4.9%, over its 2.5% share.
@@ -128,4 +140,5 @@ covers it, and says plainly where that is still open.
      - Feed points on the M9 straps at a 40 um starting pitch per rail; the
        top's drop is run at the first floorplan and the pitch and M8/M9
        widths are set from it.
-     - Static IR run at the first floorplan.
+     - Run records top-ir-01 (first floorplan) and slice-ir-01; the top's
+       drop is 1.52% on VDD and 2.13% on VSS in the last layout.
