@@ -51,6 +51,8 @@ module fle_axi_memory (
   bit        presenting       = 1'b0;
   int        present_serial   = 0;
   bit        was_reset        = 1'b1;
+  int        reset_edges      = 0;
+  bit        reset_acted      = 1'b0;
   bit        ar_waiting       = 1'b0;
   bit [39:0] ar_waiting_addr  = '0;
   bit [5:0]  ar_waiting_id    = '0;
@@ -206,8 +208,19 @@ module fle_axi_memory (
   endfunction
 
   // CHANNELS
+  localparam int RESET_ACTED = 6;
+
   always @(negedge clk) begin
-    if (rst_n !== 1'b1) begin
+    // The port is judged only after the first core reset has reached its registers, since
+    // the design starts from random state.
+    if (rst_n === 1'b0)
+      reset_edges++;
+    else
+      reset_edges = 0;
+    if (reset_edges >= RESET_ACTED)
+      reset_acted = 1'b1;
+
+    if (rst_n !== 1'b1 || !reset_acted) begin
       // The fabric side resets with the core and forgets every read.
       if (!was_reset) begin
         ids_at_reset.delete();

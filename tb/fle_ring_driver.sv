@@ -19,7 +19,6 @@ module fle_ring_driver (
 
   // SETTINGS
   bit        hold_tx = 1'b0;    // flits wait in the queue while set
-  bit        armed   = 1'b0;
   bit [63:0] seed    = 64'd1;
 
   // STATE
@@ -32,6 +31,7 @@ module fle_ring_driver (
   longint    ring_cycle   = 0;
   int        reset_cycles = 0;    // falling edges with ring_rst_n low
   int        run_cycles   = 0;    // falling edges since ring_rst_n rose
+  bit        reset_acted  = 1'b0; // the first ring reset has been low for RESET_ACTED cycles
   longint    flits_sent   = 0;
   longint    flits_seen   = 0;
 
@@ -41,6 +41,8 @@ module fle_ring_driver (
     random   = new(seed + 64'd271828);
   end
 
+  localparam int RESET_ACTED = 8;
+
   // FLITS
   // Idle cycles carry random data, so a node that ignores valid is caught.
   always @(negedge clk) begin
@@ -49,6 +51,8 @@ module fle_ring_driver (
     if (rst_n !== 1'b1) begin
       reset_cycles++;
       run_cycles = 0;
+      if (reset_cycles >= RESET_ACTED)
+        reset_acted = 1'b1;
     end else begin
       reset_cycles = 0;
       run_cycles++;
@@ -64,17 +68,19 @@ module fle_ring_driver (
       in_data  <= junk[15:0];
     end
 
-    if (armed) begin
+    // The ring's flops start at random values, so its outputs are judged only once the
+    // first reset has acted.
+    if (reset_acted) begin
       if (out_valid !== 1'b0 && out_valid !== 1'b1)
         report_error("ring_out_valid is unknown");
       if (out_valid === 1'b1 && (reset_cycles > 3 || (rst_n === 1'b1 && run_cycles <= 2)))
         report_error("ring_out_valid is high while the ring is in reset");
-    end
-    if (out_valid === 1'b1) begin
-      flits_seen++;
-      if (!expect_rx)
-        report_error($sformatf("ring flit %h came out with no transaction in progress", out_data));
-      rx.push_back(out_data);
+      if (out_valid === 1'b1) begin
+        flits_seen++;
+        if (!expect_rx)
+          report_error($sformatf("ring flit %h came out with no transaction in progress", out_data));
+        rx.push_back(out_data);
+      end
     end
   end
 

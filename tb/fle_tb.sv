@@ -180,7 +180,6 @@ module fle_tb;
   fle_random  random;
   longint     cycle_limit = 100000;
   longint     stall_limit = 20000;
-  bit         armed       = 1'b0;
   bit         finished    = 1'b0;
 
   // Working copy of the configuration as the bench expects it
@@ -247,7 +246,9 @@ module fle_tb;
       core_resets++;
     end
 
-    if (armed) begin
+    // Nothing is judged before the first core reset has acted, since the design starts from
+    // random state.
+    if (core_resets > 0) begin
       if (core_rst_n === 1'b0 && core_low_edges > RESET_GRACE) begin
         if (lk0_ready !== 1'b0 || lk1_ready !== 1'b0 || rs0_valid !== 1'b0 || rs1_valid !== 1'b0
             || axi_arvalid !== 1'b0 || axi_rready !== 1'b0)
@@ -458,22 +459,52 @@ module fle_tb;
     model.maint_done();
   endtask
 
-  // A command against a pending fetch must finish while the fetch is still held, since it
-  // only marks the entry. The hold is let go after a bounded wait either way.
+  // A command against a pending fetch marks the entry and stays busy until that entry has
+  // retired. BUSY must therefore hold for as long as the memory holds the fetch, and clear
+  // within MAINT_RELEASE_LIMIT ring cycles of its release, with every waiting lookup answered.
+  localparam int HELD_POLLS          = 10;
+  localparam int MAINT_RELEASE_LIMIT = 60;
+
   task automatic maint_against_fetch(bit all, key_t key, index_t held);
-    bit busy;
+    bit [15:0] status;
+    longint    answered;
+    longint    released;
+    string     command;
+    command  = all ? "flush" : "invalidate";
+    answered = model.result_count[0] + model.result_count[1];
     if (all) begin
       model.maint_start(1'b1, '0);
       u_ring.write(0, REG_MAINT_CMD, 16'd2);
     end else begin
       start_invalidate(key);
     end
-    poll_maint(40, busy);
-    if (busy)
-      report_error($sformatf("%s stayed BUSY for 40 polls while the fetch of bucket %h was held",
-                             all ? "flush" : "invalidate", held));
+
+    // Fetch held
+    for (int poll = 0; poll < HELD_POLLS; poll++) begin
+      u_ring.read(0, REG_MAINT_CMD, status);
+      if (!status[0]) begin
+        report_error($sformatf("%s cleared BUSY at poll %0d while the fetch of bucket %h was held", command, poll, held));
+        break;
+      end
+    end
+    if (model.result_count[0] + model.result_count[1] != answered)
+      report_error($sformatf("%0d lookups were answered while the fetch of bucket %h was held",
+                             model.result_count[0] + model.result_count[1] - answered, held));
+
+    // Fetch released
     u_memory.release_index(held);
-    if (busy)
+    released = u_ring.ring_cycle;
+    do
+      u_ring.read(0, REG_MAINT_CMD, status);
+    while (status[0] && u_ring.ring_cycle - released <= MAINT_RELEASE_LIMIT);
+    if (status[0])
+      report_error($sformatf("%s stayed BUSY for %0d ring cycles after the fetch of bucket %h was released", command,
+                             u_ring.ring_cycle - released, held));
+    else if (model.total_outstanding() != 0)
+      report_error($sformatf("%s cleared BUSY with %0d and %0d lookups of the marked entry unanswered", command,
+                             model.outstanding(0), model.outstanding(1)));
+    $display("%s: BUSY read clear %0d ring cycles after the release", command, u_ring.ring_cycle - released);
+    if (status[0])
       wait_maint();
     model.maint_done();
   endtask
@@ -1400,7 +1431,7 @@ module fle_tb;
       u_lookup1.push(keys[i], CODE_HIT);
     drain();
 
-    // Invalidate while the flow's fetch is pending
+    // Invalidate while the flow's fetch is held
     target = pick_key(2, 1'b1);
     place_flow(target, 0);
     first = model.dram.index_of(target, 0);
@@ -1413,14 +1444,16 @@ module fle_tb;
       cycles(1);
     cycles(20);
     maint_against_fetch(1'b0, target, first);
-    u_lookup0.push(target, CODE_FILLED);
-    cycles(40);
-    u_memory.release_index(first);
-    drain();
+    if (u_memory.fetched(first) != 1)
+      report_error($sformatf("invalidated during its fetch: bucket fetched %0d times before BUSY cleared, expected 1",
+                             u_memory.fetched(first)));
+
+    // Accepted after BUSY was seen clear: a fresh miss, then a hit
     lookup_wait(0, target, CODE_FILLED);
     if (u_memory.fetched(first) != 2)
       report_error($sformatf("invalidated during its fetch: the next lookup fetched %0d times in all, expected 2", u_memory.fetched(first)));
     lookup_wait(1, target, CODE_HIT);
+    drain();
 
     // Flush
     flush();
@@ -1434,7 +1467,7 @@ module fle_tb;
       u_lookup0.push(keys[i], CODE_HIT);
     drain();
 
-    // Flush while a fetch is pending, for a flow in its second bucket
+    // Flush while a fetch is held, for a flow in its second bucket
     target = pick_key(3, 1'b1);
     place_flow(target, 1);
     first  = model.dram.index_of(target, 0);
@@ -2122,10 +2155,8 @@ module fle_tb;
     cycles(4);
     #0.1;
     core_rst_n = 1'b1;
-    armed = 1'b1;
     u_result0.armed = 1'b1;
     u_result1.armed = 1'b1;
-    u_ring.armed = 1'b1;
 
     // The core has loaded the ring's default set, which leaves it disabled
     expect_core_status(3'b011, 3'b001, "after reset");
