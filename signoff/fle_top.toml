@@ -96,6 +96,15 @@ from = ["u_config.u_status.hold"]
 to = ["u_config.u_status.dst_data"]
 reason = "the core status word is held from before the request rises until the acknowledge falls, and the ring side loads it only on the synchronized request"
 
+# Scan inputs 0 to 3 are bounded by the shift period in func mode, which makes
+# them asynchronous inputs there.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "in func mode scan_en is held low, so the slices' scan inputs reach only deselected scan multiplexers; shift mode times them against the shift clock"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
