@@ -438,6 +438,33 @@ top        bit 8                     top core flops
 top        bit 9                     top ring flops
 ========== ========================= ========================
 
+Floorplan and outline
+---------------------
+
+The die is an L of two rows of three tiles with the north-east tile cut out
+for the inline crypto block. Slices 0 and 1 face the north channel, slices 2
+and 3 the south channel, the hub with the lookup, ring, scan and AXI pins
+takes the south-west tile, and the east strip with the result pins runs
+along the east leg. The sizes are derived in the floorplan notes:
+
+======================================= ==========================
+item                                    size
+======================================= ==========================
+slice (tile)                            155.034 x 147.96 um
+slice rows used by standard cells       42.6% (target 53%)
+channels between facing slices          11.988 um
+channel between the rows                11.88 um
+east strip                              20.034 um
+die, outer box                          511.272 x 311.04 um
+notch                                   187.056 x 150.12 um
+die area                                130,945 um2
+======================================= ==========================
+
+The slice is wider than a 53% row utilization would give, because each
+way's lane and the band along the pin edge must be wide enough for the
+signals that cross under the key macros to route (floorplan notes, Slice).
+The outline is fixed at RTL freeze from these figures.
+
 Memories
 --------
 
