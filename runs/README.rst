@@ -37,6 +37,8 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `top-route-02`_             clock tree   +105.0     0          +10.1       --           --    balanced to the slice
 `top-route-02`_             routed       +107.1     0          +11.5       10 edges     0     48,515 cells, 5,044 hold buffers
 `slice-ir-01`_              routed       +235.3     0          +11.2       7 edges      0     park column, drop 0.33%
+`signoff-01`_ slice         sign-off     +255.6     0          +11.0       --           0     22,939 um2, 23 checks pass
+`signoff-01`_ top           sign-off     +93.3      0          +10.0       --           0     159,026 um2 box, 23 pass
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -51,3 +53,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _slice-route-02: slice-route-02.rst
 .. _top-route-02: top-route-02.rst
 .. _slice-ir-01: slice-ir-01.rst
+.. _signoff-01: signoff-01.rst
