@@ -121,6 +121,14 @@ record bits field
 A record matches when it is valid and its key equals the lookup's key. The
 engine never writes DRAM.
 
+Software keeps a live record in one bucket and must not move it to the
+key's other bucket. The two reads of a miss are not atomic, so a record
+written to the first bucket after the engine has read it and then cleared
+from the second before the engine reads that can be missed in both, and
+the lookup is answered NOT_FOUND. A record that must move is removed first,
+its key invalidated, and then written again, so that lookups in between are
+answered NOT_FOUND because the key really was absent.
+
 Results
 -------
 
@@ -248,6 +256,12 @@ Changing the hash thus takes three commits: disable, change while drained,
 enable, with a flush before the last. ``lk*_ready`` is low while ENABLE is
 clear in the working copy.
 
+The set that a commit copies is also kept on the ring side as the committed
+set. After a core reset the core loads the committed set, never values that
+were written and not committed. A ring reset clears the committed set with
+the registers, so a core reset after it leaves the engine disabled until
+the next commit.
+
 Maintenance
 ~~~~~~~~~~~
 
@@ -274,7 +288,10 @@ two installs on one bucket                            installs in one slice are 
 a victim move against a lookup of the victim          the lookup finds the victim in exactly one place, or misses and fetches it
 invalidate or flush against a pending fetch           the waiting lookups are answered; the record is not installed
 a ring write of the set while COMMIT is busy          answered and ignored, so the commit copies the set as it was
-a commit against a core reset                         the core loads the ring set after the reset; the commit completes or is refused
+a commit against a core reset                         the core loads the committed set after the reset; the commit completes or is refused
+a core reset with written but uncommitted settings    the core loads the last committed set; the written values wait for a commit
+an invalidate against an install that moves its key   installs and commands take turns in a slice; the key is gone once BUSY clears
+a lookup after BUSY clears, key with a fetch in flight answered from a new fetch or the table, never from the fetch that the command marked
 a lookup in the first cycle after a core reset ends   not accepted: ``lk*_ready`` stays low until the set has been loaded
 a ring flit in the first cycle after a ring reset     discarded; flits are taken from the third ``ring_clk`` edge
 AXI read data in the first cycle after a core reset   not accepted: ``axi_rready`` is low until the core runs

@@ -67,8 +67,8 @@ Reset of one domain alone
 
 * A core reset drops every lookup, miss, fetch and fill in flight and
   clears the on-chip table's valid bits lazily (see Flush below). The core's
-  working copy of the configuration is cleared, and the core loads the set
-  from the ring again when it leaves reset. ``core_rst_n`` is also the reset
+  working copy of the configuration is cleared, and the core loads the
+  last committed set from the ring again when it leaves reset. ``core_rst_n`` is also the reset
   of the AXI port, so the fabric's side of the port resets with it. While in
   reset and until the copy has arrived, ``lk0_ready``, ``lk1_ready``,
   ``rs0_valid``, ``rs1_valid``, ``axi_arvalid`` and ``axi_rready`` are low.
@@ -129,18 +129,19 @@ Request crossbar
 ~~~~~~~~~~~~~~~~
 
 Each direction has one queue per slice, and each slice a round-robin 2:1
-arbiter between the two directions' queues. The arbiter sends a request
-only while it holds a credit of the slice's input FIFO (8 credits, one per
-FIFO place). The slice returns one credit for each request it takes from its
-FIFO.
+arbiter between the two directions' queues. The slice has one input FIFO
+per direction (8 places each), and the top holds 8 credits for each. The
+arbiter sends a request of a direction only while it holds a credit of that
+direction's FIFO, and the slice returns a credit of the direction for each
+request that it takes from that FIFO.
 
-The slice's input FIFO is shared by both directions, so a lookup of a
-stalled direction at its head would stop the other direction. To avoid
-that, the arbiter also keeps at most 8 lookups per slice and direction
-outstanding, counted from launch until the result leaves the top's result
-queue. Eight is the slice's 4 result places plus the top's 4, so every
-lookup that reaches the head of the FIFO finds a result place eventually
-without waiting for the other direction. ``lk*_ready`` is a
+A lookup of a direction whose results are stalled therefore waits in its
+own FIFO and never stops the other direction at the slice input. The top
+sets no limit on the lookups outstanding in a slice, so every lookup of a
+flow with a pending miss reaches the slice and parks there, as far as the
+park store has rows.
+
+``lk*_ready`` is a
 register that drops while any request queue of its direction is within two
 entries of full, so a port can stall behind a key for a busy slice while
 the other port runs on. Each queue has 5 places. ``lk*_ready`` is high in
@@ -192,12 +193,14 @@ handle word   31:30      zero
 Input arbiter
 ~~~~~~~~~~~~~
 
-The input FIFO has 8 places. One operation enters the probe pipeline per
-cycle, in this order of priority: an install unit operation (table write,
-install probe, victim probe, flush write), a replay, a new request from the
-input FIFO. A replay of a parked lookup reads the park store, so it is not
-issued while a new lookup is at the miss stage, and new lookups wait behind
-a pending replay.
+The slice has two input FIFOs of 8 places, one per direction, and
+maintenance commands come only through direction 0's FIFO. One operation
+enters the probe pipeline per cycle, in this order of priority: an install
+unit operation (table write, install probe, victim probe, flush write), a
+replay, a new request from an input FIFO. When both FIFO heads hold a
+lookup that may be admitted, the two directions take turns. A replay of a
+parked lookup reads the park store, so it is not issued while a new lookup
+is at the miss stage, and new lookups wait behind a pending replay.
 
 A new lookup is admitted only while each of these covers every operation
 that may need it in the probe pipeline plus itself: the free miss-status
@@ -209,8 +212,9 @@ allocate. A replay is issued only while its direction's result queue has a
 free place counting every operation in flight. A result place is reserved
 when a lookup or replay is issued and released at the miss stage if the
 lookup parks or allocates, or when the result is sent to the top.
-Maintenance commands leave the FIFO only while the install unit is idle,
-and the lookups behind them wait, so commands and lookups keep FIFO order.
+Maintenance commands leave direction 0's FIFO only while the install unit
+is idle, and the lookups behind them wait, so commands and direction 0
+lookups keep FIFO order. Direction 1 lookups may pass a command.
 
 Probe pipeline
 ~~~~~~~~~~~~~~
@@ -405,15 +409,28 @@ Ring and configuration
 
 The ring is a chain of register nodes on ``ring_clk``: the top's node
 first, then slices 0 to 3. The ring registers hold the configuration set
-(secret, table base, enable). The core holds a working copy, which a commit
-replaces whole through one request and acknowledge handshake across the
-clock domains. After every core reset the core asks for the set through the
-same handshake and raises ``lk*_ready`` only once it has a copy and the
-engine is enabled. A commit that changes the secret or the table base is
-accepted only while the working copy's enable bit is clear and the engine
-is drained, and the table must then be flushed. Maintenance commands cross
-by a second handshake of the same kind. Status from the core domain reaches
-the ring through a continuously repeated snapshot handshake.
+(secret, table base, enable) as software writes it. A commit copies the set
+into the core's working copy through one request and acknowledge handshake
+across the clock domains. A commit that changes the secret or the table
+base is accepted only while the working copy's enable bit is clear and the
+engine is drained, and the table must then be flushed. When the core
+accepts a commit, the ring side keeps the set in a committed copy, apart
+from the writable registers.
+
+After every core reset the core asks for the committed copy through the
+same handshake, never for the writable registers, so settings that were
+written but not committed never reach the core. The core raises
+``lk*_ready`` only once it has a copy and the engine is enabled. Each slice
+flushes the table after the reset before it takes its first lookup. A
+ring reset clears the committed copy with the other ring registers, so a core reset that
+follows it loads a disabled set, and the engine stays idle until the next
+commit.
+
+Maintenance commands cross by a second handshake of the same kind. A
+command that a core reset cuts off either ends with the reset or is taken
+again once the core has its copy. Either way the flush that follows the
+reset leaves no entry that the command should have cleared. Status from
+the core domain reaches the ring through a continuously repeated snapshot handshake.
 
 Scan and clock gates
 --------------------
