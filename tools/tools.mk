@@ -97,3 +97,46 @@ $(EQUIV_DIR)/fle_top/pass: $(SYNTH_DIR)/fle_top.v $(RTL_FILES) tools/eqcheck/fle
 .PHONY: eqcheck-slice eqcheck-top
 eqcheck-slice: equiv-slice
 eqcheck-top: equiv-top
+
+# B0 ROUNDS
+# Each level's netlist after the B0 round against its frozen A0 netlist, register by
+# register and with every output compared, scan included. The slice is a cell of the top.
+B0_EQUIV_LIBS = $(KIT_CELL_LIBS) $(KIT_MACRO_LIBS)
+
+define prove_round
+	rm -rf $(EQUIV_DIR)/b0_$(1) && mkdir -p $(EQUIV_DIR)/b0_$(1)/in
+	cp $(LAYOUT_DIR)/$(1)/final.v $(EQUIV_DIR)/b0_$(1)/in/base.v
+	cp $(B0_DIR)/$(1)/final.v $(EQUIV_DIR)/b0_$(1)/in/round.v
+	cd -P $(EQUIV_DIR)/b0_$(1) && $(EQUIVALENCE) in/base.v in/round.v --top $(1) --paired \
+	  $(foreach lib,$(B0_EQUIV_LIBS) $(2),--lib $(abspath $(lib))) --clock core_clk --clock ring_clk \
+	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --report report.json > check.log 2>&1 \
+	  || (tail -30 check.log; false)
+	@tail -3 $(EQUIV_DIR)/b0_$(1)/check.log
+	touch $(EQUIV_DIR)/b0_$(1)/pass
+endef
+
+.PHONY: equiv-b0 equiv-b0-slice equiv-b0-top
+equiv-b0: equiv-b0-slice equiv-b0-top
+equiv-b0-slice: $(EQUIV_DIR)/b0_fle_slice/pass
+equiv-b0-top: $(EQUIV_DIR)/b0_fle_top/pass
+
+$(EQUIV_DIR)/b0_fle_slice/pass: $(B0_SLICE_DIR)/final.v $(SLICE_DIR)/final.v
+	$(call prove_round,fle_slice,)
+
+$(EQUIV_DIR)/b0_fle_top/pass: $(B0_TOP_DIR)/final.v $(TOP_DIR)/final.v $(B0_SLICE_DIR)/fle_slice_slow.lib
+	$(call prove_round,fle_top,$(B0_SLICE_DIR)/fle_slice_slow.lib)
+
+# A round whose netlist has one AND gate turned into an OR must fail the proof.
+.PHONY: equiv-b0-bad
+equiv-b0-bad: $(SLICE_DIR)/final.v
+	rm -rf $(EQUIV_DIR)/b0_bad && mkdir -p $(EQUIV_DIR)/b0_bad/in
+	cp $(SLICE_DIR)/final.v $(EQUIV_DIR)/b0_bad/in/base.v
+	awk '!done && /^ *AND2x2_ASAP7_75t_L /{sub(/AND2x2_ASAP7_75t_L/, "OR2x2_ASAP7_75t_L"); done=1} {print}' \
+	  $(SLICE_DIR)/final.v > $(EQUIV_DIR)/b0_bad/in/round.v
+	@! cmp -s $(EQUIV_DIR)/b0_bad/in/base.v $(EQUIV_DIR)/b0_bad/in/round.v
+	cd -P $(EQUIV_DIR)/b0_bad && if $(EQUIVALENCE) in/base.v in/round.v --top fle_slice --paired \
+	  $(foreach lib,$(B0_EQUIV_LIBS),--lib $(abspath $(lib))) --clock core_clk --clock ring_clk \
+	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --report report.json > check.log 2>&1; \
+	  then echo "the proof passed a changed netlist"; false; \
+	  else test $$? -eq 1 || (tail -5 check.log; echo "the proof ended without a verdict"; false); fi
+	@echo "the proof failed the changed netlist, as it must"
