@@ -38,14 +38,40 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Rebuilds both levels to GDS, runs the sign-off command on the slice and then
-# the top, and the project's own checks. Every step runs; the last line says
-# which failed.
+# Rebuilds both levels to GDS, runs the B0 round on them, runs the sign-off command on the
+# slice and then the top for A0 and for B0, proves each B0 netlist equal to its A0 netlist,
+# and runs the project's own checks. Every step runs; the last line says which failed.
 .PHONY: signoff
-signoff: layout
+signoff: layout eco-b0
 	@failed=""; \
 	signoff run signoff/fle_slice.toml --record || failed="$$failed fle_slice"; \
 	signoff run signoff/fle_top.toml --record || failed="$$failed fle_top"; \
+	signoff run signoff/fle_slice_b0.toml --record || failed="$$failed fle_slice-b0"; \
+	signoff run signoff/fle_top_b0.toml --record || failed="$$failed fle_top-b0"; \
+	$(MAKE) -k equiv-b0 equiv-b0-bad || failed="$$failed equiv-b0"; \
 	$(MAKE) -k checks || failed="$$failed checks"; \
 	$(MAKE) -k checks-bad || failed="$$failed checks-bad"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; false; else echo "signoff: every level and check passed"; fi
+
+# HAND-OFF
+# Views of both revisions for chip integration: GDS, netlist, SPEF and SDC of each level,
+# the slice's LEF and timing views, the constraints by mode, the ring register map in the
+# interface document and the ECO round script.
+HANDOFF_DIR = build/handoff
+
+.PHONY: handoff
+handoff: layout eco-b0
+	rm -rf $(HANDOFF_DIR)
+	for revision in a0:build/layout b0:build/layout_b0; do \
+	  name=$${revision%%:*}; from=$${revision#*:}; \
+	  for level in fle_slice fle_top; do \
+	    mkdir -p $(HANDOFF_DIR)/$$name/$$level; \
+	    cp $$from/$$level/final.gds $$from/$$level/final.v $$from/$$level/final.spef \
+	       $$from/$$level/final.sdc $(HANDOFF_DIR)/$$name/$$level/; \
+	    cp constraints/$$level.*.sdc $(HANDOFF_DIR)/$$name/$$level/; \
+	  done; \
+	  cp $$from/fle_slice/fle_slice.lef $$from/fle_slice/fle_slice_*.lib $(HANDOFF_DIR)/$$name/fle_slice/; \
+	done
+	cp doc/interface.rst $(HANDOFF_DIR)/
+	cp flow/eco.tcl flow/settings/eco.tcl $(HANDOFF_DIR)/
+	@find $(HANDOFF_DIR) -type f | sort

@@ -23,9 +23,9 @@ ROUTE    = flow/route.tcl flow/settings/route.tcl flow/settings/cts.tcl
 # $(1) level folder, $(2) stage script, $(3) netlist, $(4) SDC, $(5) log name, $(6) further settings
 define layout_stage
 	@mkdir -p $(1)
-	RESULTS_DIR=$(1) NETLIST=$(3) SDC=$(4) LEVEL=$(notdir $(1)) SLICE_LEF=$(SLICE_LEF) $(6) \
+	RESULTS_DIR=$(1) NETLIST=$(3) SDC=$(4) LEVEL=$(notdir $(1)) SLICE_LEF=$(SLICE_LEF) \
 	CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)" \
-	SLICE_LIB=$(SLICE_DIR)/fle_slice_slow.lib SLICE_LIB_FAST=$(SLICE_DIR)/fle_slice_fast.lib \
+	SLICE_LIB=$(SLICE_DIR)/fle_slice_slow.lib SLICE_LIB_FAST=$(SLICE_DIR)/fle_slice_fast.lib $(6) \
 	  $(ROUTER) $(2) > $(1)/$(or $(5),$(basename $(notdir $(2)))).log 2>&1 \
 	  || (tail -20 $(1)/$(or $(5),$(basename $(notdir $(2)))).log; false)
 endef
@@ -126,6 +126,43 @@ $(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/5_r
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds flow/stream.py
 	$(call stream,$(TOP_DIR),$(KIT_DIR)/lef/fakeram7_64x256.lef $(SLICE_LEF),$(SLICE_DIR)/final.gds)
+
+# B0 TIMING ECO
+# A round on a copy of each level's routed A0 database at the B0 period. The top's round
+# reads the slice's B0 views. See doc/eco.rst.
+B0_DIR       = build/layout_b0
+B0_SLICE_DIR = $(B0_DIR)/fle_slice
+B0_TOP_DIR   = $(B0_DIR)/fle_top
+B0_PERIOD    = 1111
+B0_SLICE_LEF = $(B0_SLICE_DIR)/fle_slice.lef
+B0_SLICE_VIEWS = $(foreach corner,slow typical fast,$(B0_SLICE_DIR)/fle_slice_$(corner).lib)
+
+.PHONY: eco-b0 eco-b0-slice eco-b0-top
+eco-b0: eco-b0-slice eco-b0-top
+eco-b0-slice: $(B0_SLICE_DIR)/final.gds $(B0_SLICE_VIEWS)
+eco-b0-top: $(B0_TOP_DIR)/final.gds
+
+$(B0_SLICE_DIR)/6_final.odb $(B0_SLICE_DIR)/final.def $(B0_SLICE_DIR)/final.v &: $(SLICE_DIR)/6_final.odb \
+    flow/eco.tcl flow/settings/eco.tcl
+	$(call layout_stage,$(B0_SLICE_DIR),flow/eco.tcl,$(SLICE_NETLIST),$(SLICE_SDC),eco,ECO_BASE_DIR=$(SLICE_DIR) CORE_PERIOD=$(B0_PERIOD))
+	@grep -h "^eco " $(B0_SLICE_DIR)/eco.log
+
+$(B0_SLICE_DIR)/final.gds: $(B0_SLICE_DIR)/final.def flow/stream.py
+	$(call stream,$(B0_SLICE_DIR),$(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x28,$(KIT_DIR)/lef/$(macro).lef),)
+
+$(B0_SLICE_DIR)/fle_slice_%.lib: $(B0_SLICE_DIR)/6_final.odb flow/slice/abstract.tcl
+	$(call layout_stage,$(B0_SLICE_DIR),flow/slice/abstract.tcl,$(SLICE_NETLIST),$(SLICE_SDC),abstract_$*,VIEW_CORNER=$* CORE_PERIOD=$(B0_PERIOD))
+
+$(B0_SLICE_LEF): $(B0_SLICE_DIR)/fle_slice_slow.lib
+
+$(B0_TOP_DIR)/6_final.odb $(B0_TOP_DIR)/final.def $(B0_TOP_DIR)/final.v &: $(TOP_DIR)/6_final.odb \
+    $(B0_SLICE_VIEWS) flow/eco.tcl flow/settings/eco.tcl
+	$(call layout_stage,$(B0_TOP_DIR),flow/eco.tcl,$(TOP_NETLIST),$(TOP_SDC),eco,ECO_BASE_DIR=$(TOP_DIR) CORE_PERIOD=$(B0_PERIOD) \
+	  SLICE_LEF=$(B0_SLICE_LEF) SLICE_LIB=$(B0_SLICE_DIR)/fle_slice_slow.lib SLICE_LIB_FAST=$(B0_SLICE_DIR)/fle_slice_fast.lib)
+	@grep -h "^eco " $(B0_TOP_DIR)/eco.log
+
+$(B0_TOP_DIR)/final.gds: $(B0_TOP_DIR)/final.def $(B0_SLICE_DIR)/final.gds flow/stream.py
+	$(call stream,$(B0_TOP_DIR),$(KIT_DIR)/lef/fakeram7_64x256.lef $(B0_SLICE_LEF),$(B0_SLICE_DIR)/final.gds)
 
 # PICTURES
 $(SLICE_DIR)/place.png: $(SLICE_DIR)/3_place.def flow/picture.tcl

@@ -31,10 +31,11 @@ endef
 .PHONY: checks check-reset check-reset-netlist check-reset-bad check-scan check-scan-slice \
         check-scan-top check-scan-bad check-slvt check-slvt-bad check-utilization \
         check-utilization-bad check-clocks check-clocks-bad check-flat check-flat-placed \
-        check-flat-bad checks-bad
-checks: check-reset check-reset-netlist check-scan check-slvt check-utilization check-clocks check-flat
+        check-flat-bad checks-bad check-eco check-eco-bad
+checks: check-reset check-reset-netlist check-scan check-slvt check-utilization check-clocks check-flat \
+        check-eco
 checks-bad: check-reset-bad check-scan-bad check-slvt-bad check-utilization-bad check-clocks-bad \
-            check-flat-bad
+            check-flat-bad check-eco-bad
 
 # CELL MODELS
 CELL_MODEL_DIR = $(CHECKS_DIR)/cells
@@ -184,3 +185,19 @@ check-flat-bad:
 	  SLICE_NETLIST=$(LAYOUT_DIR)/fle_slice/3_place.v TOP_NETLIST=$(LAYOUT_DIR)/fle_top/3_place.v PARASITICS=spef \
 	  SLICE_SPEF=tests/cases/flat_one_net.spef TOP_SPEF=tests/cases/flat_one_net.spef \
 	  timeout $(CHECK_TIMEOUT) $(CHECK_ROUTER) scripts/flat_timing.tcl)
+
+# B0 ECO
+# Cells added, resized, moved or removed by the B0 round against the A0 database of each
+# level, within 3% of its standard cells, and the SLVT share of the patched levels.
+B0_LAYOUT_DIR ?= build/layout_b0
+
+check-eco:
+	tclsh scripts/eco_counts.tcl fle_slice $(LAYOUT_DIR)/fle_slice/final.def $(B0_LAYOUT_DIR)/fle_slice/final.def
+	tclsh scripts/eco_counts.tcl fle_top $(LAYOUT_DIR)/fle_top/final.def $(B0_LAYOUT_DIR)/fle_top/final.def
+	tclsh scripts/slvt_share.tcl fle_slice $(B0_LAYOUT_DIR)/fle_slice/final.def $(SLICE_LEFS)
+	tclsh scripts/slvt_share.tcl fle_top $(B0_LAYOUT_DIR)/fle_top/final.def $(CELL_LEFS) \
+	  $(KIT_LEF_DIR)/fakeram7_64x256.lef $(B0_LAYOUT_DIR)/fle_slice/fle_slice.lef
+
+check-eco-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,$(CHECKS_DIR)/eco_bad.log,FAIL eco cell count,tclsh scripts/eco_counts.tcl case tests/cases/eco_base.def tests/cases/eco_over_limit.def)

@@ -1,0 +1,26 @@
+include = ["signoff/fle_slice.limits.toml", "signoff/fle_slice.common.toml"]
+name = "fle_slice-b0"
+design = "designs/fle_slice.json"
+
+# B0: the timing ECO round on a copy of the routed A0 slice
+[files]
+synth = "build/synth/fle_slice.v"
+def = "build/layout_b0/fle_slice/final.def"
+gds = "build/layout_b0/fle_slice/final.gds"
+
+# MODES
+# B0 is judged at its own period of 1111 ps, which is stricter than the locked A0 clock.
+[[mode]]
+name = "func"
+sdc = ["constraints/fle_slice.func.sdc"]
+vars = { CORE_PERIOD = "1111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fle_slice.shift.sdc"]
+
+# FROZEN A0 DATABASE
+[frozen]
+start = "build/layout/fle_slice/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+reason = "B0 may only resize, buffer and move cells of the routed A0 slice; floorplan, pins, macros, grid and clock tree stay as they are"
