@@ -65,12 +65,14 @@ Pipeline model
 --------------
 
 ``model/fle_pipeline.m`` has one rule for the clock edge and rules for the
-surroundings: a lookup entering the slice input FIFO, a fill reaching the
-line buffer, and a result taken by the top. At each edge it does, from the
-state before the edge:
+surroundings: a lookup entering the input FIFO of its direction, a fill
+reaching the line buffer, and a result taken by the top. At each edge it
+does, from the state before the edge:
 
 * the input arbiter, with install-unit operations first, then replays, then
-  new lookups under the credit admission;
+  a new lookup from one of the two FIFO heads under the credit admission of
+  its direction. When both heads may be admitted, the direction that did
+  not take the last new lookup goes first;
 * edge 7 for the operation in the edge-6 register: hit select, compare with
   every valid entry (including one allocated at the edge before), park,
   allocate, result write, replay answer and retirement, and the return of
@@ -97,15 +99,21 @@ table                              2 ways x 2 buckets x 1 slot
 directions                         2
 miss-status entries                2
 park rows                          2
-slice input FIFO                   1
+input FIFO places per direction    1
 result places per direction        1
 lookups in flight                  at most 3
 ================================== ================================
 
-Three lookups fill the park store (one allocates, two park) or both entries
-with one more waiting. Four lookups in flight gave 25,650,217 states. At the
-rate measured below, the progress proof alone would take more than ten
-minutes.
+The top sets no limit on the lookups outstanding per slice and direction,
+so the model takes a lookup into a FIFO whenever that FIFO has a place. The
+bound of three lookups in flight over both directions only keeps the state
+space small. Three lookups fill the park store (one allocates, two park) or
+both entries with one more waiting. They also reach the case that the
+separate FIFOs are for: a direction-0 result waits at the port, the next
+direction-0 lookup waits at its head for that result place, and a
+direction-1 lookup enters the pipeline. Four lookups in flight gave
+25,650,217 states with the earlier shared FIFO. At the rate measured below,
+the progress proof alone would take more than ten minutes.
 
 Model construction
 ------------------
@@ -175,13 +183,35 @@ that takes most of the run time.
 model      states    rules fired  state search total run  result
 ========== ========= ============ ============ ========== ======
 messages   3,559,908 11,690,619   39 s         102 s      pass
-pipeline   1,630,841 3,862,533    14 s         59 s       pass
+pipeline   2,653,303 6,195,677    20 s         86 s       pass
 ========== ========= ============ ============ ========== ======
+
+The pipeline figures are those of the model with one input FIFO per
+direction. They came from these commands, which are the steps of
+``make model`` with a separate build folder::
+
+  rumur --threads 4 --deadlock-detection stuttering --colour off \
+    --output build/model_dirfifo/fle_pipeline.c model/fle_pipeline.m
+  cc -std=c11 -O2 -mcx16 -o build/model_dirfifo/fle_pipeline.bin \
+    build/model_dirfifo/fle_pipeline.c -lpthread
+  build/model_dirfifo/fle_pipeline.bin
+
+The model with the shared FIFO gave 1,630,841 states and 3,862,533 rules
+fired in 59 s. The messages model has no input FIFO, because it takes a
+lookup of either direction whenever admission allows, so it was not run
+again.
 
 Every cover statement was reached. In the pipeline model these include a
 duplicate lookup one edge behind the allocation of its entry, a lookup of
 the flow right behind the last replay, parking while the entry releases,
-replays waiting for a result place, and new lookups held by admission.
+replays waiting for a result place, new lookups held by admission, both
+FIFO heads admissible at one edge, and a lookup that enters while the
+other direction's head waits for a result place with that direction's
+result queue full. The shared FIFO could not reach the last case, because
+the lookup of the other direction stood behind the waiting head. To check
+that the cover detects this, we changed the arbiter so that a head held by
+admission stops both directions. The checker then reported the cover as not
+hit after 2,626,687 states, and no other property failed.
 
 Counterexamples
 ---------------
@@ -223,7 +253,7 @@ C2: result queue overflow at edge 7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``ADMIT_COUNTS_REPLAYS`` false in the pipeline model fails "result queue
-overflow at edge 7" after 33,315 states. The specification (Input arbiter)
+overflow at edge 7" after 40,528 states. The specification (Input arbiter)
 counts replays in flight for a replay, but only new lookups for a new
 lookup. With one result place left, a replay is issued at edge t and a new
 lookup of the same direction is admitted at t + 1. The replay takes the
@@ -298,6 +328,9 @@ specification or the interface, the others fill in details it leaves open.
    tell software not to move a live record, or to invalidate the key around
    the move. The messages model rewrites a record in place, removes it or
    adds it, and never moves it.
+10. The turn between the two input FIFOs passes to the other direction at
+    every new lookup that the arbiter issues, also when the other head
+    was empty or held by admission.
 
 One point is left open, because the models do not contain it. The park
 store is one single-port macro. A park at edge 7 writes it, and a replay
@@ -337,6 +370,6 @@ Pipeline model:
 * the single port of the park macro;
 * the DRAM read and the fill are one step, and the line arrives between two
   edges at any time that the line buffer is free;
-* a slice input FIFO of one place and a result queue of one place per
+* an input FIFO of one place and a result queue of one place per
   direction. With two places the model no longer reaches an install whose
   victim has an entry still releasing, so we kept one.

@@ -7,7 +7,7 @@ const
   ROW_COUNT : 2;
   FIFO_DEPTH : 1;
   RESULT_DEPTH : 1;
-  LOOKUP_LIMIT : 3;           -- lookups in flight at once
+  LOOKUP_LIMIT : 3;           -- lookups in flight at once, for size only
   SEQ_COUNT : 4;              -- LOOKUP_LIMIT + 1
 
 -- SPECIFICATION CHOICES
@@ -102,9 +102,10 @@ var
   next_issue : array [key_t] of array [port_t] of seq_t;
   next_answer : array [key_t] of array [port_t] of seq_t;
 
-  -- slice input fifo
-  fifo : array [0..FIFO_DEPTH-1] of request_t;
-  fifo_count : 0..FIFO_DEPTH;
+  -- slice input fifos and the turn between them
+  fifo : array [port_t] of array [0..FIFO_DEPTH-1] of request_t;
+  fifo_count : array [port_t] of 0..FIFO_DEPTH;
+  new_turn : port_t;          -- wins when both heads may be admitted
 
   -- probe pipeline registers after edges 5 and 6
   stage5 : op_t;
@@ -225,11 +226,28 @@ begin
   return RESULT_DEPTH - result_count[p];
 end;
 
+function waiting_lookups() : 0..PORT_COUNT * FIFO_DEPTH;
+var total : 0..PORT_COUNT * FIFO_DEPTH;
+begin
+  total := 0;
+  for p : port_t do
+    total := total + fifo_count[p];
+  end;
+  return total;
+end;
+
+function head_admitted(p : port_t) : boolean;
+begin
+  return fifo_count[p] > 0
+         & free_entries() >= new_in_probe() + 1 & free_rows() >= new_in_probe() + 1
+         & result_places(p) >= results_in_probe(p, ADMIT_COUNTS_REPLAYS) + 1;
+end;
+
 function lookups_held() : 0..KEY_COUNT * PORT_COUNT * SEQ_COUNT;
 var total : 0..KEY_COUNT * PORT_COUNT * SEQ_COUNT;
 begin
   total := ROW_COUNT - free_rows();
-  total := total + fifo_count;
+  total := total + waiting_lookups();
   if stage5.kind = LOOKUP | stage5.kind = REPLAY then
     total := total + 1;
   end;
@@ -463,7 +481,7 @@ end;
 -- RESET
 -- The filler records start in way 1, so installs find free slots, move
 -- victims and drop victims.
-ruleset first_place : place_t; second_place : place_t do
+ruleset first_place : place_t; second_place : place_t; first_turn : port_t do
   startstate "reset"
   begin
     content[0] := first_place;
@@ -475,7 +493,10 @@ ruleset first_place : place_t; second_place : place_t do
       end;
     end;
     undefine fifo;
-    fifo_count := 0;
+    for p : port_t do
+      fifo_count[p] := 0;
+    end;
+    new_turn := first_turn;
     undefine stage5;
     stage5.kind := NONE;
     undefine stage6;
@@ -517,12 +538,14 @@ rule "clock edge"
 var issue : op_t;
     pick : enum { PICK_NONE, PICK_INSTALL, PICK_REPLAY, PICK_NEW };
     pick_entry : entry_t;
+    pick_port : port_t;
     head : row_t;
     p : port_t;
 begin
   -- input arbiter on the state before the edge
   pick := PICK_NONE;
   undefine pick_entry;
+  undefine pick_port;
   if install.state = I_PROBE | install.state = I_VICTIM | install.state = I_WRITE then
     pick := PICK_INSTALL;
   end;
@@ -540,16 +563,25 @@ begin
       end;
     end;
   end;
-  if pick = PICK_NONE & fifo_count > 0 then
-    p := fifo[0].lookup.port;
-    if free_entries() >= new_in_probe() + 1 & free_rows() >= new_in_probe() + 1
-       & result_places(p) >= results_in_probe(p, ADMIT_COUNTS_REPLAYS) + 1 then
+  if pick = PICK_NONE then
+    for q : port_t do
+      if head_admitted(q) then
+        if isundefined(pick_port) | q = new_turn then
+          pick_port := q;
+        end;
+      elsif fifo_count[q] > 0 then
+        cover true "new lookup held by admission";
+      end;
+    end;
+    if !isundefined(pick_port) then
       pick := PICK_NEW;
-    else
-      cover true "new lookup held by admission";
+      cover exists q : port_t do q != pick_port & head_admitted(q) end
+            "both heads may be admitted";
+      cover exists q : port_t do q != pick_port & fifo_count[q] > 0 & result_places(q) = 0 end
+            "lookup enters while the other head waits for a result place";
     end;
   end;
-  cover pick = PICK_REPLAY & fifo_count > 0 "new lookup waits behind a replay";
+  cover pick = PICK_REPLAY & waiting_lookups() > 0 "new lookup waits behind a replay";
 
   -- edge 7
   switch stage6.kind
@@ -608,8 +640,8 @@ begin
     entry[pick_entry].replays := entry[pick_entry].replays + 1;
   case PICK_NEW:
     issue.kind := LOOKUP;
-    issue.key := fifo[0].key;
-    issue.lookup := fifo[0].lookup;
+    issue.key := fifo[pick_port][0].key;
+    issue.lookup := fifo[pick_port][0].lookup;
     issue.hit := false;
     for w : way_t do
       if slot_holds(w, bucket_of(issue.key, w), issue.key) then
@@ -620,15 +652,20 @@ begin
   endswitch;
   stage5 := issue;
 
-  -- input fifo
+  -- input fifos
   if pick = PICK_NEW then
     for i := 0 to FIFO_DEPTH - 1 do
       if i < FIFO_DEPTH - 1 then
-        fifo[i] := fifo[i + 1];
+        fifo[pick_port][i] := fifo[pick_port][i + 1];
       end;
     end;
-    undefine fifo[FIFO_DEPTH - 1];
-    fifo_count := fifo_count - 1;
+    undefine fifo[pick_port][FIFO_DEPTH - 1];
+    fifo_count[pick_port] := fifo_count[pick_port] - 1;
+    for q : port_t do
+      if q != pick_port then
+        new_turn := q;
+      end;
+    end;
   end;
 
   -- install unit
@@ -637,7 +674,7 @@ begin
   end;
 
   cover free_rows() = 0 "park store full";
-  cover free_entries() = 0 & fifo_count > 0 "miss-status table full with a lookup waiting";
+  cover free_entries() = 0 & waiting_lookups() > 0 "miss-status table full with a lookup waiting";
 
   -- bookkeeping checks, only the clock changes the lists
   assert listed_rows() = ROW_COUNT - free_rows() "park lists and free rows disagree";
@@ -647,14 +684,14 @@ end;
 -- LOOKUP PORTS
 ruleset k : key_t; p : port_t do
   rule "lookup accepted"
-    fifo_count < FIFO_DEPTH & in_flight() < LOOKUP_LIMIT
+    fifo_count[p] < FIFO_DEPTH & in_flight() < LOOKUP_LIMIT
   ==>
   begin
-    fifo[fifo_count].key := k;
-    fifo[fifo_count].lookup.port := p;
-    fifo[fifo_count].lookup.seq := next_issue[k][p];
+    fifo[p][fifo_count[p]].key := k;
+    fifo[p][fifo_count[p]].lookup.port := p;
+    fifo[p][fifo_count[p]].lookup.seq := next_issue[k][p];
     next_issue[k][p] := (next_issue[k][p] + 1) % SEQ_COUNT;
-    fifo_count := fifo_count + 1;
+    fifo_count[p] := fifo_count[p] + 1;
   end;
 end;
 
