@@ -49,8 +49,9 @@ set channel_hold_delay [expr {0.02 * $core_period}]
 set request_inputs [get_ports -filter "direction == input" req_*]
 set_input_delay {*}$core_reference -max $channel_delay $request_inputs
 set_input_delay {*}$core_reference -min $channel_hold_delay $request_inputs
-set_output_delay {*}$core_reference -max $channel_delay [get_ports req_credit]
-set_output_delay {*}$core_reference -min 0 [get_ports req_credit]
+set request_outputs [get_ports -filter "direction == output" req_*]
+set_output_delay {*}$core_reference -max $channel_delay $request_outputs
+set_output_delay {*}$core_reference -min 0 $request_outputs
 
 set result_inputs [get_ports {res0_credit res1_credit}]
 set result_outputs [get_ports -filter "direction == output" {res0_* res1_*}]
