@@ -164,7 +164,10 @@ result.
        bucket, and errors on either beat of either bucket, with exact codes,
        exact fetch counts and all eight slice counters from zero. Then nine
        lookups parked behind a FILLED, a second-bucket FILLED, a NOT_FOUND
-       and an ERROR fetch, and mixed traffic with random readiness.
+       and an ERROR fetch, and mixed traffic with random readiness. Last,
+       with the second read of a flow held, an unrelated record written to
+       its first bucket (FILLED), and the flow moved into its first bucket
+       against the rule for software (NOT_FOUND, status 2, handle 0).
      - R1, R6
    * - ``park``
      - 120 lookups of one flow from both ports behind one held fetch, until
@@ -185,7 +188,15 @@ result.
        fetch, BUSY must stay set over 10 polls with no lookup answered, and
        must read clear within 60 ring cycles of the release with every
        waiting lookup answered FILLED. The next lookup must miss, fetch
-       again and come back FILLED, and the one after it HIT.
+       again and come back FILLED, and the one after it HIT. Then a held
+       fetch carries a record that software deletes or replaces before an
+       invalidate or flush, with the entry still fetching or already
+       releasing behind a stalled ``rs0_ready``. Port 1 offers the key
+       throughout, and only lookups accepted before BUSY was read clear may
+       get the old handle. Last, an invalidate or flush of a victim (deleted
+       in DRAM) while a newcomer's line is installed over it, with the line
+       let go at 16 and 6 offsets from the ring transfer. The victim must
+       then come back NOT_FOUND.
      - R7
    * - ``config``
      - Commits of a new secret or base refused while enabled. A write of
@@ -199,23 +210,36 @@ result.
        alongside, with lookups offered through the reset and in its first
        cycle. Stray read data under the old IDs from the first cycle after
        it, and stray data while idle, counted in STRAY_COUNT. The table is
-       empty after the reset. A commit cut by a core reset.
+       empty after the reset. A commit cut by a core reset. Invalidates
+       and flushes cut by a core reset at several delays, with their keys
+       deleted in DRAM, so no lookup after the reset may hit. Last, a new
+       base and secret written without a commit, then a core reset, after
+       which every read address and hash must follow the committed set.
      - R3, R4
    * - ``ring_reset``
      - Ring reset in mid-traffic, with both ports at 0.9 lookups per cycle
        or more. Registers back at zero while the core keeps its copy. Flits
        in the first two ring cycles after the reset are discarded and the
-       third is taken. An invalidate and a commit cut by a ring reset.
+       third is taken. An invalidate and a commit cut by a ring reset. A
+       core reset after a ring reset, after which ``lk*_ready`` must stay
+       low until the next commit.
      - R4
    * - ``backpressure``
      - ``rs0_ready`` low for 2,300 cycles while direction 1 keeps 0.9
        lookups per cycle or more, then the same for ``rs1_ready``. Random
-       readiness on both ports with misses in the mix.
+       readiness on both ports with misses in the mix. Last, port 0 misses
+       parked behind a held fetch and hits of the same slice queued behind
+       them, with the line let go at nine offsets from -24 to 24 cycles
+       around the fall of ``rs0_ready``. Every result must arrive once and
+       in order per key.
      - R8
    * - ``hot_slice``
      - Both ports on one slice, where both must stall. Port 0 behind a slice
        whose miss table is full, while port 1 keeps 0.9 lookups per cycle or
-       more on the other slices.
+       more on the other slices. Then port 0 offers a key of slice 0 in
+       every cycle while ``rs0_ready`` is low for 550 cycles, alone, with an
+       invalidate and with a flush in mid-burst. Port 0 must stall, and it
+       must get exactly as many results as it had lookups accepted.
      - R12
    * - ``random``
      - 166 flows of every kind, including two groups that share a bucket
@@ -225,8 +249,9 @@ result.
      - all
 
 The plusargs are ``+test=NAME``, and ``+seed=N`` for the random run
-(``+test=random +seed=1``). All twelve runs take about 8 s of CPU time
-together in Verilator, between 0.3 and 1.7 s each.
+(``+test=random +seed=1``). Sign-off allows twelve runs, so the cases of
+maintenance races, resets, bucket writes and stalls extend the runs above
+instead of adding new ones.
 
 Findings R5, R9, R11 and R13 concern timing, the floorplan, the top's cell
 count and IR drop. They are covered by synthesis and the layout runs, not by
@@ -284,7 +309,14 @@ Where the documents leave a choice, the testbench takes the reading below.
 Open misses
 -----------
 
-The RTL fails one run.
+The RTL fails two runs.
+
+* ``core_reset``: after settings that were written and not committed, the
+  core reset loads the written base and secret instead of the committed
+  ones. In the run at 1.156 ns the first read after the reset went to
+  address 9111362000 with the committed base at ad2, and its bucket
+  belonged to no waiting lookup. The checks of the run before this last
+  step pass.
 
 * ``park``: while a flow's fetch is pending, only eight lookups per
   direction are admitted to the slice and parked. Further lookups of the

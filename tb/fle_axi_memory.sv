@@ -92,9 +92,15 @@ module fle_axi_memory (
     random = new(value + 64'd31337);
   endfunction
 
-  function automatic void release_index(index_t index);
+  // With fresh set, the held reads return the bucket as DRAM holds it at the release, as if
+  // the fabric had read it only then.
+  function automatic void release_index(index_t index, bit fresh = 1'b0);
     if (hold_index.exists(index))
       hold_index.delete(index);
+    if (fresh)
+      foreach (reads[i])
+        if (!reads[i].stray && reads[i].index == index && reads[i].beat == 0)
+          reads[i].line = model.dram.line(index);
   endfunction
 
   function automatic int fetched(index_t index);

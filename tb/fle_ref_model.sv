@@ -200,6 +200,11 @@ package fle_ref_pkg;
     // Lookups of a key accepted up to this cycle were waiting for a fetch, so none is a HIT.
     longint no_hit_until [key_t];
 
+    // A record deleted in DRAM while a marked fetch still carried it. Lookups accepted up to
+    // stale_until may get it, later ones never.
+    bit [159:0] stale_record [key_t];
+    longint     stale_until [key_t];
+
     function new();
       dram = new();
       for (int i = 0; i < 2; i++) begin
@@ -336,6 +341,12 @@ package fle_ref_pkg;
       end else begin
         expected_handle = '0;
         expected_flags  = '0;
+      end
+      if (stale_record.exists(entry.key) && entry.accepted <= stale_until[entry.key] && (code == CODE_HIT || code == CODE_FILLED)
+          && handle == stale_record[entry.key][135:112] && status == make_status(code, stale_record[entry.key][141:136])) begin
+        code_ok         = 1'b1;
+        expected_handle = handle;
+        expected_flags  = stale_record[entry.key][141:136];
       end
       if (!code_ok || handle != expected_handle || status != make_status(code, expected_flags)) begin
         text = entry.expect_code != CODE_ANY ? code_name(entry.expect_code)

@@ -293,6 +293,18 @@ module fle_tb;
       finish_bench();
   end
 
+  // COMMAND ENTRY
+  // A maintenance command enters in a cycle in which lk0_ready is held low, so with port 0
+  // idle its fall marks the entry.
+  longint lk0_fall_cycle = 0;
+  logic   lk0_ready_was  = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (lk0_ready_was === 1'b1 && lk0_ready === 1'b0)
+      lk0_fall_cycle = core_cycle;
+    lk0_ready_was = lk0_ready;
+  end
+
   // VERDICT
   task automatic finish_bench();
     if (finished)
@@ -343,6 +355,9 @@ module fle_tb;
     if (waited >= limit)
       report_error($sformatf("drain: %0d and %0d lookups still unanswered after %0d cycles", model.outstanding(0),
                              model.outstanding(1), limit));
+    if (waited >= limit && model.outstanding(1) > 0)
+      $display("oldest unanswered on port 1: tag %h key %h accepted cycle %0d", model.outstanding1[0].tag,
+               model.outstanding1[0].key, model.outstanding1[0].accepted);
     cycles(40);
   endtask
 
@@ -1185,6 +1200,48 @@ module fle_tb;
     stream(keys, keys, 60);
     cycles(3000);
     drain();
+
+    results_ready(100, 1'b0);
+    memory_latency(5, 40);
+    u_memory.arready_percent = 100;
+    u_memory.gap_percent = 0;
+    moved_between_fetches(1'b0);
+    moved_between_fetches(1'b1);
+  endtask
+
+  // A record written between the two fetches of one miss. The flow lies in its second
+  // bucket, and its first has a free slot. While the second read is held, software writes
+  // an unrelated record into the first bucket, which is legal, or moves the flow into it,
+  // which is not and is answered NOT_FOUND.
+  task automatic moved_between_fetches(bit move);
+    key_t       key;
+    index_t     first;
+    index_t     second;
+    bit [159:0] record;
+
+    key    = pick_key(2, 1'b1);
+    place_flow(key, 1);
+    first  = model.dram.index_of(key, 0);
+    second = model.dram.index_of(key, 1);
+    model.dram.set_record(first, 1, '0);
+    record = model.dram.record(second, model.dram.find_slot(second, key));
+    u_memory.hold_index[second] = 1'b1;
+    u_lookup0.push(key, move ? CODE_NOT_FOUND : CODE_FILLED);
+    for (int waited = 0; waited < 2000 && !u_memory.waiting_on(second); waited++)
+      cycles(1);
+    if (u_memory.fetched(first) != 1 || u_memory.fetched(second) != 1)
+      report_error($sformatf("write between fetches: buckets fetched %0d and %0d times before the second read was let go",
+                             u_memory.fetched(first), u_memory.fetched(second)));
+    if (move) begin
+      model.dram.set_record(first, 1, record);
+      model.dram.set_record(second, model.dram.find_slot(second, key), '0);
+    end else begin
+      model.dram.set_record(first, 1, random.filler());
+    end
+    cycles(10);
+    u_memory.release_index(second, 1'b1);
+    drain();
+    lookup_wait(1, key, move ? CODE_FILLED : CODE_HIT);
   endtask
 
   // PARKING AND RELEASE
@@ -1497,6 +1554,197 @@ module fle_tb;
     foreach (keys[i])
       u_lookup1.push(keys[i]);
     drain();
+
+    cycle_limit = 250000;
+    maint_races();
+  endtask
+
+  // Kept in the module, because a process forked by a task may see its own copy of the
+  // task's variables.
+  bit feeding = 1'b0;
+
+  // STALE RECORD AGAINST A COMMAND
+  // The flow's fetch carries its old record (handle H1) while software deletes it, or
+  // replaces it, and then sends the command. With releasing set, rs0_ready is held low and
+  // hits of the same slice fill the direction 0 result path, so the entry is still releasing
+  // its parked lookups when the command arrives. Port 1 offers the key every few cycles
+  // throughout. Only lookups accepted before BUSY was read clear may get H1.
+  task automatic stale_against_command(bit all, bit releasing, bit rewrite, key_t hits[$]);
+    key_t       target;
+    index_t     first;
+    bit [159:0] old;
+    bit [15:0]  status;
+    bit         busy;
+    int         set_polls;
+    longint     cleared;
+    string      name;
+
+    name   = $sformatf("%s, %s, %s", all ? "flush" : "invalidate", releasing ? "entry releasing" : "fetch held",
+                       rewrite ? "record replaced" : "record deleted");
+    target = pick_key(1, 1'b1);
+    place_flow(target, 0);
+    first = model.dram.index_of(target, 0);
+    old   = model.dram.record(first, model.dram.find_slot(first, target));
+    u_memory.hold_index[first] = 1'b1;
+    for (int i = 0; i < 4; i++)
+      u_lookup0.push(target, CODE_FILLED);
+    for (int waited = 0; waited < 2000 && !u_memory.waiting_on(first); waited++)
+      cycles(1);
+    cycles(20);
+
+    // Software changes the record while the fetch holds the old one
+    model.stale_record[target] = old;
+    model.stale_until[target]  = 64'h7FFF_FFFF_FFFF_FFFF;
+    model.dram.remove(target);
+    if (rewrite)
+      void'(model.dram.place(target, new_handle(), 6'h1C));
+
+    feeding = 1'b1;
+    fork
+      while (feeding) begin
+        if (u_lookup1.directed.size() == 0)
+          u_lookup1.push(target, CODE_ANY, 5);
+        cycles(1);
+      end
+    join_none
+
+    if (releasing) begin
+      u_result0.hold_low = 1'b1;
+      foreach (hits[i])
+        u_lookup0.push(hits[i], CODE_HIT);
+      cycles(60);
+      u_memory.release_index(first);
+      cycles(60);
+    end
+
+    if (all) begin
+      model.maint_start(1'b1, '0);
+      u_ring.write(0, REG_MAINT_CMD, 16'd2);
+    end else begin
+      start_invalidate(target);
+    end
+    set_polls = 0;
+    for (int poll = 0; poll < 4; poll++) begin
+      u_ring.read(0, REG_MAINT_CMD, status);
+      set_polls += status[0];
+    end
+    if (!releasing && set_polls != 4)
+      report_error($sformatf("%s: BUSY read clear while the fetch was held", name));
+    if (releasing)
+      u_result0.hold_low = 1'b0;
+    else
+      u_memory.release_index(first);
+    poll_maint(400, busy);
+    if (busy)
+      report_error($sformatf("%s: MAINT_CMD stayed BUSY", name));
+    cleared = core_cycle;
+    model.stale_until[target] = cleared;
+    $display("BUSY seen clear at cycle %0d", cleared);
+    model.maint_done();
+    $display("%s: BUSY read set in %0d of 4 polls, then clear", name, set_polls);
+
+    // Accepted after the clear: fetched again, the record as DRAM now holds it
+    for (int i = 0; i < 6; i++)
+      u_lookup0.push(target, CODE_ANY, 7);
+    cycles(120);
+    feeding = 1'b0;
+    drain();
+    lookup_wait(0, target, rewrite ? CODE_HIT : CODE_NOT_FOUND);
+    lookup_wait(1, target, rewrite ? CODE_HIT : CODE_NOT_FOUND);
+    model.stale_record.delete(target);
+  endtask
+
+  // DISPLACEMENT AGAINST A COMMAND
+  // Four flows fill a bucket pair of slice 1, the victim in way 0 slot 0 with a free slot
+  // in its own way 1 bucket and the other three with none. A newcomer of the pair is held at
+  // its fetch, the victim is deleted in DRAM, and the command is sent. The line is let go
+  // delay core cycles after the ring transfer starts. moved counts the tries without a
+  // victim drop, in which the victim was moved or the command came first.
+  task automatic victim_against_command(bit all, int delay, ref int moved);
+    bit [7:0]  pair_first;
+    bit [7:0]  pair_second;
+    key_t      victim;
+    key_t      newcomer;
+    key_t      others[3];
+    index_t    held;
+    bit [15:0] drops_before;
+    bit [15:0] drops_after;
+    longint    released;
+
+    pair_first  = free_bucket(1, 0);
+    pair_second = free_bucket(1, 1);
+    victim = key_with_buckets(1, pair_first, free_bucket(1, 1));
+    foreach (others[i])
+      others[i] = key_with_buckets(1, pair_first, pair_second);
+    newcomer = key_with_buckets(1, pair_first, pair_second);
+    place_flow(victim, 0);
+    foreach (others[i])
+      place_flow(others[i], 0);
+    place_flow(newcomer, 0);
+    lookup_wait(0, victim, CODE_FILLED);
+    foreach (others[i])
+      lookup_wait(0, others[i], CODE_FILLED);
+    ring_cycles(40);
+    u_ring.read(2, REG_VICTIM_DROPS, drops_before);
+
+    held = model.dram.index_of(newcomer, 0);
+    u_memory.hold_index[held] = 1'b1;
+    u_lookup1.push(newcomer, CODE_FILLED);
+    for (int waited = 0; waited < 2000 && !u_memory.waiting_on(held); waited++)
+      cycles(1);
+    cycles(10);
+    model.dram.remove(victim);
+    fork
+      if (all) begin
+        model.maint_start(1'b1, '0);
+        u_ring.write(0, REG_MAINT_CMD, 16'd2);
+      end else begin
+        start_invalidate(victim);
+      end
+      begin
+        cycles(delay);
+        u_memory.release_index(held);
+        released = core_cycle;
+      end
+    join
+    wait_maint();
+    model.maint_done();
+
+    lookup_wait(0, victim, CODE_NOT_FOUND);
+    lookup_wait(1, victim, CODE_NOT_FOUND);
+    lookup_wait(0, newcomer, all ? CODE_FILLED : CODE_ANY);
+    ring_cycles(40);
+    u_ring.read(2, REG_VICTIM_DROPS, drops_after);
+    if (drops_after == drops_before)
+      moved++;
+    $display("%s against a displacement: command entered %0d cycles after the line was let go, %0d victim drops",
+             all ? "flush" : "invalidate", lk0_fall_cycle - released, 16'(drops_after - drops_before));
+  endtask
+
+  task automatic maint_races();
+    key_t hits[$];
+    int   moved;
+
+    for (int i = 0; i < 8; i++) begin
+      key_t key;
+      key = pick_key(1, 1'b1);
+      place_flow(key, 0);
+      hits.push_back(key);
+    end
+    install(hits, 1'b0);
+    stale_against_command(1'b0, 1'b0, 1'b0, hits);
+    stale_against_command(1'b0, 1'b1, 1'b1, hits);
+    stale_against_command(1'b1, 1'b0, 1'b1, hits);
+    install(hits, 1'b0);
+    stale_against_command(1'b1, 1'b1, 1'b0, hits);
+
+    moved = 0;
+    for (int delay = 110; delay <= 200; delay += 6)
+      victim_against_command(1'b0, delay, moved);
+    $display("invalidate against a displacement: %0d of 16 tries without a victim drop", moved);
+    moved = 0;
+    for (int delay = 0; delay <= 60; delay += 12)
+      victim_against_command(1'b1, delay, moved);
   endtask
 
   // CONFIGURATION AND COMMIT
@@ -1659,6 +1907,92 @@ module fle_tb;
       report_error("a write with hop 7 reached CONTROL");
   endtask
 
+  // A command cut off by a core reset. The key, or every installed key for a flush, is
+  // deleted in DRAM first, so no lookup after the reset may hit it. The reset falls
+  // cut_delay core cycles after the command's last flit has entered the ring.
+  task automatic command_cut_by_core_reset(bit all, int cut_delay, key_t installed[$]);
+    key_t       target;
+    key_t       gone[$];
+    bit [511:0] saved [index_t];
+    bit         ok;
+
+    saved  = model.dram.lines;
+    target = installed[random.below(installed.size())];
+    if (all)
+      gone = installed;
+    else
+      gone.push_back(target);
+    foreach (gone[i])
+      model.dram.remove(gone[i]);
+    if (all) begin
+      model.maint_start(1'b1, '0);
+      u_ring.queue_request(1'b1, 0, REG_MAINT_CMD, 16'd2);
+    end else begin
+      model.maint_start(1'b0, target);
+      for (int i = 0; i < 7; i++)
+        u_ring.queue_request(1'b1, 0, REG_MAINT_KEY0 + 8'(i), target[16 * i +: 16]);
+      u_ring.queue_request(1'b1, 0, REG_MAINT_CMD, 16'd1);
+    end
+    fork
+      u_ring.exchange(ok);
+      begin
+        while (u_ring.tx.size() > 0)
+          cycles(1);
+        cycles(cut_delay);
+        #0.1;
+        core_rst_n = 1'b0;
+        cycles(16);
+        #0.1;
+        core_rst_n = 1'b1;
+      end
+    join
+    model.maint_abandon();
+    wait_maint();
+    wait_ready();
+    foreach (installed[i])
+      if (i % 2 == 0)
+        u_lookup0.push(installed[i], model.dram.find_slot(model.dram.index_of(installed[i], 0), installed[i]) >= 0
+                                     || model.dram.find_slot(model.dram.index_of(installed[i], 1), installed[i]) >= 0
+                                     ? CODE_FILLED : CODE_NOT_FOUND);
+      else
+        u_lookup1.push(installed[i], CODE_ANY);
+    drain();
+    model.dram.lines = saved;
+    install(installed, 1'b0);
+  endtask
+
+  // Settings written and not committed, then a core reset alone. The core must come back
+  // with the committed base and secret, so every read address and every hash is checked
+  // against the committed set.
+  task automatic uncommitted_then_core_reset(key_t keys[$]);
+    secret_t   secret;
+    bit [11:0] base;
+    bit [15:0] status;
+
+    secret = work_secret ^ (129'h1_2345 << 40);
+    base   = work_base ^ 12'h3C3;
+    write_set(secret, base, 1'b1);
+    cycles(50);
+    #0.1;
+    core_rst_n = 1'b0;
+    cycles(16);
+    #0.1;
+    core_rst_n = 1'b1;
+    wait_commit(status);
+    wait_ready();
+    expect_core_status(3'b011, 3'b011, "core reset with an uncommitted set");
+    foreach (keys[i])
+      if (i % 2 == 0)
+        u_lookup0.push(keys[i], CODE_FILLED);
+      else
+        u_lookup1.push(keys[i], CODE_FILLED);
+    drain();
+    foreach (keys[i])
+      u_lookup0.push(keys[i], CODE_HIT);
+    drain();
+    write_set(work_secret, work_base, 1'b1);
+  endtask
+
   // CORE RESET ALONE
   task automatic test_core_reset();
     key_t       keys[$];
@@ -1779,6 +2113,18 @@ module fle_tb;
     cycles(400);
     drain();
     expect_core_status(3'b011, 3'b011, "after a core reset during a commit");
+
+    // Commands cut off by a core reset
+    u_lookup0.clear();
+    u_lookup1.clear();
+    drain();
+    install(installed, 1'b0);
+    for (int cut = 0; cut < 3; cut++)
+      command_cut_by_core_reset(1'b0, 4 + 9 * cut, installed);
+    for (int cut = 0; cut < 3; cut++)
+      command_cut_by_core_reset(1'b1, 10 + 60 * cut, installed);
+
+    uncommitted_then_core_reset(installed);
   endtask
 
   // RING RESET ALONE
@@ -1902,6 +2248,29 @@ module fle_tb;
       u_lookup0.push(keys[i]);
     drain();
     expect_core_status(3'b011, 3'b011, "at the end");
+
+    // A ring reset clears the committed set, so a core reset after it leaves the engine off
+    ring_reset_pulse(10);
+    ring_cycles(10);
+    #0.1;
+    core_rst_n = 1'b0;
+    cycles(16);
+    #0.1;
+    core_rst_n = 1'b1;
+    accepts = u_lookup0.accepts + u_lookup1.accepts;
+    stream(keys, keys, 100);
+    expect_core_status(3'b011, 3'b001, "core reset after a ring reset");
+    cycles(300);
+    if (u_lookup0.accepts + u_lookup1.accepts != accepts)
+      report_error($sformatf("%0d lookups were accepted after a core reset that followed a ring reset, before any commit",
+                             u_lookup0.accepts + u_lookup1.accepts - accepts));
+    u_lookup0.clear();
+    u_lookup1.clear();
+    configure(work_secret, work_base, 1'b1, 1'b0);
+    wait_ready();
+    foreach (keys[i])
+      u_lookup1.push(keys[i], CODE_FILLED);
+    drain();
   endtask
 
   // RESULT BACKPRESSURE
@@ -1963,6 +2332,53 @@ module fle_tb;
     stream(mixed, mixed, 80);
     cycles(3000);
     drain();
+
+    u_memory.arready_percent = 100;
+    results_ready(100, 1'b0);
+    for (int offset = -24; offset <= 24; offset += 6)
+      replays_against_stall(keys, offset);
+  endtask
+
+  // Direction 0 misses parked behind a held fetch and direction 0 hits of the same slice in
+  // the pipeline, then the line is let go offset cycles after rs0_ready falls. Every
+  // lookup must be answered once, in order per key.
+  task automatic replays_against_stall(key_t keys[$], int offset);
+    key_t   missed;
+    index_t first;
+    longint results;
+    longint accepts;
+
+    missed = pick_key(2, 1'b1);
+    place_flow(missed, 0);
+    first = model.dram.index_of(missed, 0);
+    u_memory.hold_index[first] = 1'b1;
+    accepts = u_lookup0.accepts;
+    results = u_result0.results;
+    for (int i = 0; i < 5; i++)
+      u_lookup0.push(missed, CODE_FILLED);
+    for (int waited = 0; waited < 2000 && !u_memory.waiting_on(first); waited++)
+      cycles(1);
+    cycles(20);
+    foreach (keys[i])
+      if (i % 4 == 2 && i < 40) begin
+        u_lookup0.push(keys[i], CODE_HIT);
+        u_lookup0.push(missed, CODE_ANY);
+      end
+    if (offset < 0) begin
+      cycles(-offset);
+      u_memory.release_index(first);
+      u_result0.hold_low = 1'b1;
+    end else begin
+      u_result0.hold_low = 1'b1;
+      cycles(offset);
+      u_memory.release_index(first);
+    end
+    cycles(300);
+    u_result0.hold_low = 1'b0;
+    drain();
+    if (u_result0.results - results != u_lookup0.accepts - accepts)
+      report_error($sformatf("release %0d cycles from the stall: %0d lookups accepted on port 0, %0d results", offset,
+                             u_lookup0.accepts - accepts, u_result0.results - results));
   endtask
 
   // HOT SLICE
@@ -2034,6 +2450,64 @@ module fle_tb;
     if (rate < 0.9)
       report_error($sformatf("port 1 fell to %0.3f lookups per cycle while port 0 waited for a busy slice", rate));
     drain(40000);
+
+    memory_latency(10, 40);
+    for (int command = 0; command < 3; command++)
+      stalled_burst(hot, command);
+  endtask
+
+  // Port 0 offers a key of slice 0 in every cycle while rs0_ready is held low, so the
+  // slice stalls and lk0_ready must drop before a queue overflows. Command 1 adds an
+  // invalidate of a slice 0 key in mid-burst, command 2 a flush. The scoreboard catches a
+  // lost or repeated lookup.
+  task automatic stalled_burst(key_t hot[$], int command);
+    key_t   burst[$];
+    longint accepts;
+    longint results;
+    longint stalls;
+    bit     ready_fell;
+    bit     command_done;
+
+    burst = hot;
+    for (int i = 0; i < 4; i++) begin
+      key_t key;
+      key = pick_key(0, 1'b1);
+      place_flow(key, i % 2);
+      burst.push_back(key);
+    end
+    accepts = u_lookup0.accepts;
+    results = u_result0.results;
+    stalls  = u_lookup0.stall_cycles;
+    u_result0.hold_low = 1'b1;
+    u_lookup0.stream_keys    = burst;
+    u_lookup0.stream_percent = 100;
+    u_lookup0.stream_on      = 1'b1;
+    cycles(150);
+    command_done = command == 0;
+    fork
+      if (command == 1) begin
+        invalidate(hot[3]);
+        command_done = 1'b1;
+      end else if (command == 2) begin
+        flush();
+        command_done = 1'b1;
+      end
+    join_none
+    cycles(400);
+    ready_fell = u_lookup0.stall_cycles - stalls > 300;
+    u_result0.hold_low = 1'b0;
+    cycles(200);
+    u_lookup0.stream_on = 1'b0;
+    while (!command_done)
+      cycles(1);
+    drain();
+    $display("burst %0d into stalled slice 0: %0d accepted, %0d answered, port 0 stalled %0d cycles", command,
+             u_lookup0.accepts - accepts, u_result0.results - results, u_lookup0.stall_cycles - stalls);
+    if (!ready_fell)
+      report_error($sformatf("burst %0d: lk0_ready did not hold port 0 while rs0_ready was low", command));
+    if (u_result0.results - results != u_lookup0.accepts - accepts)
+      report_error($sformatf("burst %0d: %0d lookups accepted on port 0, %0d results", command, u_lookup0.accepts - accepts,
+                             u_result0.results - results));
   endtask
 
   // RANDOM TRAFFIC
