@@ -15,7 +15,7 @@ module fle_slice #(
   input  logic [15:0]  req_tag,
   input  logic [7:0]   req_bucket0,
   input  logic [7:0]   req_bucket1,
-  output logic         req_credit,        // one input FIFO place freed
+  output logic [1:0]   req_credit,        // one input FIFO place freed, per direction
 
   // RESULT CHANNELS
   output logic         res0_valid,

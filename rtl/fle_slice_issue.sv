@@ -1,4 +1,4 @@
-// Slice input FIFO, request credits and the arbiter that feeds the probe pipeline.
+// Slice input FIFOs, request credits and the arbiter that feeds the probe pipeline.
 module fle_slice_issue #(
   parameter int MSHR_ENTRIES = 16,
   parameter int INPUT_DEPTH = 8,
@@ -17,7 +17,7 @@ module fle_slice_issue #(
   input  logic [15:0]  req_tag,
   input  logic [7:0]   req_bucket0,
   input  logic [7:0]   req_bucket1,
-  output logic         req_credit,
+  output logic [1:0]   req_credit,        // one place freed, per direction
   output logic         lookup_taken,
   output logic         fifo_empty,
 
@@ -75,26 +75,29 @@ module fle_slice_issue #(
 
   localparam logic [2:0] KIND_LOOKUP = 3'd0;
   localparam logic [2:0] KIND_REPLAY = 3'd1;
-  localparam int REQUEST_BITS = 2 + 1 + 112 + 16 + 8 + 8;
+  localparam int LOOKUP_BITS = 112 + 16 + 8 + 8;
   localparam int MSHR_COUNT_BITS = $clog2(MSHR_ENTRIES + 1);
   localparam int PARK_COUNT_BITS = $clog2(PARK_ROWS + 1);
   localparam int RESULT_COUNT_BITS = $clog2(RESULT_DEPTH + 1);
 
-  logic [REQUEST_BITS-1:0]      head_data;
-  logic                         head_empty;
+  logic [1:0]                   head_empty;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic                         fifo_full;         // credits keep the FIFO from overflowing
+  logic [1:0]                   fifo_full;         // credits keep the FIFOs from overflowing
+  logic                         op_full;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]                   head_op;
-  logic                         head_dir;
-  logic [111:0]                 head_key;
-  logic [15:0]                  head_tag;
-  logic [7:0]                   head_bucket0;
-  logic [7:0]                   head_bucket1;
-  logic                         head_lookup;
+  logic                         op_empty;          // equals head_empty[0]
+  logic [1:0]                   head_op;           // direction 0 only
+  logic [111:0]                 head_key [2];
+  logic [15:0]                  head_tag [2];
+  logic [7:0]                   head_bucket0 [2];
+  logic [7:0]                   head_bucket1 [2];
+  logic [1:0]                   head_lookup;
+  logic [1:0]                   head_ready;        // a lookup at the head with a result place
   logic                         lookup_go;
-  logic                         pop;
-  logic                         admit;
+  logic                         lookup_dir;
+  logic                         last_dir;          // direction of the last new lookup
+  logic [1:0]                   pop;
+  logic                         shared_room;
   logic                         replay_room;
   logic                         list_pop;
   logic [MSHR_COUNT_BITS-1:0]   mshr_committed;     // valid entries plus new lookups in the pipeline
@@ -113,47 +116,82 @@ module fle_slice_issue #(
   logic       reset_seen = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
-  // INPUT FIFO
+  // INPUT FIFOS
   fle_fifo #(
-    .WIDTH (REQUEST_BITS),
+    .WIDTH (LOOKUP_BITS),
     .DEPTH (INPUT_DEPTH)
-  ) u_fifo (
+  ) u_fifo0 (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
-    .push        (req_valid),
-    .push_data   ({req_op, req_dir, req_key, req_tag, req_bucket0, req_bucket1}),
-    .pop         (pop),
-    .head_data   (head_data),
-    .empty       (head_empty),
-    .full        (fifo_full)
+    .push        (req_valid && !req_dir),
+    .push_data   ({req_key, req_tag, req_bucket0, req_bucket1}),
+    .pop         (pop[0]),
+    .head_data   ({head_key[0], head_tag[0], head_bucket0[0], head_bucket1[0]}),
+    .empty       (head_empty[0]),
+    .full        (fifo_full[0])
   );
 
-  assign {head_op, head_dir, head_key, head_tag, head_bucket0, head_bucket1} = head_data;
-  assign head_lookup = !head_empty && (head_op == 2'd0);
-  assign fifo_empty = head_empty;
+  // Commands come only on direction 0. Their operation codes move in step with direction 0's
+  // FIFO but in a queue of their own, so that the direction choice, which selects the key and
+  // bucket buses, reads the code through a lightly loaded pointer decode.
+  fle_fifo #(
+    .WIDTH (2),
+    .DEPTH (INPUT_DEPTH)
+  ) u_op_fifo0 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (req_valid && !req_dir),
+    .push_data   (req_op),
+    .pop         (pop[0]),
+    .head_data   (head_op),
+    .empty       (op_empty),
+    .full        (op_full)
+  );
+
+  fle_fifo #(
+    .WIDTH (LOOKUP_BITS),
+    .DEPTH (INPUT_DEPTH)
+  ) u_fifo1 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (req_valid && req_dir),
+    .push_data   ({req_key, req_tag, req_bucket0, req_bucket1}),
+    .pop         (pop[1]),
+    .head_data   ({head_key[1], head_tag[1], head_bucket0[1], head_bucket1[1]}),
+    .empty       (head_empty[1]),
+    .full        (fifo_full[1])
+  );
+
+  assign head_lookup[0] = !op_empty && (head_op == 2'd0);
+  assign head_lookup[1] = !head_empty[1];
+  assign fifo_empty = &head_empty;
   assign lookup_taken = req_valid && (req_op == 2'd0);
 
-  // The top starts with INPUT_DEPTH (8) credits and gets one back for every request taken from the FIFO.
+  // The top starts with INPUT_DEPTH (8) credits per direction and gets one back for every
+  // request taken from that direction's FIFO.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_credit <= 1'b0;
+      req_credit <= 2'b00;
     end else begin
       req_credit <= pop;
     end
   end
 
   // MAINTENANCE COMMANDS
-  assign command_take = !head_empty && (head_op != 2'd0) && install_idle;
+  assign command_take = !op_empty && (head_op != 2'd0) && install_idle;
   assign command_flush = head_op[1];
-  assign command_key = head_key;
-  assign command_bucket0 = head_bucket0;
-  assign command_bucket1 = head_bucket1;
+  assign command_key = head_key[0];
+  assign command_bucket0 = head_bucket0[0];
+  assign command_bucket1 = head_bucket1[0];
 
   // ADMISSION
-  assign admit = (mshr_committed < MSHR_COUNT_BITS'(MSHR_ENTRIES))
-              && (park_committed < PARK_COUNT_BITS'(PARK_ROWS))
-              && (result_committed[head_dir] < RESULT_COUNT_BITS'(RESULT_DEPTH));
+  assign shared_room = (mshr_committed < MSHR_COUNT_BITS'(MSHR_ENTRIES))
+                    && (park_committed < PARK_COUNT_BITS'(PARK_ROWS));
+  assign head_ready[0] = head_lookup[0] && (result_committed[0] < RESULT_COUNT_BITS'(RESULT_DEPTH));
+  assign head_ready[1] = head_lookup[1] && (result_committed[1] < RESULT_COUNT_BITS'(RESULT_DEPTH));
   assign replay_room = result_committed[replay_dir] < RESULT_COUNT_BITS'(RESULT_DEPTH);
   assign replay_no_room = replay_valid && !replay_room;
 
@@ -161,20 +199,36 @@ module fle_slice_issue #(
   // A parked replay reads the park store, so it waits while a new lookup at the miss stage may park
   // there. New lookups wait with it, so the replay goes within two cycles.
   assign replay_go = !install_valid && replay_valid && replay_room && (replay_alloc || !park_busy);
-  assign lookup_go = !install_valid && !(replay_valid && replay_room) && head_lookup && admit;
-  assign pop = lookup_go || command_take;
+  assign lookup_go = !install_valid && !(replay_valid && replay_room) && shared_room && (head_ready != 2'b00);
   assign list_pop = replay_go && !replay_alloc;
 
+  // DIRECTION TURNS
+  // The shared room is left out of the choice, because the choice selects the key and bucket
+  // buses and the shared room only decides whether a lookup goes at all.
+  assign lookup_dir = head_ready[1] && (!head_ready[0] || !last_dir);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_dir <= 1'b0;
+    end else if (lookup_go) begin
+      last_dir <= lookup_dir;
+    end
+  end
+
+  assign pop[0] = (lookup_go && !lookup_dir) || command_take;
+  assign pop[1] = lookup_go && lookup_dir;
+
+  // PIPELINE ENTRY
   assign issue_valid = install_valid || replay_go || lookup_go;
   assign issue_kind = install_valid ? install_kind : (replay_go ? KIND_REPLAY : KIND_LOOKUP);
   assign issue_read = install_valid ? install_read : lookup_go;
   assign issue_key_write = install_valid ? install_key_write : 4'b0000;
   assign issue_handle_write = install_valid ? install_handle_write : 4'b0000;
-  assign issue_key = install_valid ? install_key : head_key;
-  assign issue_bucket0 = install_valid ? install_address0 : head_bucket0;
-  assign issue_bucket1 = install_valid ? install_address1 : head_bucket1;
-  assign issue_dir = replay_go ? replay_dir : head_dir;
-  assign issue_tag = replay_go ? replay_tag : head_tag;
+  assign issue_key = install_valid ? install_key : head_key[lookup_dir];
+  assign issue_bucket0 = install_valid ? install_address0 : head_bucket0[lookup_dir];
+  assign issue_bucket1 = install_valid ? install_address1 : head_bucket1[lookup_dir];
+  assign issue_dir = replay_go ? replay_dir : lookup_dir;
+  assign issue_tag = replay_go ? replay_tag : head_tag[lookup_dir];
   assign issue_entry = replay_entry;
   assign issue_alloc = replay_alloc;
 
@@ -222,7 +276,7 @@ module fle_slice_issue #(
     logic [RESULT_COUNT_BITS-1:0] count_down_two;
     logic [RESULT_COUNT_BITS-1:0] count_next;
 
-    assign taken = (lookup_go && (head_dir == 1'(d))) || (replay_go && (replay_dir == 1'(d)));
+    assign taken = (lookup_go && (lookup_dir == 1'(d))) || (replay_go && (replay_dir == 1'(d)));
     assign released = s2_lookup && !s2_result && (s2_dir == 1'(d));
     assign count_up = result_committed[d] + 1'b1;
     assign count_down = result_committed[d] - 1'b1;
@@ -261,5 +315,7 @@ module fle_slice_issue #(
   mshr_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) mshr_committed <= MSHR_COUNT_BITS'(MSHR_ENTRIES));
   park_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) park_committed <= PARK_COUNT_BITS'(PARK_ROWS));
   one_operation: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0({install_valid, replay_go, lookup_go}));
+  op_fifo_in_step: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) op_empty == head_empty[0]);
+  command_direction: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(req_valid && req_dir && (req_op != 2'd0)));
 
 endmodule

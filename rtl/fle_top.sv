@@ -181,7 +181,7 @@ module fle_top (
   logic [3:0][15:0]    req_tag;
   logic [3:0][7:0]     req_bucket0;
   logic [3:0][7:0]     req_bucket1;
-  logic [3:0]          req_credit;
+  logic [3:0][1:0]     req_credit;
   logic [1:0][3:0]     res_credit;
   logic                request_busy;
 
@@ -204,7 +204,6 @@ module fle_top (
     .req_bucket0  (req_bucket0),
     .req_bucket1  (req_bucket1),
     .req_credit   (req_credit),
-    .result_leave (res_credit),
     .busy         (request_busy)
   );
 

@@ -135,10 +135,12 @@ module fle_top_config (
   // COMMIT HANDSHAKE, RING SIDE
   // The set is copied into a hold register when a transfer starts. The hold
   // is not reset, so a ring reset during a transfer cannot change the word
-  // that the core is taking.
+  // that the core is taking. A load after a core reset sends the committed
+  // copy, so that written but uncommitted settings never reach the core.
   logic         commit_request;
   logic         commit_by_write;
   logic [141:0] commit_hold;          // secret, table base, enable
+  logic [141:0] committed_set;        // the set of the last commit that the core accepted
   logic         commit_ack_sync;
   logic         refused_sync;
   logic         load_request_sync;
@@ -175,8 +177,19 @@ module fle_top_config (
   end
 
   always_ff @(posedge ring_clk) begin
-    if (!commit_busy && (commit_write || load_request_sync)) begin
+    if (!commit_busy && commit_write) begin
       commit_hold <= {secret_reg, base_reg, enable_reg};
+    end else if (!commit_busy && load_request_sync) begin
+      commit_hold <= committed_set;
+    end
+  end
+
+  // COMMITTED SET
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      committed_set <= '0;
+    end else if (commit_request && commit_ack_sync && commit_by_write && !refused_sync) begin
+      committed_set <= commit_hold;
     end
   end
 

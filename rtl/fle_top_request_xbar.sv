@@ -1,8 +1,7 @@
 // Request crossbar: a queue per direction and slice, a 2:1 arbiter and launch per slice.
 module fle_top_request_xbar #(
   parameter int QUEUE_DEPTH   = 5,
-  parameter int SLICE_CREDITS = 8,
-  parameter int OUTSTANDING   = 8
+  parameter int SLICE_CREDITS = 8               // per slice and direction
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -25,10 +24,7 @@ module fle_top_request_xbar #(
   output logic [3:0][15:0]     req_tag,
   output logic [3:0][7:0]      req_bucket0,
   output logic [3:0][7:0]      req_bucket1,
-  input  logic [3:0]           req_credit,
-
-  // RESULTS THAT LEFT THE RESULT QUEUES, BY DIRECTION THEN SLICE
-  input  logic [1:0][3:0]      result_leave,
+  input  logic [3:0][1:0]      req_credit,      // by slice then direction
 
   output logic                 busy
 );
@@ -36,7 +32,6 @@ module fle_top_request_xbar #(
   localparam int WIDTH = 146;
   localparam int CW    = $clog2(QUEUE_DEPTH + 1);
   localparam int KW    = $clog2(SLICE_CREDITS + 1);
-  localparam int OW    = $clog2(OUTSTANDING + 1);
 
   logic [1:0][WIDTH-1:0]     hash_entry;
   logic [1:0][3:0]           target;
@@ -70,12 +65,9 @@ module fle_top_request_xbar #(
     logic [1:0]            candidate;
     logic [1:0]            grant;
     logic                  launch;
-    logic [KW-1:0]         credits;
-    logic                  credit_return;
-
-    logic [1:0][OW-1:0]    outstanding;
-    logic [1:0]            launched;
-    logic [1:0]            below_limit;
+    logic [1:0][KW-1:0]    credits;
+    logic [1:0]            credit_return;
+    logic [1:0]            has_credit;
 
     logic                  launch_valid;
     logic                  launch_dir;
@@ -107,44 +99,31 @@ module fle_top_request_xbar #(
       );
     end
 
-    // OUTSTANDING LOOKUPS
-    // Lookups count from launch until their result leaves the top's result
-    // queue. A direction at its limit is held back, so that it cannot fill
-    // the slice's shared input FIFO while its results are stalled.
-    for (genvar d = 0; d < 2; d++) begin : g_outstanding
-      assign launched[d]    = launch_valid && (launch_dir == 1'(d)) && (launch_entry[WIDTH-1 -: 2] == 2'd0);
-      assign below_limit[d] = (outstanding[d] + OW'(launched[d])) < OW'(OUTSTANDING);
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          outstanding[d] <= '0;
-        end else begin
-          outstanding[d] <= outstanding[d] + OW'(launched[d]) - OW'(result_leave[d][s]);
-        end
-      end
-    end
-
     // ARBITER
     fle_top_rr_arbiter #(
       .N (2)
     ) u_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
-      .request ((credits != '0) ? (candidate & below_limit) : 2'b00),
+      .request (candidate & has_credit),
       .advance (launch),
       .grant   (grant)
     );
 
     assign launch = |grant;
 
-    // CREDITS
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        credit_return <= 1'b0;
-        credits       <= KW'(SLICE_CREDITS);
-      end else begin
-        credit_return <= req_credit[s];
-        credits       <= credits - KW'(launch) + KW'(credit_return);
+    // CREDITS, ONE COUNT PER DIRECTION
+    for (genvar d = 0; d < 2; d++) begin : g_credit
+      assign has_credit[d] = credits[d] != '0;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          credit_return[d] <= 1'b0;
+          credits[d]       <= KW'(SLICE_CREDITS);
+        end else begin
+          credit_return[d] <= req_credit[s][d];
+          credits[d]       <= credits[d] - KW'(grant[d]) + KW'(credit_return[d]);
+        end
       end
     end
 
@@ -175,13 +154,11 @@ module fle_top_request_xbar #(
     // CHECKS
     always_ff @(posedge clk) begin
       if (reset_seen && rst_n) begin
-        assert (credits <= KW'(SLICE_CREDITS));
-        assert (!(credits == KW'(SLICE_CREDITS) && credit_return && !launch));
+        assert (credits[0] <= KW'(SLICE_CREDITS));
+        assert (credits[1] <= KW'(SLICE_CREDITS));
+        assert (!(credits[0] == KW'(SLICE_CREDITS) && credit_return[0] && !grant[0]));
+        assert (!(credits[1] == KW'(SLICE_CREDITS) && credit_return[1] && !grant[1]));
         assert (grant != 2'b11);
-        assert (outstanding[0] <= OW'(OUTSTANDING));
-        assert (outstanding[1] <= OW'(OUTSTANDING));
-        assert (!(result_leave[0][s] && (outstanding[0] == '0)));
-        assert (!(result_leave[1][s] && (outstanding[1] == '0)));
       end
     end
   end
