@@ -1559,9 +1559,60 @@ module fle_tb;
     maint_races();
   endtask
 
-  // Kept in the module, because a process forked by a task may see its own copy of the
-  // task's variables.
-  bit feeding = 1'b0;
+  // BACKGROUND STEPS
+  // Steps that run beside a test step are module processes that the step arms. A fork inside
+  // a task makes the simulator's build of the testbench many times slower.
+  key_t   feed_key;
+  bit     feeding = 1'b0;
+  index_t release_held;
+  int     release_delay;
+  bit     release_armed = 1'b0;
+  longint release_cycle;
+  int     cut_delay_cycles;
+  bit     cut_armed = 1'b0;
+  int     side_command = 0;          // 1 invalidates side_key, 2 flushes
+  key_t   side_key;
+  bit     side_done = 1'b1;
+
+  initial forever begin
+    if (feeding && u_lookup1.directed.size() == 0)
+      u_lookup1.push(feed_key, CODE_ANY, 5);
+    cycles(1);
+  end
+
+  initial forever begin
+    while (!release_armed)
+      cycles(1);
+    cycles(release_delay);
+    u_memory.release_index(release_held);
+    release_cycle = core_cycle;
+    release_armed = 1'b0;
+  end
+
+  initial forever begin
+    while (!cut_armed)
+      cycles(1);
+    while (u_ring.tx.size() > 0)
+      cycles(1);
+    cycles(cut_delay_cycles);
+    #0.1;
+    core_rst_n = 1'b0;
+    cycles(16);
+    #0.1;
+    core_rst_n = 1'b1;
+    cut_armed = 1'b0;
+  end
+
+  initial forever begin
+    while (side_command == 0)
+      cycles(1);
+    if (side_command == 1)
+      invalidate(side_key);
+    else
+      flush();
+    side_command = 0;
+    side_done = 1'b1;
+  end
 
   // STALE RECORD AGAINST A COMMAND
   // The flow's fetch carries its old record (handle H1) while software deletes it, or
@@ -1599,14 +1650,8 @@ module fle_tb;
     if (rewrite)
       void'(model.dram.place(target, new_handle(), 6'h1C));
 
+    feed_key = target;
     feeding = 1'b1;
-    fork
-      while (feeding) begin
-        if (u_lookup1.directed.size() == 0)
-          u_lookup1.push(target, CODE_ANY, 5);
-        cycles(1);
-      end
-    join_none
 
     if (releasing) begin
       u_result0.hold_low = 1'b1;
@@ -1694,19 +1739,18 @@ module fle_tb;
       cycles(1);
     cycles(10);
     model.dram.remove(victim);
-    fork
-      if (all) begin
-        model.maint_start(1'b1, '0);
-        u_ring.write(0, REG_MAINT_CMD, 16'd2);
-      end else begin
-        start_invalidate(victim);
-      end
-      begin
-        cycles(delay);
-        u_memory.release_index(held);
-        released = core_cycle;
-      end
-    join
+    release_held  = held;
+    release_delay = delay;
+    release_armed = 1'b1;
+    if (all) begin
+      model.maint_start(1'b1, '0);
+      u_ring.write(0, REG_MAINT_CMD, 16'd2);
+    end else begin
+      start_invalidate(victim);
+    end
+    while (release_armed)
+      cycles(1);
+    released = release_cycle;
     wait_maint();
     model.maint_done();
 
@@ -1933,19 +1977,11 @@ module fle_tb;
         u_ring.queue_request(1'b1, 0, REG_MAINT_KEY0 + 8'(i), target[16 * i +: 16]);
       u_ring.queue_request(1'b1, 0, REG_MAINT_CMD, 16'd1);
     end
-    fork
-      u_ring.exchange(ok);
-      begin
-        while (u_ring.tx.size() > 0)
-          cycles(1);
-        cycles(cut_delay);
-        #0.1;
-        core_rst_n = 1'b0;
-        cycles(16);
-        #0.1;
-        core_rst_n = 1'b1;
-      end
-    join
+    cut_delay_cycles = cut_delay;
+    cut_armed = 1'b1;
+    u_ring.exchange(ok);
+    while (cut_armed)
+      cycles(1);
     model.maint_abandon();
     wait_maint();
     wait_ready();
@@ -2249,9 +2285,11 @@ module fle_tb;
     drain();
     expect_core_status(3'b011, 3'b011, "at the end");
 
-    // A ring reset clears the committed set, so a core reset after it leaves the engine off
+    // A ring reset clears the committed set, so a core reset after it leaves the engine off,
+    // even with an enabled set written and not committed
     ring_reset_pulse(10);
     ring_cycles(10);
+    write_set(work_secret, work_base, 1'b1);
     #0.1;
     core_rst_n = 1'b0;
     cycles(16);
@@ -2466,7 +2504,6 @@ module fle_tb;
     longint results;
     longint stalls;
     bit     ready_fell;
-    bit     command_done;
 
     burst = hot;
     for (int i = 0; i < 4; i++) begin
@@ -2483,22 +2520,17 @@ module fle_tb;
     u_lookup0.stream_percent = 100;
     u_lookup0.stream_on      = 1'b1;
     cycles(150);
-    command_done = command == 0;
-    fork
-      if (command == 1) begin
-        invalidate(hot[3]);
-        command_done = 1'b1;
-      end else if (command == 2) begin
-        flush();
-        command_done = 1'b1;
-      end
-    join_none
+    if (command != 0) begin
+      side_key = hot[3];
+      side_done = 1'b0;
+      side_command = command;
+    end
     cycles(400);
     ready_fell = u_lookup0.stall_cycles - stalls > 300;
     u_result0.hold_low = 1'b0;
     cycles(200);
     u_lookup0.stream_on = 1'b0;
-    while (!command_done)
+    while (!side_done)
       cycles(1);
     drain();
     $display("burst %0d into stalled slice 0: %0d accepted, %0d answered, port 0 stalled %0d cycles", command,
