@@ -23,10 +23,12 @@ estimate_parasitics -global_routing
 report_stage groute_before_repair $reports
 
 # REPAIR ON GLOBAL ROUTES
-# Slew and load first, then hold with the scan enable free, then setup in the functional mode.
+# Slew and load first, then hold, both with the scan enable free, then setup in the functional
+# mode. A held scan enable would leave its tree out of the slew repair, although its wires
+# grow at routing.
 global_route -start_incremental
-repair_design
 unset_case_analysis [get_ports scan_en]
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
