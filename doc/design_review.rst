@@ -1,11 +1,13 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began.
-The reviewers worked concrete cases through ordinary operation, limits,
-errors and mode changes, and the budgets. Every finding below was accepted
-and the plan carries its fix. The last column names the test or run that
-covers it, and says plainly where that is still open.
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through ordinary operation, limits, errors, mode
+changes and the budgets. Findings R1 to R13 come from that review and
+R14 to R19 from a second reading of the plan. Each row gives the fix that
+the design carries, or says that the design already handled the case. The
+last column names the test or run that covers it, and says plainly where
+that is still open.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,7 @@ covers it, and says plainly where that is still open.
        until then.
      - Pipeline model (replay never parks behind its own entry); bench runs
        ``buckets`` (lookups parked behind each outcome) and ``park``
-       (eviction during the release). ``park`` fails and is pending.
+       (eviction during the release).
    * - R2
      - One flow at line rate fills the 64 park rows in 93 cycles, or 16
        misses fill the table. The next lookup stalls the miss stage, the
@@ -39,9 +41,9 @@ covers it, and says plainly where that is still open.
        free entries, free park rows and result places cover every new
        lookup in the probe. Installs and replays never allocate.
      - Both protocol models (deadlock, full park store and full table
-       reached); bench run ``mshr_full`` (16 misses in flight with a slow
-       memory). The full park store is not reached by the bench, because the
-       top holds 8 lookups per slice and direction; pending with ``park``.
+       reached); bench runs ``mshr_full`` (16 misses in flight with a slow
+       memory) and ``park`` (120 lookups of one flow behind one fetch fill
+       the park store and stall port 0).
    * - R3
      - A core reset alone with reads outstanding: the first new miss reuses
        an ARID, and the old bucket's data is installed for the new key.
@@ -88,17 +90,18 @@ covers it, and says plainly where that is still open.
        through the request crossbar. A fetch in flight for an invalidated
        key answers but does not install.
      - Bench run ``maint`` (reused 5-tuple, invalidate and flush against a
-       held fetch, flush under traffic) and the messages model. ``maint``
-       fails against the done rule that the model required, and is
-       pending.
+       held fetch, flush under traffic) and the messages model.
    * - R8
      - ``rs0_ready`` low for 50 cycles blocks each slice's shared result
        register and starves direction 1.
      - medium
      - Result queues per direction in the slice, with result credits per
-       direction in the admission rule.
+       direction in the admission rule, and one input FIFO per direction
+       with its own credits, so that a stalled direction waits in its own
+       FIFO.
      - Bench run ``backpressure``: each result port held low while the
-       other direction keeps 0.9 lookups per cycle or more.
+       other direction keeps 0.9 lookups per cycle or more (1.0 measured);
+       pipeline model (a lookup passes the other direction's stalled head).
    * - R9
      - Stacked key macros do not fit a 125 um slice, and mirrored copies
        would cover the pin edge with macros.
@@ -142,3 +145,77 @@ covers it, and says plainly where that is still open.
        widths are set from it.
      - Run records top-ir-01 (first floorplan) and slice-ir-01; the top's
        drop is 1.52% on VDD and 2.13% on VSS in the last layout.
+   * - R14
+     - A flow's fetch already carries its old record when software deletes
+       it and invalidates the key. The miss entry stays valid, so lookups
+       accepted after the command park behind it and get the old handle,
+       also while the entry releases.
+     - high
+     - Already in the plan as built: the command's done pulse waits until
+       every entry that it marked has retired, and BUSY clears only then.
+       Replays go ahead of new lookups, so a marked entry always retires.
+     - Bench run ``maint``: invalidate and flush, each against a held fetch
+       and against an entry that is releasing, with the record deleted or
+       replaced. Lookups accepted after BUSY reads clear never get the old
+       handle.
+   * - R15
+     - An install reads a victim and its alternate bucket, an invalidate of
+       the victim clears it, and the install then writes the victim back
+       into its other way.
+     - high
+     - Already in the plan as built: the install unit is the only writer,
+       takes one job at a time and starts a command only when idle, so no
+       command runs between an install's first read and its write.
+     - Bench run ``maint``: the held line of a key that displaces the
+       victim is let go at 16 offsets around an invalidate of the victim and
+       6 around a flush. The victim is NOT_FOUND after BUSY clears. The
+       ports cannot show that a try landed between the probe and the write.
+   * - R16
+     - A core reset alone loads the writable ring registers, so a table base
+       or secret that was written but not committed reaches the core
+       without the disable, drain and flush that a change needs.
+     - high
+     - Fixed: the ring side keeps the set of the last accepted commit apart
+       from the writable registers and sends it after every core reset. A
+       ring reset clears it, so the engine then stays disabled until a
+       commit. The flush after every core reset covers a command that the
+       reset cut off.
+     - Bench run ``core_reset``: uncommitted base and secret at a core reset
+       (failed on the RTL before the fix, at the first read after the
+       reset), invalidates and flushes cut by a core reset; ``ring_reset``:
+       a ring reset, then a core reset, leaves the engine disabled.
+   * - R17
+     - Software moves a record from a key's second bucket to its first
+       between the engine's two reads, and the lookup is answered NOT_FOUND
+       although the flow existed throughout.
+     - medium
+     - Already settled in the specification: software must not move a live
+       record between its buckets, and the interface document states the
+       rule and the safe way to move one.
+     - Bench run ``buckets``: another record written into the first bucket
+       between the reads leaves the key FILLED; the forbidden move gives
+       exactly NOT_FOUND, as the interface document says.
+   * - R18
+     - Two free request queue places do not cover the three lookups that
+       ``lk*_ready`` has already let in when it drops.
+     - high
+     - Already in the plan as built: each queue has 5 places and
+       ``lk*_ready`` stays high only while every queue of the direction
+       holds at most 2 entries, this cycle's write included, so the input
+       and hash stages reach 5 at most. Commands wait for room. The queue
+       asserts that it never overflows.
+     - Bench run ``hot_slice``: port 0 sends a key of slice 0 every cycle
+       with ``rs0_ready`` low for 550 cycles, alone, with an invalidate and
+       with a flush in the burst; every accepted lookup gets one result.
+   * - R19
+     - A replay released while the last result place of its direction is
+       promised to a hit in the probe reaches the result stage without a
+       place.
+     - high
+     - Already in the plan as built: every new lookup and every replay
+       reserves a result place when it is issued, and new lookups are
+       admitted only against unreserved places (found by the pipeline
+       model). The slice asserts that reservations never exceed the places.
+     - Bench run ``backpressure``: parked misses and hits of one slice with
+       the fill released at 9 offsets around the fall of ``rs0_ready``;
+       pipeline model counterexample with the rule removed.
