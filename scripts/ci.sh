@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing checks: sign-off function checks, the slice flow through global
+# Landing checks: sign-off function checks with coverage and mutants, the slice flow through global
 # placement, its equivalence proof, the early sign-off runs and the floorplan
 # check. Every step runs; the summary line counts them.
 set -u
@@ -34,7 +34,7 @@ signoff_step() {
 
 mkdir -p build
 
-step "function checks, top" signoff_step ci_top signoff/fle_top.toml --only lock,design,bench
+step "function checks, top" signoff_step ci_top signoff/fle_top.toml --only lock,design,bench,coverage,mutants
 step "function checks, slice" signoff_step ci_slice signoff/fle_slice.toml --only lock,design,bench
 step "slice flow through global placement" make slice-place
 step "slice equivalence after placement" make equiv-slice
