@@ -41,5 +41,10 @@ sign-off at 1.111 ns, frozen base  ``signoff run signoff/fle_slice_b0.toml``, th
 
 The B0 sign-off configurations share every table with A0 except the files,
 the functional period (1111 ps, stricter than the locked A0 clock) and a
-``[frozen]`` table that holds ports, pins and their order, the outline, the
-clock tree and the logic to the A0 DEF.
+``[frozen]`` table. Its start is the A0 netlist, and it holds ports, every
+cell and connection, the clock tree and the logic. A round that changes no
+cell leaves the B0 DEF equal to the A0 DEF, and the check does not take a
+start that equals the final layout, so the A0 DEF cannot be the start.
+``make check-eco`` compares placement, pins and the outline of the two
+DEFs instead. A round that adds or resizes cells must hold ``logic`` in
+place of ``netlist``.

@@ -188,7 +188,8 @@ check-flat-bad:
 
 # B0 ECO
 # Cells added, resized, moved or removed by the B0 round against the A0 database of each
-# level, within 3% of its standard cells, and the SLVT share of the patched levels.
+# level, within 3% of its standard cells, the outline and pins unchanged, and the SLVT share
+# of the patched levels.
 B0_LAYOUT_DIR ?= build/layout_b0
 
 check-eco:
@@ -201,3 +202,4 @@ check-eco:
 check-eco-bad:
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_failure,$(CHECKS_DIR)/eco_bad.log,FAIL eco cell count,tclsh scripts/eco_counts.tcl case tests/cases/eco_base.def tests/cases/eco_over_limit.def)
+	$(call expect_failure,$(CHECKS_DIR)/eco_pin_bad.log,FAIL eco cell count: case pins changed,tclsh scripts/eco_counts.tcl case tests/cases/eco_base.def tests/cases/eco_pin_moved.def)

@@ -1,5 +1,6 @@
 # Counts the standard cells that an ECO round added, removed, resized or moved, from the
-# base and the patched DEF of one level, and fails above the limit share of the base's cells.
+# base and the patched DEF of one level, and fails above the limit share of the base's cells
+# or where the outline or a pin changed.
 # Usage: tclsh scripts/eco_counts.tcl LEVEL BASE.def ECO.def [LIMIT_PCT]
 
 lassign $argv level base_def eco_def limit_pct
@@ -10,16 +11,30 @@ proc counted {master} {
   return [expr {![regexp {^(FILLER|DECAP|TAPCELL)} $master] && [string match *_ASAP7_75t_* $master]}]
 }
 
+# SECTIONS
+# A section is cut out by plain string search, which is fast on a top-level DEF.
+proc section {text start_word end_word path} {
+  set start [string first "\n$start_word " $text]
+  set end [string first "\n$end_word" $text $start]
+  if {$start < 0 || $end < 0} {
+    puts "FAIL eco cell count: no $start_word section in $path"
+    exit 1
+  }
+  return [string range $text [expr {$start + 1}] [expr {$end - 1}]]
+}
+
 # COMPONENTS
 # A component statement may span several lines, so statements are joined up to their ';'.
 proc read_components {path} {
   set file [open $path]
   set text [read $file]
   close $file
-  if {![regexp {\nCOMPONENTS\s+(\d+)\s*;(.*?)\nEND COMPONENTS} $text -> declared body]} {
-    puts "FAIL eco cell count: no COMPONENTS section in $path"
+  set body [section $text COMPONENTS "END COMPONENTS" $path]
+  if {![regexp {^COMPONENTS\s+(\d+)\s*;} $body header declared]} {
+    puts "FAIL eco cell count: unparsed COMPONENTS header in $path"
     exit 1
   }
+  set body [string range $body [string length $header] end]
   set cells {}
   set found 0
   foreach statement [split [string map {"\n" " "} $body] ";"] {
@@ -45,6 +60,30 @@ proc read_components {path} {
 
 set base [read_components $base_def]
 set eco [read_components $eco_def]
+
+# OUTLINE AND PINS
+# Both must be the same text in the two DEFs, white space aside.
+proc frozen_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {\nDIEAREA([^;]*);} $text -> outline]} {
+    puts "FAIL eco cell count: no DIEAREA in $path"
+    exit 1
+  }
+  set pins [section $text PINS "END PINS" $path]
+  return [list [regsub -all {\s+} $outline " "] [regsub -all {\s+} $pins " "]]
+}
+lassign [frozen_text $base_def] base_outline base_pins
+lassign [frozen_text $eco_def] eco_outline eco_pins
+if {$base_outline ne $eco_outline} {
+  puts "FAIL eco cell count: $level outline changed from$base_outline to$eco_outline"
+  exit 1
+}
+if {$base_pins ne $eco_pins} {
+  puts "FAIL eco cell count: $level pins changed"
+  exit 1
+}
 
 # COUNTS
 set added 0

@@ -20,7 +20,10 @@ name = "shift"
 sdc = ["constraints/fle_slice.shift.sdc"]
 
 # FROZEN A0 DATABASE
+# The start is the A0 netlist. Where a round changes no cell, the B0 DEF is the A0 DEF, which
+# the check does not take as a start. Placement, pins and the outline of the two DEFs are
+# compared by make check-eco.
 [frozen]
-start = "build/layout/fle_slice/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
-reason = "B0 may only resize, buffer and move cells of the routed A0 slice; floorplan, pins, macros, grid and clock tree stay as they are"
+start = "build/layout/fle_slice/final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "B0 may only resize, buffer and move cells of the routed A0 slice; a round that changes no cell leaves every cell and connection as A0 has them"

@@ -5,6 +5,16 @@ BUSBITCHARS "[]" ;
 DESIGN eco_case ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 10000 ) ;
+PINS 2 ;
+    - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -36 0 ) ( 36 72 )
+        + PLACED ( 0 5000 ) N ;
+    - idle + NET idle + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -36 0 ) ( 36 72 )
+        + PLACED ( 0 6000 ) N ;
+END PINS
 COMPONENTS 12 ;
     - u_a0 NAND2x1_ASAP7_75t_L + PLACED ( 1000 1080 ) N ;
     - u_a1 INVx2_ASAP7_75t_L + PLACED ( 1540 1080 ) N ;
