@@ -26,6 +26,8 @@ target                    checks                                      limit
 ``check-utilization``     slice cell area over its placement rows     the floorplan's band
 ``check-clocks``          insertion delay at the port registers       30 ps from the mean
 ``check-flat``            setup and hold across both levels           no negative slack
+``check-eco``             cells that the B0 round touched, per level; 3% of the level's standard
+                          pins and outline; SLVT share after it       cells; pins and outline equal
 ``checks``                all of the above
 ``checks-bad``            every check on its bad input                each must fail
 ========================= =========================================== ==============================
@@ -155,3 +157,17 @@ unannotated.
 
 Left out: the slices' own SDC exceptions, which the top's SDC does not repeat, and
 crosstalk.
+
+B0 round
+--------
+
+``scripts/eco_counts.tcl`` reads the COMPONENTS of a level's A0 and B0 DEFs and counts the
+standard cells that the round added, removed, resized (another master) or moved (another
+place or orientation), leaving out fill, decap and tap cells and the macros. A cell that is
+resized and moved counts once. The check fails above 3% of the A0 level's standard cells,
+when the DIEAREA or the PINS section differs between the two DEFs, white space aside, or
+when a component line cannot be parsed or the count of components differs from the
+section's header. ``check-eco`` then runs the SLVT share on the B0 DEFs. The bad inputs
+are ``tests/cases/eco_over_limit.def`` (one of ten cells resized) and
+``tests/cases/eco_pin_moved.def`` (one pin moved), both against
+``tests/cases/eco_base.def``.
