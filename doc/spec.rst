@@ -468,7 +468,7 @@ along the east leg. The sizes are derived in the floorplan notes:
 item                                    size
 ======================================= ==========================
 slice (tile)                            155.034 x 147.96 um
-slice rows used by standard cells       42.6% (target 53%)
+slice rows used by standard cells       47.9% (target 53%)
 channels between facing slices          11.988 um
 channel between the rows                11.88 um
 east strip                              20.034 um
@@ -480,7 +480,7 @@ die area                                130,945 um2
 The slice is wider than a 53% row utilization would give, because each
 way's lane and the band along the pin edge must be wide enough for the
 signals that cross under the key macros to route (floorplan notes, Slice).
-The outline is fixed at RTL freeze from these figures.
+The outline was fixed at RTL freeze from these figures (run record rtl-freeze).
 
 Memories
 --------
