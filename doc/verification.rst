@@ -306,33 +306,50 @@ Where the documents leave a choice, the testbench takes the reading below.
 * The throughput figure is left to the goal and does not fail a run. The
   latency limit of 12 cycles does fail it, because the interface states it.
 
-Open misses
------------
+Misses found by the runs
+------------------------
 
-The RTL fails two runs.
+Two runs failed on earlier RTL and pass on the frozen RTL.
 
-* ``core_reset``: after settings that were written and not committed, the
-  core reset loads the written base and secret instead of the committed
-  ones. In the run at 1.156 ns the first read after the reset went to
-  address 9111362000 with the committed base at ad2, and its bucket
-  belonged to no waiting lookup. The checks of the run before this last
-  step pass.
+* ``core_reset``: after settings that were written and not committed, a
+  core reset loaded the written base and secret instead of the committed
+  ones. The first read after the reset went to address 9111362000 with the
+  committed base at ad2. The ring side now keeps a committed set, and
+  ``ring_reset`` checks that a core reset after a ring reset leaves the
+  engine disabled even with an enabled set written.
+* ``park``: the top held at most eight lookups per slice and direction, so
+  further lookups of a flow with a pending fetch reached the slice after the
+  entry had retired and came back HIT (tag 0008 on port 0, accepted at cycle
+  1466). The slice now has one input FIFO per direction and the top no
+  limit, and the run fills the 64-row park store.
 
-* ``park``: while a flow's fetch is pending, only eight lookups per
-  direction are admitted to the slice and parked. Further lookups of the
-  flow, accepted at the port with no backlog, wait at the slice input until
-  the entry has retired and are then answered HIT, or they miss again and
-  fetch the bucket once more. In the run at 1.156 ns, the first eight
-  lookups of each port came back FILLED, and lookup tag 0008 on port 0,
-  accepted at cycle 1466, came back HIT. With that check set aside, a
-  NOT_FOUND flow looked up 40 times was fetched six times instead of three.
-  The specification admits a new lookup while free entries, free park rows
-  and free places of its direction's result queue cover the lookups in the
-  probe (slice, Input arbiter), and parked lookups hold no place in the
-  result queue until they are replayed. The interface requires every lookup of a key while its miss
-  is pending to park and get the fetch's outcome (Outcomes where requests
-  meet). Because of this the 64-row park store never fills, and the full
-  park store case of R2 is not reached.
+Coverage and mutants
+--------------------
+
+In the whole sign-off run of the slice at 1.156 ns, the runs covered 98.6%
+of the lines (581 of 589) and 97.6% of the branches (280 of 287), and caught
+29 of 30 mutants over all modules and 18 of 20 in control logic. Not covered:
+the default state of the install unit, an install probe that finds its key
+already in the table (the miss-status table admits one entry per key), a
+victim that moves to the second slot of its other bucket while the first is
+taken, and two cases where a count drops by two in one cycle.
+
+Three mutants survived. Two cannot change an output, by the reasons below,
+and the sign-off's proof did not finish on them:
+
+* ``u_fetch.u_arbiter``, bit 15 of ``~request`` stuck at 0 in the plain
+  grant. That bit is already 0 whenever request bit 15 is set, and the
+  plain grant's bit 15 is 0 whenever it is clear.
+* ``u_park``, the append condition stuck at 1 in the head direction logic.
+  It rewrites the head direction of empty lists only, except in a cycle in
+  which an entry's last row is released while a lookup is appended to it,
+  and a release never runs while a new lookup is at the miss stage.
+
+The third, ``u_issue.last_dir`` stuck at 1, gives direction 0 the slice at
+every tie. The run ``hot_slice`` now holds port 1's results for 100 cycles
+while both ports stream keys of one slice, and requires each port to get 0.4
+lookups per cycle or more afterwards. With the mutant written into the RTL
+by hand, port 1 got 0.335 lookups per cycle and port 0 0.665, and the run failed.
 
 What is not checked
 -------------------

@@ -2431,6 +2431,8 @@ module fle_tb;
     longint stalls1;
     longint start;
     real    rate;
+    real    rate0;
+    real    rate1;
 
     memory_latency(10, 40);
     for (int i = 0; i < 64; i++) begin
@@ -2455,11 +2457,34 @@ module fle_tb;
     start    = core_cycle;
     cycles(1500);
     rate = real'(u_lookup0.accepts + u_lookup1.accepts - accepts0 - accepts1) / real'(core_cycle - start);
-    $display("both ports on slice 0: %0.3f lookups per cycle, stalled %0d and %0d cycles", rate,
-             u_lookup0.stall_cycles - stalls0, u_lookup1.stall_cycles - stalls1);
+    rate0 = real'(u_lookup0.accepts - accepts0) / real'(core_cycle - start);
+    rate1 = real'(u_lookup1.accepts - accepts1) / real'(core_cycle - start);
+    $display("both ports on slice 0: %0.3f lookups per cycle (%0.3f and %0.3f), stalled %0d and %0d cycles", rate,
+             rate0, rate1, u_lookup0.stall_cycles - stalls0, u_lookup1.stall_cycles - stalls1);
     $display("FIGURE hot_slice_lookups_per_cycle %0.4f", rate);
     if (u_lookup0.stall_cycles == stalls0 || u_lookup1.stall_cycles == stalls1)
       report_error("two ports on one slice at full rate, yet a port never stalled");
+    // The directions take turns at the slice, so each port gets about half of it.
+    if (rate0 < 0.4 || rate1 < 0.4)
+      report_error($sformatf("both ports on slice 0: the ports got %0.3f and %0.3f lookups per cycle, 0.4 or more each expected",
+                             rate0, rate1));
+
+    // Port 1's results held for 100 cycles fill its input FIFO at the slice. Once they flow
+    // again, the turns must give port 1 its half back while port 0 keeps streaming.
+    u_result1.hold_low = 1'b1;
+    cycles(100);
+    u_result1.hold_low = 1'b0;
+    cycles(50);
+    accepts0 = u_lookup0.accepts;
+    accepts1 = u_lookup1.accepts;
+    start    = core_cycle;
+    cycles(1000);
+    rate0 = real'(u_lookup0.accepts - accepts0) / real'(core_cycle - start);
+    rate1 = real'(u_lookup1.accepts - accepts1) / real'(core_cycle - start);
+    $display("both ports on slice 0 after port 1 was held: %0.3f and %0.3f lookups per cycle", rate0, rate1);
+    if (rate0 < 0.4 || rate1 < 0.4)
+      report_error($sformatf("both ports on slice 0 after port 1 was held: the ports got %0.3f and %0.3f lookups per cycle, 0.4 or more each expected",
+                             rate0, rate1));
     drain();
 
     // Port 0 behind a slice whose miss table is full, port 1 on the other slices
