@@ -1,6 +1,7 @@
 #!/bin/bash
-# Landing checks: sign-off function checks with coverage and mutants, the slice flow through global
-# placement, its equivalence proof, the early sign-off runs and the floorplan
+# Landing checks: the sign-off function checks with coverage and mutants on the top's
+# configuration, which holds the whole testbench, the slice's design check, the slice flow
+# through global placement, its equivalence proof, the early sign-off runs and the floorplan
 # check. Every step runs; the summary line counts them.
 set -u
 cd "$(dirname "$0")/.."
@@ -35,7 +36,7 @@ signoff_step() {
 mkdir -p build
 
 step "function checks, top" signoff_step ci_top signoff/fle_top.toml --only lock,design,bench,coverage,mutants
-step "function checks, slice" signoff_step ci_slice signoff/fle_slice.toml --only lock,design,bench
+step "design check, slice" signoff_step ci_slice signoff/fle_slice.toml --only lock,design
 step "slice flow through global placement" make slice-place
 step "slice equivalence after placement" make equiv-slice
 step "floorplan and scan check, slice" make check-floorplan
