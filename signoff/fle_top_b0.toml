@@ -15,6 +15,10 @@ name = "func"
 sdc = ["constraints/fle_top.func.sdc"]
 vars = { CORE_PERIOD = "1111" }
 
+# The power workload runs at the B0 period too.
+[power]
+workload = "test=workload +period_ns=1.111"
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/fle_top.shift.sdc"]
