@@ -326,16 +326,19 @@ Two runs failed on earlier RTL and pass on the frozen RTL.
 Coverage and mutants
 --------------------
 
-In the whole sign-off run of the slice at 1.156 ns, the runs covered 98.6%
-of the lines (581 of 589) and 97.6% of the branches (280 of 287), and caught
-29 of 30 mutants over all modules and 18 of 20 in control logic. Not covered:
+With the final testbench (sign-off run signoff-02), the runs cover 98.6% of
+the slice's lines (581 of 589) and 97.6% of its branches (280 of 287), and
+99.2% of the lines and 98.6% of the branches of the whole design. They catch
+29 of 30 mutants over all modules and 19 of 20 in control logic in the
+slice's draw, and 27 of 30 and 19 of 20 in the top's. Not covered:
 the default state of the install unit, an install probe that finds its key
 already in the table (the miss-status table admits one entry per key), a
 victim that moves to the second slot of its other bucket while the first is
 taken, and two cases where a count drops by two in one cycle.
 
-Three mutants survived. Two cannot change an output, by the reasons below,
-and the sign-off's proof did not finish on them:
+In the slice's draw three mutants survived the earlier testbench. Two
+cannot change an output, by the reasons below, and the sign-off's proof did
+not finish on them:
 
 * ``u_fetch.u_arbiter``, bit 15 of ``~request`` stuck at 0 in the plain
   grant. That bit is already 0 whenever request bit 15 is set, and the
@@ -350,6 +353,28 @@ every tie. The run ``hot_slice`` now holds port 1's results for 100 cycles
 while both ports stream keys of one slice, and requires each port to get 0.4
 lookups per cycle or more afterwards. With the mutant written into the RTL
 by hand, port 1 got 0.335 lookups per cycle and port 0 0.665, and the run failed.
+The sign-off's draw now catches it.
+
+Four mutants of the top's draw survive the final testbench. They change
+orders or status timing that the ports show only indirectly, and no test
+for them was written:
+
+* ``u_slice3.u_fetch.u_arbiter``, bit 15 of the pointer mask stuck at 0
+  after a grant: miss-status entry 15 of slice 3 is then fetched only when no
+  entry above the pointer asks. Its fetch is late but never lost, and the
+  order of fetches of different entries is free.
+* ``u_slice0.u_replay.u_arbiter``, the pointer advancing in every cycle:
+  the replay unit visits entries in another order. Results of different keys
+  may come back in any order.
+* ``u_slice2.idle`` ignoring a busy install unit: the slice reports idle
+  during an install. The engine's DRAINED status could then rise a few
+  cycles early, and a commit that changes the secret or base could be
+  accepted while an install is still writing. The bench commits such sets
+  only after long idle gaps, so it cannot see this. This is a weakness of the
+  bench.
+* the clock pin of one result queue entry's clock gate inverted: the entry
+  is written half a cycle off. Without delays, the simulation shows no
+  difference.
 
 What is not checked
 -------------------
