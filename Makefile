@@ -73,5 +73,7 @@ handoff: layout eco-b0
 	  cp $$from/fle_slice/fle_slice.lef $$from/fle_slice/fle_slice_*.lib $(HANDOFF_DIR)/$$name/fle_slice/; \
 	done
 	cp doc/interface.rst $(HANDOFF_DIR)/
-	cp flow/eco.tcl flow/settings/eco.tcl $(HANDOFF_DIR)/
+	mkdir -p $(HANDOFF_DIR)/eco/settings
+	cp flow/eco.tcl $(HANDOFF_DIR)/eco/
+	cp flow/settings/eco.tcl $(HANDOFF_DIR)/eco/settings/
 	@find $(HANDOFF_DIR) -type f | sort
