@@ -48,3 +48,14 @@ start that equals the final layout, so the A0 DEF cannot be the start.
 ``make check-eco`` compares placement, pins and the outline of the two
 DEFs instead. A round that adds or resizes cells must hold ``logic`` in
 place of ``netlist``.
+
+Result
+------
+
+The first round on the routed A0 levels found every endpoint within the
+margins at 1.111 ns (slice +140.5 ps setup and +12.1 ps hold, top +93.2 ps
+and +10.6 ps in the flow's extraction) and touched no cell (run record
+eco-b0-01). Both B0 levels then gave SIGNOFF PASS at 1.111 ns (run record
+signoff-02). A round with a 15 ps hold margin would have touched 4% of the
+slice's cells and 10% of the top's, over the 3% limit, so the margins stay
+those of the A0 repairs.

@@ -9,8 +9,9 @@ with their 10% derate, and at the top on the slice's views, so every slack here
 is an estimate. Overflow counts global-route gcell edges over the capacity
 that the router keeps after its reserve. From slice-place-04 on, the reserve is
 30% of M2, 25% of M3 and 10% above, and every edge counted still had free
-tracks. Sign-off figures are at 1.156 ns (A0) from the sign-off command, run for
-slack and electrical checks only.
+tracks. Sign-off figures come from the sign-off command, at 1.156 ns for A0 and
+1.111 ns for B0; the rows before signoff-01 ran its slack and electrical checks
+only. RTL freeze and the outline are recorded in `rtl-freeze`_.
 
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overflow     DRC   area
@@ -39,6 +40,13 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `slice-ir-01`_              routed       +235.3     0          +11.2       7 edges      0     park column, drop 0.33%
 `signoff-01`_ slice         sign-off     +255.6     0          +11.0       --           0     22,939 um2, 23 checks pass
 `signoff-01`_ top           sign-off     +93.3      0          +10.0       --           0     159,026 um2 box, 23 pass
+`route-03`_ slice           routed       +140.5     0          +12.1       853 edges    0     30,319 cells, 47.9% rows
+`route-03`_ top             routed       +93.2      0          +10.6       13 edges     0     50,206 cells
+`eco-b0-01`_                routed, B0   +93.2      0          +10.6       --           --    0 cells touched
+`signoff-02`_ slice A0      sign-off     +202.8     0          +11.6       --           0     SIGNOFF PASS, 27 checks
+`signoff-02`_ top A0        sign-off     +113.9     0          +10.9       --           0     SIGNOFF PASS, 29 checks
+`signoff-02`_ slice B0      sign-off     +157.8     0          +11.6       --           0     SIGNOFF PASS, 28 checks
+`signoff-02`_ top B0        sign-off     +93.7      0          +10.9       --           0     SIGNOFF PASS, 30 checks
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -54,3 +62,7 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _top-route-02: top-route-02.rst
 .. _slice-ir-01: slice-ir-01.rst
 .. _signoff-01: signoff-01.rst
+.. _route-03: route-03.rst
+.. _eco-b0-01: eco-b0-01.rst
+.. _signoff-02: signoff-02.rst
+.. _rtl-freeze: rtl-freeze.rst
