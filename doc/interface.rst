@@ -291,7 +291,7 @@ a ring write of the set while COMMIT is busy          answered and ignored, so t
 a commit against a core reset                         the core loads the committed set after the reset; the commit completes or is refused
 a core reset with written but uncommitted settings    the core loads the last committed set; the written values wait for a commit
 an invalidate against an install that moves its key   installs and commands take turns in a slice; the key is gone once BUSY clears
-a lookup after BUSY clears, key with a fetch in flight answered from a new fetch or the table, never from the fetch that the command marked
+a lookup accepted after BUSY clears                   answered from a new fetch or the table, never from a fetch that the command marked
 a lookup in the first cycle after a core reset ends   not accepted: ``lk*_ready`` stays low until the set has been loaded
 a ring flit in the first cycle after a ring reset     discarded; flits are taken from the third ``ring_clk`` edge
 AXI read data in the first cycle after a core reset   not accepted: ``axi_rready`` is low until the core runs
