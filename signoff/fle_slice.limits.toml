@@ -34,3 +34,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline fixed at RTL freeze: routed standard cells on 53% of the placement rows
+# (core less macros, their halos and the routing channel), at the slice's height
+[[goal]]
+figure = "die_area_um2"
+max = 21830

@@ -86,10 +86,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
-
-# OUTLINE AT RTL FREEZE
-# Sign-off measures the outer box of the L (511.272 x 311.04 um). The L itself, less the
-# notch, is 130,945 um2.
-[[goal]]
-figure = "die_area_um2"
-max = 159027

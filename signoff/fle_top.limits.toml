@@ -83,3 +83,9 @@ min = 1.95
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: outer box of the L built from slices at 53%,
+# channels between slices of 12 um at most, the east strip and the core margins
+[[goal]]
+figure = "die_area_um2"
+max = 152000
