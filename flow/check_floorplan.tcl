@@ -190,7 +190,7 @@ if {$level eq "fle_slice"} {
 # UTILIZATION
 if {$level eq "fle_slice"} {
   set utilization [report_row_utilization $utilization_target]
-  lassign $utilization_band low high
+  lassign $placed_utilization_band low high
   verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
     [format "%.1f%% of the rows, band %s to %s%%" $utilization $low $high]
 }

@@ -264,7 +264,7 @@ proc clock_branch_nets {leaves} {
   return [dict values $branches]
 }
 
-proc reattach_clock_pins {detached pin_name buffer_master} {
+proc reattach_clock_pins {detached pin_name buffer_master {levels 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer_master]
@@ -273,7 +273,11 @@ proc reattach_clock_pins {detached pin_name buffer_master} {
   foreach entry $detached {
     lassign $entry inst_name net_name
     if {![dict exists $branches_of $net_name]} {
-      dict set branches_of $net_name [clock_branch_nets [clock_leaf_nets [$block findNet $net_name]]]
+      set branches [clock_leaf_nets [$block findNet $net_name]]
+      for {set level 0} {$level < $levels} {incr level} {
+        set branches [clock_branch_nets $branches]
+      }
+      dict set branches_of $net_name $branches
     }
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin_name]

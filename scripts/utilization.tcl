@@ -75,13 +75,15 @@ set utilization [expr {100.0 * $cell_area / $row_area}]
 puts [format "utilization %s: %d cells of %.1f um2 (taps %.1f um2) on %.1f um2 of rows, %.1f%%" \
         $level $cells $cell_area $tap_area $row_area $utilization]
 if {$level eq "fle_slice"} {
-  lassign $utilization_band low high
+  set low [expr {$routed_utilization - $utilization_tolerance}]
+  set high [expr {$routed_utilization + $utilization_tolerance}]
   if {$utilization < $low || $utilization > $high} {
-    puts [format "FAIL utilization %s: outside %.0f%% to %.0f%% around the %.0f%% target" \
-            $level $low $high $utilization_target]
+    puts [format "FAIL utilization %s: outside %.1f%% to %.1f%% around the %.0f%% target" \
+            $level $low $high $routed_utilization]
     exit 1
   }
-  puts [format "PASS utilization %s: within %.0f%% to %.0f%%" $level $low $high]
+  puts [format "PASS utilization %s: within %.1f%% to %.1f%% around the %.0f%% target" \
+          $level $low $high $routed_utilization]
 } else {
   puts "PASS utilization $level: reported, no band at this level"
 }

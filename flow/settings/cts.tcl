@@ -7,6 +7,10 @@ set clock_tree_options [expr {[info exists ::env(CLOCK_TREE_OPTIONS)] ? $::env(C
 set clock_wire_layer M5
 set memory_clock_pin clk
 set memory_clock_buffer BUFx8_ASAP7_75t_L  ;# one per memory, beside its clock pin
+# The slice's memories are fed this many levels above the tree's leaves, so that they are
+# clocked ahead of the registers that write them and need few hold buffers at their inputs
+# (floorplan notes).
+set slice_memory_clock_levels 2
 
 # HOLD REPAIR
 # The memories want about 50 ps of hold at their inputs at every corner, which their view

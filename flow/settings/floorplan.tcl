@@ -2,8 +2,8 @@
 set slice_rows 544                     ;# core height 146.88 um, die 147.96 um (floorplan notes)
 set slice_core_margin 0.54
 set slice_top_margin 0.54
-set slice_band_width 49.032           ;# 908 sites, the band units at 55% (floorplan notes)
-set slice_lane_width 18.36             ;# between the pin edges of a facing key pair (floorplan notes)
+set slice_band_width 46.116           ;# 854 sites (floorplan notes)
+set slice_lane_width 15.12             ;# between the pin edges of a facing key pair (floorplan notes)
 set slice_back_gap 0.216              ;# the inner key macros back to back, clear of each other's M4 bars
 set slice_pin_layer M4
 set slice_top_layer M5
@@ -22,8 +22,10 @@ set slice_park_orient R0
 set macro_halo_x 1.08                  ;# rows stop this far from a macro's side
 set macro_halo_y 0.54                  ;# and this far from its top and bottom
 set tap_distance 20                    ;# stays inside the 30 um well-tap rule
-set utilization_target 38.0                ;# slice rows at the floorplan (floorplan notes)
-set utilization_band {35.0 48.0}
+set routed_utilization 53.0            ;# slice rows filled once routed (specification)
+set utilization_tolerance 1.0         ;# points either side (floorplan notes)
+set utilization_target 48.0           ;# slice rows at the floorplan, before repair and the tree
+set placed_utilization_band {47.0 54.0} ;# the tree and the routing repairs add 2 to 3 points
 
 # TOP OUTLINE
 set top_core_margin 1.08

@@ -20,7 +20,7 @@ set_max_fanout $max_fanout [current_design]
 # CLOCK TREE
 set memories [detach_clock_pins $memory_masters $memory_clock_pin]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
-reattach_clock_pins $memories $memory_clock_pin $memory_clock_buffer
+reattach_clock_pins $memories $memory_clock_pin $memory_clock_buffer $slice_memory_clock_levels
 
 # SCAN CHAINS
 # Stitched again along the leaves of the tree, so that few links cross between branches
