@@ -27,6 +27,17 @@ synth-slice: $(SYNTH_DIR)/fle_slice.v
 synth-top: $(SYNTH_DIR)/fle_top.v
 synth-flat: $(SYNTH_DIR)/flat/fle_top.v
 
+# SIZE BY UNIT
+# Cells, sequential cells and area of each unit of both synthesized levels, for the
+# specification's size table
+.PHONY: unit-cells
+unit-cells: $(SYNTH_DIR)/fle_slice.v $(SYNTH_DIR)/fle_top.v $(SLICE_LEF)
+	@for level in fle_slice fle_top; do echo "$$level"; \
+	  LEVEL=$$level NETLIST=$(SYNTH_DIR)/$$level.v SLICE_LEF=$(SLICE_LEF) \
+	    $(OPENROAD) -no_init -exit scripts/unit_cells.tcl > $(SYNTH_DIR)/$$level.units.log 2>&1 \
+	    || (tail -5 $(SYNTH_DIR)/$$level.units.log; false); \
+	  grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^License\|^Components" $(SYNTH_DIR)/$$level.units.log; done
+
 # EQUIVALENCE CHECK
 .PHONY: equiv-slice equiv-top
 equiv-slice: $(EQUIV_DIR)/fle_slice/pass

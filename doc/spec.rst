@@ -467,20 +467,80 @@ along the east leg. The sizes are derived in the floorplan notes:
 ======================================= ==========================
 item                                    size
 ======================================= ==========================
-slice (tile)                            155.034 x 147.96 um
-slice rows used by standard cells       47.9% (target 53%)
+slice (tile)                            145.638 x 147.96 um
+slice rows used by standard cells       53% (53.1% routed)
 channels between facing slices          11.988 um
 channel between the rows                11.88 um
 east strip                              20.034 um
-die, outer box                          511.272 x 311.04 um
-notch                                   187.056 x 150.12 um
-die area                                130,945 um2
+die, outer box                          483.084 x 311.04 um
+notch                                   177.66 x 150.12 um
+die area, L                             123,588 um2
+die area, outer box                     150,258 um2
 ======================================= ==========================
 
-The slice is wider than a 53% row utilization would give, because each
-way's lane and the band along the pin edge must be wide enough for the
-signals that cross under the key macros to route (floorplan notes, Slice).
-The outline was fixed at RTL freeze from these figures (run record rtl-freeze).
+The outline is fixed at RTL freeze so that a slice's routed standard cells
+fill 53% of its placement rows (the core less the macros, their halos and
+the routing channel). It follows from the last slice routed on the earlier
+outline, whose 5,583 um2 of cells filled 47.9% of 11,655 um2 of rows. At 53%
+these cells need about 10,540 um2 of rows, 1,110 um2 fewer, which is 7.6 um
+of full-height band at the core height of 146.88 um. A slice of about
+147.5 x 147.96 um then gives, with the present channels, row channel, east
+strip and margins, an L of about 488.6 x 311.04 um in its outer box. The
+limits hold the slice to 21,830 um2 and the outer box to 152,000 um2. The
+slice as built is narrower still, 145.638 um, because the lanes between the
+key macros gave up 3.24 um each once the memory clocks no longer needed
+hold buffers there. Its routed cells fill 53.1% of its rows.
+
+Size
+~~~~
+
+Cells by unit after synthesis at 1.111 ns, from ``make unit-cells``
+(sequential cells count registers and clock gates; the slices and memories
+are not counted):
+
+===================== ======== ========== ============
+slice unit            cells    sequential area (um2)
+===================== ======== ========== ============
+``u_mshr``            6,572    3,185      1,326
+``u_park``            3,768    691        512
+``u_issue``           2,681    2,395      723
+``u_install``         2,099    197        315
+``u_probe``           2,025    352        311
+``u_probe.u_way0``    1,321    299        201
+``u_probe.u_way1``    1,357    299        203
+``u_status``          1,611    426        226
+``u_results0``        497      255        102
+``u_results1``        492      255        102
+``u_fill``            448      438        129
+``u_fetch``           356      41         52
+``u_replay``          277      53         35
+slice level           1,398    3          133
+total                 24,902   8,889      4,370
+===================== ======== ========== ============
+
+===================== ======== ========== ============
+top unit              cells    sequential area (um2)
+===================== ======== ========== ============
+``u_request_xbar``    13,269   7,180      2,741
+``u_ingress0``        4,130    284        515
+``u_ingress1``        4,168    284        507
+``u_result_xbar``     3,956    2,238      839
+``u_config``          3,016    903        458
+``u_fetch``           2,693    844        413
+``u_reset``           8        5          2
+top level             1,415    1          77
+total                 32,655   11,739     5,552
+===================== ======== ========== ============
+
+The slice is near the plan's estimate of about 28,000 cells. The top's own
+logic is about 32,700 cells, against about 17,000 in the plan. Two units take
+most of it. The request crossbar holds eight queues (a direction and a slice
+each) of 5 places of 146 bits (key, tag, both bucket indices, operation),
+5,840 registers with their write and read muxes, beside the launch registers
+toward the slices. Each ingress hash is an AND-XOR tree over the 112 key bits
+for each of the 18 hash bits, with the secret bits from registers, about
+4,100 cells a direction. No function was added or removed to meet the
+estimate, and no limit rests on it.
 
 Memories
 --------
