@@ -28,15 +28,15 @@ each other.
 ===================== ================ ======= ===================== =============
 instance (slot k)     macro            orient  lower left (um)       pins face
 ===================== ================ ======= ===================== =============
-key, way 0 slot 0     fakeram_256x128  MY      (50.598, 62.64)       lane 0
-key, way 0 slot 1     fakeram_256x128  R0      (85.698, 62.64)       lane 0
-key, way 1 slot 0     fakeram_256x128  MY      (102.654, 62.64)      lane 1
-key, way 1 slot 1     fakeram_256x128  R0      (137.754, 62.64)      lane 1
-handle, way 0 slot 0  fakeram7_256x32  MY      (58.968, 2.16)        lane 0
-handle, way 0 slot 1  fakeram7_256x32  R0      (85.698, 2.16)        lane 0
-handle, way 1 slot 0  fakeram7_256x32  MY      (111.024, 2.16)       lane 1
-handle, way 1 slot 1  fakeram7_256x32  R0      (137.754, 2.16)       lane 1
-park store            fakeram7_64x28   R0      (33.804, 140.40)      band
+key, way 0 slot 0     fakeram_256x128  MY      (47.682, 62.64)       lane 0
+key, way 0 slot 1     fakeram_256x128  R0      (79.542, 62.64)       lane 0
+key, way 1 slot 0     fakeram_256x128  MY      (96.498, 62.64)       lane 1
+key, way 1 slot 1     fakeram_256x128  R0      (128.358, 62.64)      lane 1
+handle, way 0 slot 0  fakeram7_256x32  MY      (56.052, 2.16)        lane 0
+handle, way 0 slot 1  fakeram7_256x32  R0      (79.542, 2.16)        lane 0
+handle, way 1 slot 0  fakeram7_256x32  MY      (104.868, 2.16)       lane 1
+handle, way 1 slot 1  fakeram7_256x32  R0      (128.358, 2.16)       lane 1
+park store            fakeram7_64x28   R0      (30.888, 140.40)      band
 ===================== ================ ======= ===================== =============
 
 The scripts find the macros by master and take them in order of their
@@ -116,53 +116,72 @@ Width
 ~~~~~
 
 The width is the band plus four key macros, two lanes and the gap between the
-inner key macros. The band and the lanes are sized separately, because the
-lanes are set by the routing of the ways and the band by the area of its units.
+inner key macros. The specification fixes it at RTL freeze so that the routed
+standard cells fill 53% of the slice's placement rows, counted as the core less
+the macros, their halos and the routing channel's blockage.
 
-======================================== ===============
+The derivation starts from the last slice routed on the earlier outline
+(route-03): 5,583 um2 of standard cells on 11,655 um2 of rows, 47.9%. At 53%
+the same cells need about 10,540 um2 of rows, about 1,110 um2 fewer, which is
+7.6 um of full-height band. A lane loses the same rows per um as the band,
+since the channel blockage stops at the lane's foot. The lanes are sized for
+their vertical wires and, before the memory clock buffers, for the hold
+buffers of the memory inputs. With those buffers cut from 3,999 to 1,176, we
+narrowed both lanes to 15.12 um (outline-01) and took the rest from the band
+(outline-02). Three attempts are recorded in outline-01 to outline-03.
+
+======================================== ===============================
 item                                     value
-======================================== ===============
-cells of the synthesis                   22,640
-registers                                7,654
-cell area after the scan swap            4,458 um2
-band units (all but the ways)            4,014 um2
-ways                                     2 x 222 um2
-band rows at 55%                         7,298 um2
-band                                     49.032 um (908 sites)
-lanes                                    2 x 18.36 um
+======================================== ===============================
+cells of the synthesis                   24,911
+registers                                8,821
+cell area after the scan swap            5,012 um2
+band units (all but the ways)            4,566 um2
+ways                                     222 and 225 um2
+routed cell area (outline-03)            5,519 um2
+placement rows                           10,396 um2
+rows used once routed                    53.1%
+band                                     46.116 um (854 sites)
+lanes                                    2 x 15.12 um
 key macros across                        4 x 16.72 um
-core width                               153.954 um
-die                                      155.034 x 147.96 um (22,939 um2)
-======================================== ===============
-
-The band holds its units at 55%, a little above the plan's 53% because the
-band has no macro over its rows but the park store. It takes the full height
-and the rows under the first key macro west of its handle macro (306 um2),
-less the park macro with its halo (119 um2), so 146.88 um x 49.032 um covers
-the 7,298 um2.
+core width                               144.558 um
+die                                      145.638 x 147.96 um (21,549 um2)
+======================================== ===============================
 
 The lanes are sized for their vertical wires. Everything that enters or leaves
 a way passes the mouth of its lane on M3 and M5, since the key macros block
 M1 to M4 and M5 over a macro cannot be reached from the lane. The router
-judged three lane widths on the same placement flow:
+judged these lane widths:
 
-============ ========================================= =====================
+============ ========================================= ============================
 lane (um)    gcell edges over the kept-back capacity   after the clock tree
-============ ========================================= =====================
-12.96        744, at both lane mouths
-15.12        4                                          5,380 hold buffers,
-                                                        setup +33 ps
-18.36        3                                          3,999 hold buffers,
-                                                        setup +181 ps
-============ ========================================= =====================
+============ ========================================= ============================
+12.96        744, at both lane mouths                  earlier RTL
+15.12        4                                         earlier RTL, 5,380 hold
+                                                       buffers, setup +33 ps
+18.36        3                                         earlier RTL, 3,999 hold
+                                                       buffers, setup +181 ps
+15.12        910, all with free tracks, tightest 125%  965 hold buffers, setup
+             at the mouth of lane 1 (outline-03)       +197.5 ps
+============ ========================================= ============================
 
-We keep 18.36 um. The lanes also take the hold buffers of the memory inputs
-(about 50 ps each), and the narrower lane left little slack after the clock
-tree. The slice is therefore wider than the plan's 53% gives: 38.3% of its
-rows are filled at the floorplan, because the ways need only 444 um2 of the
-lanes and their continuations. The check holds the placed slice to 35% to 48%.
-The width is fixed again at RTL freeze from the last synthesis. The floorplan
-stage prints the row area that the target needs.
+The first three rows ran before the memory clock buffers. The mouth of lane 1
+is the slice's tightest spot. It routes clean, and the write path from the
+input FIFOs into way 1's key memories is the slice's worst path (outline-03).
+
+Utilization
+~~~~~~~~~~~
+
+The project's check holds the routed slice to 53% of its rows, with 1 point
+either side. A point is 104 um2 of rows, or 0.7 um of the band's width. The
+routed cell area of one netlist on one outline moves by about half a point
+with the clock feed of the memories and the repairs (outline-02 and outline-03
+at global route, 53.4% and 53.1%), and repair and the tree add about 10% to
+the cell area after the floorplan (5,012 to 5,519 um2 in outline-03). The
+floorplan stage therefore aims at 48% and prints the row area that this
+needs, and the floorplan check holds the placed slice to 47% to 54%. Rows are
+never removed to raise the figure, because the die area goal holds the
+outline.
 
 Keep-outs
 ~~~~~~~~~
@@ -173,8 +192,9 @@ Keep-outs
   keeps out of it, repair may put buffers there, and its rows stay so that their
   rails join the lane straps to those of the band.
 * No macro comes nearer to the pin edge than a halo.
-* The fakeram pins need about 50 ps of hold at every corner. The lanes leave room
-  for about five hold buffers per input.
+* The fakeram pins need about 50 ps of hold at every corner. Their clocks are
+  fed ahead of the registers that write them (Clock tree), so few of their
+  inputs need hold buffers in the lanes.
 
 Pins
 ~~~~
@@ -280,32 +300,33 @@ south       hub                     ``u_slice2`` (MY)       ``u_slice3`` (R0), s
 ============================================ =========================
 item                                         size (um)
 ============================================ =========================
-slice tile                                   155.034 x 147.96
+slice tile                                   145.638 x 147.96
 north and south channel (between facing      11.988
 pin edges)
 row channel                                  11.88
 east strip                                   20.034
 core to die                                  1.08
 south row above the core edge                1.08
-die, outer box                               511.272 x 311.04
-notch                                        187.056 x 150.12
-die area                                     130,945 um2
+die, outer box                               483.084 x 311.04
+notch                                        177.66 x 150.12
+die area                                     123,588 um2
 ============================================ =========================
 
-The widths follow as 2 x 1.08 + 3 x 155.034 + 2 x 11.988 + 20.034 and the height
-as 2 x 1.08 + 1.08 + 2 x 147.96 + 11.88. The slices and the staging macros stand
+The widths follow as 2 x 1.08 + 3 x 145.638 + 2 x 11.988 + 20.034 and the height
+as 2 x 1.08 + 1.08 + 2 x 147.96 + 11.88. Sign-off measures the outer box,
+150,258 um2, against the specification's 152,000 um2. The slices and the staging macros stand
 on the same 2.16 um grid as the macros inside the slice, so that the slice's M4
 pins land on the top's tracks: the south row starts at 2.16 um and the north row
 at 162.0 um. The hub takes the south-west tile and the column under the north
 channel, since ``u_slice2`` turns its back to it. The north channel opens at its
 foot onto the hub's north-east corner. The south channel opens at its head onto
-the notch's inner corner at (324.216, 160.92), where the request and fill buses
+the notch's inner corner at (305.424, 160.92), where the request and fill buses
 for slices 2 and 3 turn down after running along the row channel. The row channel
 also keeps the supply straps of the two rows apart.
 
 The two staging macros stand in the hub's south-east corner, about 10.8 um from
 its south and east edges, with their pin edges facing a 14.04 um lane (MY at
-(75.654, 12.96), R0 at (122.958, 12.96)).
+(66.258, 12.96), R0 at (113.562, 12.96)).
 
 Channel stages
 ~~~~~~~~~~~~~~
@@ -376,11 +397,14 @@ M8/M9 2.0 um at 8 um, chosen             1.37%     1.82%
 chosen, with the top's own cells         2.34%     2.39%
 chosen, outline of the 155 um slices     1.08%     1.62%
 same, slices with the park column        1.52%     2.13%
+same, outline of the 145.6 um slices     1.64%     2.21%
 ======================================== ========= =========
 
 The fourth row is the outline that follows from the routed slice, with the slices
 and staging macros drawing their power and the top's cells not yet placed. It
-has 88 VDD and 68 VSS feed points inside the L, against 68 and 54 before.
+has 88 VDD and 68 VSS feed points inside the L, against 68 and 54 before. On the
+outline of the 145.6 um slices (route-04, last row) the L has 80 VDD and 68 VSS
+points, and the drop rises with the current per point.
 
 The top's analysis spreads a slice's current evenly over the points where its M6
 straps land on the slice's pins, so the 11 extra pairs of the park column draw a
@@ -416,11 +440,19 @@ Clock tree
 * The memories' clock pins are taken off the clock before the tree is built.
   Otherwise the tree builder puts them on a tree of their own, clocked well
   before the registers that face them. Afterwards each memory gets a BUFx8 of
-  its own beside its clock pin, fed from the branch one level above the
-  leaves whose driver is nearest. The key macros' pins lie at the far end of
-  the key row, up to 85 um from that driver. Hung on a leaf directly, they
-  arrived 80 ps after the registers and slowed that leaf's clock to 84 ps of
-  slew at the typical corner, over the 60 ps that ASAP7 allows at a clock pin.
+  its own beside its clock pin. Hung on a leaf directly, the key macros, whose
+  pins lie at the far end of the key row, arrived 80 ps after the registers
+  and slowed that leaf's clock to 84 ps of slew at the typical corner, over
+  the 60 ps that ASAP7 allows at a clock pin.
+* In the slice the memory buffer is fed from the branch two levels above the
+  leaves whose driver is nearest; at the top, one level above. Fed one level
+  above, the slice's memories were clocked 13 to 57 ps after the registers'
+  mean, and each write-data input needed about 90 ps of hold delay, which
+  repair put on the wire that the long write path shares. Two levels above,
+  they are clocked 13 ps before to 38 ps after the mean, the hold buffers of
+  the clock tree stage fell from 1,598 to 965, and the SRAM read paths gain
+  the same time (outline-03). The key memories gain least, because their clock
+  pins lie up to 105 um from that branch's driver.
 * The tree is built of BUFx12f, BUFx8 and BUFx4f, and clock wires are
   estimated on M5 (19 ohm/um, against the platform's 51 ohm/um for clock
   nets). The tree builder's skew bound (25 ps in the runs recorded here, inside
