@@ -173,14 +173,23 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ EXTRA_LEFS=$(SLICE_LEF) \
 	  MACROS="fakeram7_64x256" $(OPENROAD) -no_init -exit flow/picture.tcl > $@.log 2>&1
 
+# The routed top without the upper power grid and the wires over the slices (M6 to M9), so
+# that slices, macros, channels, hub, east strip and pin edges show
 $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ EXTRA_LEFS=$(SLICE_LEF) RESOLUTION=0.5 \
+	  HIDDEN_LAYERS="M6 M7 M8 M9 V5 V6 V7 V8" \
 	  MACROS="fakeram7_64x256" $(OPENROAD) -no_init -exit flow/picture.tcl > $@.log 2>&1
 
-# The README's picture of the routed top
+# The routed slice without its M5 straps
+$(SLICE_DIR)/final.png: $(SLICE_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.15 HIDDEN_LAYERS="M5 V4" \
+	  MACROS="fakeram_256x128 fakeram7_256x32 fakeram7_64x28" $(OPENROAD) -no_init -exit flow/picture.tcl > $@.log 2>&1
+
+# The README's picture of the routed top and the floorplan notes' picture of the routed slice
 .PHONY: readme-picture
-readme-picture: $(TOP_DIR)/final.png
-	cp $< doc/images/fle_top.png
+readme-picture: $(TOP_DIR)/final.png $(SLICE_DIR)/final.png
+	cp $(TOP_DIR)/final.png doc/images/fle_top.png
+	cp $(SLICE_DIR)/final.png doc/images/fle_slice.png
 
 # FLOORPLAN CHECK
 # Holds the placed layouts and the flow's settings to the floorplan and scan targets. The

@@ -10,4 +10,11 @@ set resolution 0.1
 if {[info exists ::env(RESOLUTION)]} {
   set resolution $::env(RESOLUTION)
 }
-save_image -resolution $resolution $::env(IMAGE)
+# Layers left out of the picture, such as the upper power mesh, which would hide the rest
+set options {}
+if {[info exists ::env(HIDDEN_LAYERS)]} {
+  foreach layer [split $::env(HIDDEN_LAYERS)] {
+    lappend options -display_option [list "Layers/$layer" false]
+  }
+}
+save_image -resolution $resolution {*}$options $::env(IMAGE)
