@@ -199,8 +199,8 @@ proc report_stage {stage reports} {
 # MEMORY CLOCK PINS
 # The tree builder would put the memories on a tree of their own, clocked well before the
 # registers that face them. Their clock pins are taken off the clock before the tree is built
-# and get a buffer of their own afterwards, beside the pin and fed from the net one level above
-# the leaves, so that they are clocked about when the registers are. Hung on a leaf directly,
+# and get a buffer of their own afterwards, beside the pin and fed from a net one or more levels
+# above the leaves, so that they are clocked about when the registers are. Hung on a leaf directly,
 # the key macros' pins (up to 79 um from the nearest leaf driver) arrived 80 ps after the
 # registers and pushed the slew on that leaf's registers past 60 ps at the typical corner.
 proc detach_clock_pins {masters pin_name} {

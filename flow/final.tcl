@@ -10,7 +10,7 @@ file mkdir $reports
 set_thread_count 8
 
 set level $::env(LEVEL)
-read_level $level 5_route
+read_level $level 5_2_repair
 foreach {layer resistance capacitance} $upper_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
 }

@@ -41,8 +41,8 @@ define stream
 endef
 
 .PHONY: layout layout-slice layout-top slice-floorplan slice-pdn slice-place slice-cts slice-route \
-        slice-final slice-gds slice-views top-floorplan top-pdn top-ir top-place top-cts top-route \
-        top-final top-gds layout-pictures check-floorplan check-floorplan-bad
+        slice-repair slice-final slice-gds slice-views top-floorplan top-pdn top-ir top-place top-cts top-route \
+        top-repair top-final top-gds layout-pictures check-floorplan check-floorplan-bad
 layout: layout-slice layout-top
 layout-slice: $(SLICE_DIR)/final.gds $(SLICE_LEF) $(SLICE_VIEWS)
 layout-top: $(TOP_DIR)/final.gds $(TOP_DIR)/reports/ir_VSS.csv
@@ -51,6 +51,7 @@ slice-pdn: $(SLICE_DIR)/2_pdn.odb
 slice-place: $(SLICE_DIR)/3_place.odb
 slice-cts: $(SLICE_DIR)/4_cts.odb
 slice-route: $(SLICE_DIR)/5_route.odb
+slice-repair: $(SLICE_DIR)/5_2_repair.odb
 slice-final: $(SLICE_DIR)/6_final.odb
 slice-gds: $(SLICE_DIR)/final.gds
 slice-views: $(SLICE_LEF) $(SLICE_VIEWS)
@@ -60,6 +61,7 @@ top-ir: $(TOP_DIR)/reports/ir_VSS.csv
 top-place: $(TOP_DIR)/3_place.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
+top-repair: $(TOP_DIR)/5_2_repair.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/final.gds
 layout-pictures: $(SLICE_DIR)/place.png $(TOP_DIR)/place.png
@@ -83,7 +85,12 @@ $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb flow/slice/cts.tcl $(CTS)
 $(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/4_cts.odb $(ROUTE)
 	$(call layout_stage,$(SLICE_DIR),flow/route.tcl,$(SLICE_NETLIST),$(SLICE_SDC))
 
-$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v &: $(SLICE_DIR)/5_route.odb flow/final.tcl
+# The last slew, load and slack misses of the routed wires are repaired on the extraction.
+$(SLICE_DIR)/5_2_repair.odb: $(SLICE_DIR)/5_route.odb flow/route_repair.tcl
+	$(call layout_stage,$(SLICE_DIR),flow/route_repair.tcl,$(SLICE_NETLIST),$(SLICE_SDC))
+	@grep -h "^route repair" $(SLICE_DIR)/route_repair.log
+
+$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v &: $(SLICE_DIR)/5_2_repair.odb flow/final.tcl
 	$(call layout_stage,$(SLICE_DIR),flow/final.tcl,$(SLICE_NETLIST),$(SLICE_SDC))
 	@grep -h "^worst slack\|^tns" $(SLICE_DIR)/final.log
 
@@ -120,7 +127,12 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(SLICE_DIR)/fle_slice_fast.lib flo
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(ROUTE)
 	$(call layout_stage,$(TOP_DIR),flow/route.tcl,$(TOP_NETLIST),$(TOP_SDC))
 
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/5_route.odb flow/final.tcl
+# The last slew, load and slack misses of the routed wires are repaired on the extraction.
+$(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/5_route.odb flow/route_repair.tcl
+	$(call layout_stage,$(TOP_DIR),flow/route_repair.tcl,$(TOP_NETLIST),$(TOP_SDC))
+	@grep -h "^route repair" $(TOP_DIR)/route_repair.log
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/5_2_repair.odb flow/final.tcl
 	$(call layout_stage,$(TOP_DIR),flow/final.tcl,$(TOP_NETLIST),$(TOP_SDC))
 	@grep -h "^worst slack\|^tns" $(TOP_DIR)/final.log
 
