@@ -475,6 +475,11 @@ Routing and views
 
 * After global routing, slew, hold and setup are repaired again on the routed
   wires.
+* After detailed routing a repair stage extracts the wires and repairs only
+  what breaks a slew or load limit or has negative slack, with the routed cells
+  locked and only the nets whose pins changed routed again. On the slice the
+  detailed routes of two write-data mux inputs of way 1 came to 350 ps of slew
+  against the 320 ps limit, which their global routes had met (outline-03).
 * The kit's technology LEF has no antenna rules, so ``check_antennas`` must
   come back empty, and no diode is inserted.
 * Filler and decap cells of both Vt flavours go in before detailed routing.
