@@ -23,7 +23,7 @@ target                    checks                                      limit
 ``check-reset-netlist``   the same on the latest netlists             never X or Z
 ``check-scan``            shift through every chain, slice and top    length and polarity exact
 ``check-slvt``            SLVT cells over all standard cells          28% at every level (aim 15%)
-``check-utilization``     slice cell area over its placement rows     the floorplan's band
+``check-utilization``     slice cell area over its placement rows     53% +/- 1 point
 ``check-clocks``          insertion delay at the port registers       30 ps from the mean
 ``check-flat``            setup and hold across both levels           no negative slack
 ``check-eco``             cells that the B0 round touched, per level; 3% of the level's standard
@@ -111,8 +111,9 @@ Utilization
 
 ``scripts/utilization.tcl`` divides the standard-cell area, taps and fill left out, by the
 area of the placement rows less the macros with their halos and the placement blockages.
-That is the definition in the floorplan document. The band and the halos are read from
-``flow/settings/floorplan.tcl``, so the check follows the floorplan's own target. The top is
+That is the definition in the floorplan document. The routed slice must lie within 1 point
+of the specification's 53%, a tolerance derived in the floorplan notes (Utilization). The
+target, the tolerance and the halos are read from ``flow/settings/floorplan.tcl``. The top is
 reported without a band. The bad input ``tests/cases/utilization_over_band.def`` fills 79%
 of two short rows.
 
