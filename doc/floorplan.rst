@@ -15,6 +15,13 @@ Slice
 Arrangement
 ~~~~~~~~~~~
 
+.. image:: images/fle_slice.png
+   :width: 420
+   :alt: Routed slice: the band along the west pin edge, the key row above the channel, the handle row below it and a lane in each way
+
+The picture shows the routed slice of run record outline-03 without its M5
+straps (``make readme-picture``).
+
 Seen in R0, the pins are on the west edge and the band along it holds the
 miss-status table, install unit, issue FIFO, result queues, ring node, the
 stage registers of the probe and the park macro. Each way (``u_probe.u_way0``

@@ -194,7 +194,7 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/picture.tcl
 
 # The routed slice without its M5 straps
 $(SLICE_DIR)/final.png: $(SLICE_DIR)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.15 HIDDEN_LAYERS="M5 V4" \
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.25 HIDDEN_LAYERS="M5 V4" \
 	  MACROS="fakeram_256x128 fakeram7_256x32 fakeram7_64x28" $(OPENROAD) -no_init -exit flow/picture.tcl > $@.log 2>&1
 
 # The README's picture of the routed top and the floorplan notes' picture of the routed slice
