@@ -47,6 +47,13 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `signoff-02`_ top A0        sign-off     +113.9     0          +10.9       --           0     SIGNOFF PASS, 29 checks
 `signoff-02`_ slice B0      sign-off     +157.8     0          +11.6       --           0     SIGNOFF PASS, 28 checks
 `signoff-02`_ top B0        sign-off     +93.7      0          +10.9       --           0     SIGNOFF PASS, 30 checks
+`outline-01`_               global route +22.9      0          +10.1       1,281 edges  --    lanes 15.12 um, 21,820 um2
+`outline-01`_               routed       +102.9     0          +10.5       --           0     51.7% rows
+`outline-02`_               global route -127.2     -868       +10.3       990 edges    --    band 46.116 um, 21,549 um2
+`outline-03`_               clock tree   +197.5     0          +10.4       --           --    memories two levels up
+`outline-03`_               routed       +82.7      0          +9.2        1,283 edges  0     53.1% rows
+`route-04`_ slice           routed       +82.7      0          +9.2        1,283 edges  0     29,755 cells, 53.1% rows
+`route-04`_ top             routed       +143.0     0          +10.1       2 edges      0     150,258 um2 box, 49,861 cells
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -66,3 +73,7 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _eco-b0-01: eco-b0-01.rst
 .. _signoff-02: signoff-02.rst
 .. _rtl-freeze: rtl-freeze.rst
+.. _outline-01: outline-01.rst
+.. _outline-02: outline-02.rst
+.. _outline-03: outline-03.rst
+.. _route-04: route-04.rst
