@@ -128,8 +128,8 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds flow/stream.py
 	$(call stream,$(TOP_DIR),$(KIT_DIR)/lef/fakeram7_64x256.lef $(SLICE_LEF),$(SLICE_DIR)/final.gds)
 
 # B0 TIMING ECO
-# A round on a copy of each level's routed A0 database at the B0 period. The top's round
-# reads the slice's B0 views. See doc/eco.rst.
+# Rounds on a copy of each level's routed A0 database at the B0 period. The top's rounds read
+# the slice's final B0 views. See doc/eco.rst.
 B0_DIR       = build/layout_b0
 B0_SLICE_DIR = $(B0_DIR)/fle_slice
 B0_TOP_DIR   = $(B0_DIR)/fle_top
@@ -137,15 +137,46 @@ B0_PERIOD    = 1111
 B0_SLICE_LEF = $(B0_SLICE_DIR)/fle_slice.lef
 B0_SLICE_VIEWS = $(foreach corner,slow typical fast,$(B0_SLICE_DIR)/fle_slice_$(corner).lib)
 
+# A round that leaves an endpoint below a margin is followed by another on its database.
+# Three rounds at most: the first repairs on the global router's estimate, the second the
+# endpoints that extraction after detailed routing puts back below a margin, and the third
+# what the second one's routing disturbed. Endpoints that still miss after that need a
+# changed repair, not more cells out of the 3%.
+B0_ROUNDS    = 3
+B0_FINAL     = 6_final.odb final.def final.v final.sdc final.spef
+
+# $(1) A0 folder, $(2) B0 folder, $(3) netlist, $(4) SDC, $(5) further settings. Each round
+# has a folder of its own, listed in rounds.txt, and the last round's database is copied up
+# to where the sign-off and the hand-off read it.
+define eco_rounds
+	@rm -rf $(2)/round* $(2)/rounds.txt && mkdir -p $(2)
+	@start=$(1); round=1; \
+	while :; do \
+	  folder=$(2)/round$$round; mkdir -p $$folder; \
+	  RESULTS_DIR=$$folder ECO_BASE_DIR=$$start NETLIST=$(3) SDC=$(4) LEVEL=$(notdir $(2)) \
+	  CORE_PERIOD=$(B0_PERIOD) $(5) \
+	  $(ROUTER) flow/eco.tcl > $$folder/eco.log 2>&1 \
+	    || { tail -20 $$folder/eco.log; exit 1; }; \
+	  echo $$folder >> $(2)/rounds.txt; \
+	  echo "$(notdir $(2)) round $$round from $$start:"; grep -h "^eco " $$folder/eco.log; \
+	  if grep -q "^margins_met 1" $$folder/reports/eco_round.txt; then break; fi; \
+	  if grep -q "^touched 0$$" $$folder/reports/eco_round.txt; then \
+	    echo "$(notdir $(2)): round $$round changed no cell, so a further round would repeat it"; break; fi; \
+	  if [ $$round -ge $(B0_ROUNDS) ]; then \
+	    echo "$(notdir $(2)): endpoints below the margins after $(B0_ROUNDS) rounds"; break; fi; \
+	  start=$$folder; round=$$((round + 1)); \
+	done; \
+	for file in $(B0_FINAL); do cp $$folder/$$file $(2)/$$file; done
+endef
+
 .PHONY: eco-b0 eco-b0-slice eco-b0-top
 eco-b0: eco-b0-slice eco-b0-top
 eco-b0-slice: $(B0_SLICE_DIR)/final.gds $(B0_SLICE_VIEWS)
 eco-b0-top: $(B0_TOP_DIR)/final.gds
 
-$(B0_SLICE_DIR)/6_final.odb $(B0_SLICE_DIR)/final.def $(B0_SLICE_DIR)/final.v &: $(SLICE_DIR)/6_final.odb \
+$(addprefix $(B0_SLICE_DIR)/,$(B0_FINAL) rounds.txt) &: $(SLICE_DIR)/6_final.odb \
     flow/eco.tcl flow/settings/eco.tcl
-	$(call layout_stage,$(B0_SLICE_DIR),flow/eco.tcl,$(SLICE_NETLIST),$(SLICE_SDC),eco,ECO_BASE_DIR=$(SLICE_DIR) CORE_PERIOD=$(B0_PERIOD))
-	@grep -h "^eco " $(B0_SLICE_DIR)/eco.log
+	$(call eco_rounds,$(SLICE_DIR),$(B0_SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC))
 
 $(B0_SLICE_DIR)/final.gds: $(B0_SLICE_DIR)/final.def flow/stream.py
 	$(call stream,$(B0_SLICE_DIR),$(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x28,$(KIT_DIR)/lef/$(macro).lef),)
@@ -155,11 +186,10 @@ $(B0_SLICE_DIR)/fle_slice_%.lib: $(B0_SLICE_DIR)/6_final.odb flow/slice/abstract
 
 $(B0_SLICE_LEF): $(B0_SLICE_DIR)/fle_slice_slow.lib
 
-$(B0_TOP_DIR)/6_final.odb $(B0_TOP_DIR)/final.def $(B0_TOP_DIR)/final.v &: $(TOP_DIR)/6_final.odb \
+$(addprefix $(B0_TOP_DIR)/,$(B0_FINAL) rounds.txt) &: $(TOP_DIR)/6_final.odb \
     $(B0_SLICE_VIEWS) flow/eco.tcl flow/settings/eco.tcl
-	$(call layout_stage,$(B0_TOP_DIR),flow/eco.tcl,$(TOP_NETLIST),$(TOP_SDC),eco,ECO_BASE_DIR=$(TOP_DIR) CORE_PERIOD=$(B0_PERIOD) \
-	  SLICE_LEF=$(B0_SLICE_LEF) SLICE_LIB=$(B0_SLICE_DIR)/fle_slice_slow.lib SLICE_LIB_FAST=$(B0_SLICE_DIR)/fle_slice_fast.lib)
-	@grep -h "^eco " $(B0_TOP_DIR)/eco.log
+	$(call eco_rounds,$(TOP_DIR),$(B0_TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),SLICE_LEF=$(B0_SLICE_LEF) \
+	  SLICE_LIB=$(B0_SLICE_DIR)/fle_slice_slow.lib SLICE_LIB_FAST=$(B0_SLICE_DIR)/fle_slice_fast.lib)
 
 $(B0_TOP_DIR)/final.gds: $(B0_TOP_DIR)/final.def $(B0_SLICE_DIR)/final.gds flow/stream.py
 	$(call stream,$(B0_TOP_DIR),$(KIT_DIR)/lef/fakeram7_64x256.lef $(B0_SLICE_LEF),$(B0_SLICE_DIR)/final.gds)
