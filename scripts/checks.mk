@@ -187,19 +187,32 @@ check-flat-bad:
 	  timeout $(CHECK_TIMEOUT) $(CHECK_ROUTER) scripts/flat_timing.tcl)
 
 # B0 ECO
-# Cells added, resized, moved or removed by the B0 round against the A0 database of each
-# level, within 3% of its standard cells, the outline and pins unchanged, and the SLVT share
-# of the patched levels.
+# Cells that the B0 rounds added, resized, moved or removed, each round against its own start
+# and every round together against the A0 database of the level, within 3% of its standard
+# cells, the outline and pins unchanged, and the SLVT share after each round. The rounds are
+# listed in the order they ran by make eco-b0.
 B0_LAYOUT_DIR ?= build/layout_b0
 
-check-eco:
-	tclsh scripts/eco_counts.tcl fle_slice $(LAYOUT_DIR)/fle_slice/final.def $(B0_LAYOUT_DIR)/fle_slice/final.def
-	tclsh scripts/eco_counts.tcl fle_top $(LAYOUT_DIR)/fle_top/final.def $(B0_LAYOUT_DIR)/fle_top/final.def
-	tclsh scripts/slvt_share.tcl fle_slice $(B0_LAYOUT_DIR)/fle_slice/final.def $(SLICE_LEFS)
-	tclsh scripts/slvt_share.tcl fle_top $(B0_LAYOUT_DIR)/fle_top/final.def $(CELL_LEFS) \
-	  $(KIT_LEF_DIR)/fakeram7_64x256.lef $(B0_LAYOUT_DIR)/fle_slice/fle_slice.lef
+b0_round_defs = $(addsuffix /final.def,$(shell cat $(B0_LAYOUT_DIR)/$(1)/rounds.txt))
 
+.PHONY: check-eco-slice check-eco-top
+check-eco: check-eco-slice check-eco-top
+
+check-eco-slice:
+	tclsh scripts/eco_counts.tcl fle_slice $(LAYOUT_DIR)/fle_slice/final.def $(call b0_round_defs,fle_slice)
+	@for def in $(call b0_round_defs,fle_slice); do \
+	  echo "$$(dirname $$def):"; tclsh scripts/slvt_share.tcl fle_slice $$def $(SLICE_LEFS) || exit 1; done
+
+check-eco-top:
+	tclsh scripts/eco_counts.tcl fle_top $(LAYOUT_DIR)/fle_top/final.def $(call b0_round_defs,fle_top)
+	@for def in $(call b0_round_defs,fle_top); do \
+	  echo "$$(dirname $$def):"; tclsh scripts/slvt_share.tcl fle_top $$def $(CELL_LEFS) \
+	    $(KIT_LEF_DIR)/fakeram7_64x256.lef $(B0_LAYOUT_DIR)/fle_slice/fle_slice.lef || exit 1; done
+
+# Over the limit in one round, a pin moved, and two rounds of 3% each that touch 4% together
 check-eco-bad:
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_failure,$(CHECKS_DIR)/eco_bad.log,FAIL eco cell count,tclsh scripts/eco_counts.tcl case tests/cases/eco_base.def tests/cases/eco_over_limit.def)
 	$(call expect_failure,$(CHECKS_DIR)/eco_pin_bad.log,FAIL eco cell count: case pins changed,tclsh scripts/eco_counts.tcl case tests/cases/eco_base.def tests/cases/eco_pin_moved.def)
+	$(call expect_failure,$(CHECKS_DIR)/eco_rounds_bad.log,FAIL eco cell count: case touches 4.00% of its cells in 2 rounds,tclsh scripts/eco_counts.tcl case \
+	  tests/cases/eco_rounds_base.def tests/cases/eco_rounds_1.def tests/cases/eco_rounds_2.def)

@@ -1,10 +1,10 @@
-# Counts the standard cells that an ECO round added, removed, resized or moved, from the
-# base and the patched DEF of one level, and fails above the limit share of the base's cells
-# or where the outline or a pin changed.
-# Usage: tclsh scripts/eco_counts.tcl LEVEL BASE.def ECO.def [LIMIT_PCT]
-
-lassign $argv level base_def eco_def limit_pct
-if {$limit_pct eq ""} { set limit_pct 3.0 }
+lassign $argv level base_def
+set round_defs [lrange $argv 2 end]
+if {$level eq "" || $base_def eq ""} {
+  puts stderr "usage: eco_counts.tcl LEVEL A0.def ROUND1.def ROUND2.def ..."
+  exit 2
+}
+set limit_pct 3.0                      ;# of the A0 standard cells, all rounds together
 
 # Fill, decap and tap cells and the macros are not counted.
 proc counted {master} {
@@ -58,11 +58,8 @@ proc read_components {path} {
   return $cells
 }
 
-set base [read_components $base_def]
-set eco [read_components $eco_def]
-
 # OUTLINE AND PINS
-# Both must be the same text in the two DEFs, white space aside.
+# Both must be the same text in the A0 and each round's DEF, white space aside.
 proc frozen_text {path} {
   set file [open $path]
   set text [read $file]
@@ -74,48 +71,88 @@ proc frozen_text {path} {
   set pins [section $text PINS "END PINS" $path]
   return [list [regsub -all {\s+} $outline " "] [regsub -all {\s+} $pins " "]]
 }
-lassign [frozen_text $base_def] base_outline base_pins
-lassign [frozen_text $eco_def] eco_outline eco_pins
-if {$base_outline ne $eco_outline} {
-  puts "FAIL eco cell count: $level outline changed from$base_outline to$eco_outline"
-  exit 1
-}
-if {$base_pins ne $eco_pins} {
-  puts "FAIL eco cell count: $level pins changed"
-  exit 1
+
+# Names of the cells that differ from one DEF to the next, by kind. A cell both resized and
+# moved counts under each kind, and once in the share.
+proc compare {before after} {
+  set counts [dict create added {} resized {} moved {} removed {}]
+  dict for {name data} $after {
+    if {![dict exists $before $name]} {
+      dict lappend counts added $name
+      continue
+    }
+    lassign [dict get $before $name] before_master before_place
+    lassign $data after_master after_place
+    if {$before_master ne $after_master} { dict lappend counts resized $name }
+    if {$before_place ne $after_place} { dict lappend counts moved $name }
+  }
+  dict for {name data} $before {
+    if {![dict exists $after $name]} { dict lappend counts removed $name }
+  }
+  return $counts
 }
 
-# COUNTS
-set added 0
-set resized 0
-set moved 0
-set removed 0
-set changed 0
-dict for {name data} $eco {
-  if {![dict exists $base $name]} {
-    incr added
-    continue
+proc touched_names {counts} {
+  set names {}
+  foreach kind {added resized moved removed} {
+    foreach name [dict get $counts $kind] { dict set names $name 1 }
   }
-  lassign [dict get $base $name] base_master base_place
-  lassign $data eco_master eco_place
-  if {$base_master ne $eco_master} { incr resized }
-  if {$base_place ne $eco_place} { incr moved }
-  if {$base_master ne $eco_master || $base_place ne $eco_place} { incr changed }
+  return $names
 }
-dict for {name data} $base {
-  if {![dict exists $eco $name]} { incr removed }
+
+proc count_line {counts base_cells} {
+  set touched [dict size [touched_names $counts]]
+  return [format "%d added, %d resized, %d moved, %d removed, %d cells (%.2f%%)" \
+    [llength [dict get $counts added]] [llength [dict get $counts resized]] \
+    [llength [dict get $counts moved]] [llength [dict get $counts removed]] \
+    $touched [expr {100.0 * $touched / $base_cells}]]
 }
+
+set base [read_components $base_def]
 set base_cells [dict size $base]
 if {$base_cells == 0} {
   puts "FAIL eco cell count: no standard cells in $base_def"
   exit 1
 }
-set touched [expr {$added + $changed + $removed}]
-set share [expr {100.0 * $touched / $base_cells}]
-puts [format "%s: %d standard cells in the base, %d added, %d resized, %d moved, %d removed, %.2f%% touched (limit %.1f%%)" \
-  $level $base_cells $added $resized $moved $removed $share $limit_pct]
+if {[llength $round_defs] == 0} {
+  puts "FAIL eco cell count: no round of $level to count"
+  exit 1
+}
+lassign [frozen_text $base_def] base_outline base_pins
+
+# ROUNDS
+# Each round against its own start, then every cell that any round touched, counted once.
+# A cell that one round adds and a later one removes is still counted.
+set start $base
+set touched {}
+set round 0
+foreach round_def $round_defs {
+  incr round
+  lassign [frozen_text $round_def] round_outline round_pins
+  if {$round_outline ne $base_outline} {
+    puts "FAIL eco cell count: $level outline changed in round $round from$base_outline to$round_outline"
+    exit 1
+  }
+  if {$round_pins ne $base_pins} {
+    puts "FAIL eco cell count: $level pins changed in round $round"
+    exit 1
+  }
+  set cells [read_components $round_def]
+  set counts [compare $start $cells]
+  puts "$level round $round: [count_line $counts $base_cells]"
+  set touched [dict merge $touched [touched_names $counts]]
+  set start $cells
+}
+
+# TOTAL
+set against_base [compare $base $start]
+puts "$level final against A0: [count_line $against_base $base_cells]"
+set share [expr {100.0 * [dict size $touched] / $base_cells}]
+set rounds [expr {$round == 1 ? "1 round" : "$round rounds"}]
+puts [format "%s, %s: %d of %d standard cells touched, %.2f%% (limit %.1f%%)" \
+  $level $rounds [dict size $touched] $base_cells $share $limit_pct]
 if {$share > $limit_pct} {
-  puts "FAIL eco cell count: $level touches [format %.2f $share]% of its cells"
+  puts [format "FAIL eco cell count: %s touches %.2f%% of its cells in %s" $level $share $rounds]
   exit 1
 }
 puts "eco cell count passed for $level"
