@@ -99,20 +99,31 @@ eqcheck-slice: equiv-slice
 eqcheck-top: equiv-top
 
 # B0 ROUNDS
-# Each level's netlist after the B0 round against its frozen A0 netlist, register by
+# The netlist of every B0 round against the frozen A0 netlist of its level, register by
 # register and with every output compared, scan included. The slice is a cell of the top.
+# Every round is proved before the verdict, and each has its own folder.
 B0_EQUIV_LIBS = $(KIT_CELL_LIBS) $(KIT_MACRO_LIBS)
 
-define prove_round
-	rm -rf $(EQUIV_DIR)/b0_$(1) && mkdir -p $(EQUIV_DIR)/b0_$(1)/in
-	cp $(LAYOUT_DIR)/$(1)/final.v $(EQUIV_DIR)/b0_$(1)/in/base.v
-	cp $(B0_DIR)/$(1)/final.v $(EQUIV_DIR)/b0_$(1)/in/round.v
-	cd -P $(EQUIV_DIR)/b0_$(1) && $(EQUIVALENCE) in/base.v in/round.v --top $(1) --paired \
-	  $(foreach lib,$(B0_EQUIV_LIBS) $(2),--lib $(abspath $(lib))) --clock core_clk --clock ring_clk \
-	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --report report.json > check.log 2>&1 \
-	  || (tail -30 check.log; false)
-	@tail -3 $(EQUIV_DIR)/b0_$(1)/check.log
-	touch $(EQUIV_DIR)/b0_$(1)/pass
+# $(1) level, $(2) further libraries
+define prove_rounds
+	@rm -f $(EQUIV_DIR)/b0_$(1)/pass
+	@test -s $(B0_DIR)/$(1)/rounds.txt || (echo "no B0 round of $(1) to prove"; false)
+	@failed=0; \
+	for round in $$(cat $(B0_DIR)/$(1)/rounds.txt); do \
+	  folder=$(EQUIV_DIR)/b0_$(1)_$$(basename $$round); \
+	  rm -rf $$folder && mkdir -p $$folder/in; \
+	  cp $(LAYOUT_DIR)/$(1)/final.v $$folder/in/base.v; \
+	  cp $$round/final.v $$folder/in/round.v; \
+	  if (cd -P $$folder && $(EQUIVALENCE) in/base.v in/round.v --top $(1) --paired \
+	      $(foreach lib,$(B0_EQUIV_LIBS) $(2),--lib $(abspath $(lib))) --clock core_clk --clock ring_clk \
+	      --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --report report.json > check.log 2>&1); then \
+	    echo "$(1) $$(basename $$round): proved equal to A0"; tail -3 $$folder/check.log; \
+	  else \
+	    echo "$(1) $$(basename $$round): FAILED, see $$folder/check.log"; tail -30 $$folder/check.log; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+	@mkdir -p $(EQUIV_DIR)/b0_$(1) && touch $(EQUIV_DIR)/b0_$(1)/pass
 endef
 
 .PHONY: equiv-b0 equiv-b0-slice equiv-b0-top
@@ -120,11 +131,11 @@ equiv-b0: equiv-b0-slice equiv-b0-top
 equiv-b0-slice: $(EQUIV_DIR)/b0_fle_slice/pass
 equiv-b0-top: $(EQUIV_DIR)/b0_fle_top/pass
 
-$(EQUIV_DIR)/b0_fle_slice/pass: $(B0_SLICE_DIR)/final.v $(SLICE_DIR)/final.v
-	$(call prove_round,fle_slice,)
+$(EQUIV_DIR)/b0_fle_slice/pass: $(B0_SLICE_DIR)/rounds.txt $(SLICE_DIR)/final.v
+	$(call prove_rounds,fle_slice,)
 
-$(EQUIV_DIR)/b0_fle_top/pass: $(B0_TOP_DIR)/final.v $(TOP_DIR)/final.v $(B0_SLICE_DIR)/fle_slice_slow.lib
-	$(call prove_round,fle_top,$(B0_SLICE_DIR)/fle_slice_slow.lib)
+$(EQUIV_DIR)/b0_fle_top/pass: $(B0_TOP_DIR)/rounds.txt $(TOP_DIR)/final.v $(B0_SLICE_DIR)/fle_slice_slow.lib
+	$(call prove_rounds,fle_top,$(B0_SLICE_DIR)/fle_slice_slow.lib)
 
 # A round whose netlist has one AND gate turned into an OR must fail the proof.
 .PHONY: equiv-b0-bad
