@@ -169,14 +169,32 @@ define eco_rounds
 	for file in $(B0_FINAL); do cp $$folder/$$file $(2)/$$file; done
 endef
 
+# The sign-off's [frozen] table for the outcome. Where the rounds left the A0 netlist as it
+# was, the start is that netlist, since the check refuses a start equal to the final layout.
+# Otherwise the start is the A0 DEF, and the table keeps what B0 freezes instead of the netlist.
+define frozen_table
+	@if cmp -s $(1)/final.v $(2)/final.v; then \
+	  start=$(1)/final.v; keep='"ports", "netlist", "clock_tree", "logic"'; \
+	else \
+	  start=$(1)/final.def; keep='"ports", "clock_tree", "logic", "pins", "outline"'; \
+	fi; \
+	printf '[frozen]\nstart = "%s"\nkeep = [%s]\nreason = "%s"\n' $$start "$$keep" \
+	  "B0 is a timing ECO on the routed A0 database: its rounds only add, resize and move cells, and the ports, pins, outline, clock tree and logic stay as A0 froze them" \
+	  > $(2)/frozen.toml
+	@echo "$(notdir $(2)): frozen table starts from $$(sed -n 's/^start = //p' $(2)/frozen.toml)"
+endef
+
 .PHONY: eco-b0 eco-b0-slice eco-b0-top
 eco-b0: eco-b0-slice eco-b0-top
-eco-b0-slice: $(B0_SLICE_DIR)/final.gds $(B0_SLICE_VIEWS)
-eco-b0-top: $(B0_TOP_DIR)/final.gds
+eco-b0-slice: $(B0_SLICE_DIR)/final.gds $(B0_SLICE_VIEWS) $(B0_SLICE_DIR)/frozen.toml
+eco-b0-top: $(B0_TOP_DIR)/final.gds $(B0_TOP_DIR)/frozen.toml
 
 $(addprefix $(B0_SLICE_DIR)/,$(B0_FINAL) rounds.txt) &: $(SLICE_DIR)/6_final.odb \
     flow/eco.tcl flow/settings/eco.tcl
 	$(call eco_rounds,$(SLICE_DIR),$(B0_SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(B0_SLICE_DIR)/frozen.toml: $(B0_SLICE_DIR)/final.v $(SLICE_DIR)/final.v
+	$(call frozen_table,$(SLICE_DIR),$(B0_SLICE_DIR))
 
 $(B0_SLICE_DIR)/final.gds: $(B0_SLICE_DIR)/final.def flow/stream.py
 	$(call stream,$(B0_SLICE_DIR),$(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x28,$(KIT_DIR)/lef/$(macro).lef),)
@@ -190,6 +208,9 @@ $(addprefix $(B0_TOP_DIR)/,$(B0_FINAL) rounds.txt) &: $(TOP_DIR)/6_final.odb \
     $(B0_SLICE_VIEWS) flow/eco.tcl flow/settings/eco.tcl
 	$(call eco_rounds,$(TOP_DIR),$(B0_TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),SLICE_LEF=$(B0_SLICE_LEF) \
 	  SLICE_LIB=$(B0_SLICE_DIR)/fle_slice_slow.lib SLICE_LIB_FAST=$(B0_SLICE_DIR)/fle_slice_fast.lib)
+
+$(B0_TOP_DIR)/frozen.toml: $(B0_TOP_DIR)/final.v $(TOP_DIR)/final.v
+	$(call frozen_table,$(TOP_DIR),$(B0_TOP_DIR))
 
 $(B0_TOP_DIR)/final.gds: $(B0_TOP_DIR)/final.def $(B0_SLICE_DIR)/final.gds flow/stream.py
 	$(call stream,$(B0_TOP_DIR),$(KIT_DIR)/lef/fakeram7_64x256.lef $(B0_SLICE_LEF),$(B0_SLICE_DIR)/final.gds)

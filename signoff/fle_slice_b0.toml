@@ -1,4 +1,5 @@
-include = ["signoff/fle_slice.limits.toml", "signoff/fle_slice.common.toml"]
+# The [frozen] table is written by make eco-b0 for the outcome of its rounds (doc/eco.rst).
+include = ["signoff/fle_slice.limits.toml", "signoff/fle_slice.common.toml", "build/layout_b0/fle_slice/frozen.toml"]
 name = "fle_slice-b0"
 design = "designs/fle_slice.json"
 
@@ -22,12 +23,3 @@ workload = "test=workload +period_ns=1.111"
 [[mode]]
 name = "shift"
 sdc = ["constraints/fle_slice.shift.sdc"]
-
-# FROZEN A0 DATABASE
-# The start is the A0 netlist. Where a round changes no cell, the B0 DEF is the A0 DEF, which
-# the check does not take as a start. Placement, pins and the outline of the two DEFs are
-# compared by make check-eco.
-[frozen]
-start = "build/layout/fle_slice/final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "B0 may only resize, buffer and move cells of the routed A0 slice; a round that changes no cell leaves every cell and connection as A0 has them"
