@@ -129,6 +129,15 @@ if {$repair} {
   set top_layer [expr {$level eq "fle_slice" ? $slice_top_layer : $top_top_layer}]
   detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer M2 \
     -top_routing_layer $top_layer -droute_end_iter $route_end_iteration -verbose 1
+
+  # A round whose wires still break a rule stops here, because extraction of its shorts fails
+  # later with a message that does not name the route.
+  set drc_file [open $reports/eco_route_drc.rpt]
+  set violations [regexp -all {violation type:} [read $drc_file]]
+  close $drc_file
+  if {$violations > 0} {
+    error "eco route: $violations violations left in $reports/eco_route_drc.rpt"
+  }
 }
 
 # OUTPUTS
