@@ -5,57 +5,135 @@ B0 runs the engine at 900 MHz (1.111 ns) on the routed A0 database. The RTL,
 synthesis, floorplan, pins, macros, power grid and clock tree stay as A0
 froze them, and each level may add, resize or move at most 3% of its
 standard cells. Because every stage of A0 was built for 1.111 ns, we expect
-B0 to need few or no changes.
+B0 to need one round with few or no changes.
 
-Round
------
+Rounds
+------
 
-A round is ``flow/eco.tcl`` with the margins in ``flow/settings/eco.tcl``.
-It reads a level's ``6_final.odb`` and SPEF from ``build/layout`` and writes
-the patched database to ``build/layout_b0``, so the A0 database is never
-changed and ``make`` rebuilds both. The slice goes first, and the top's
-round reads the slice's B0 views.
+``make eco-b0`` runs the rounds of the slice first and then those of the
+top, whose rounds read the slice's final B0 views. A round is
+``flow/eco.tcl`` with the margins in ``flow/settings/eco.tcl`` (10 ps of
+setup and of hold, as in the A0 repairs).
 
-* The round times the level at 1.111 ns in the functional mode, at the slow
-  and fast corners on the A0 extraction.
-* Where any endpoint lies below the margins (10 ps of setup and of hold,
-  as in the A0 repairs), the fill is removed, every existing cell is
-  locked, hold and then setup are repaired, and the new and resized cells
-  are legalised. Only the nets whose pins changed are routed again.
-* Where every endpoint meets the margins, the round changes nothing.
-* The round writes the database, DEF, netlist, SDC and SPEF, and counts
-  added, resized, moved and removed cells in ``reports/eco_counts.txt``.
+* Round 1 reads the frozen A0 database and SPEF of the level from
+  ``build/layout/<level>``, which it never writes.
+* Each further round reads the database and SPEF of the round before.
+* Each round writes its database, DEF, netlist, SDC, SPEF, reports and log
+  to ``build/layout_b0/<level>/round<N>``, and its folder name to
+  ``rounds.txt`` there.
+* After the last round its database is copied to
+  ``build/layout_b0/<level>``, where the B0 sign-off, the slice's views, the
+  GDS and the hand-off read it.
 
-Checks of a round
+A round times the level at 1.111 ns in the functional mode, at the slow and
+fast corners, on the extraction of its start. Where the worst hold or setup
+endpoint lies below its margin, the fill is removed, every existing cell is
+locked, and that check is repaired, hold first. Only the cells that the
+repair adds or resizes are legalised, and only their nets are routed again.
+A round whose route leaves a violation stops with an error. It then extracts
+the level again and times it as the next round would.
+
+Setup repair swaps no pins, clones no gate, removes no buffer and skips the
+last-gasp pass. Each of these would rewire existing cells or touch the
+clock tree, which B0 freezes. Hold repair runs only where hold misses its
+margin, because a hold repair of a level that meets it still pads the
+endpoints just above the margin, with hundreds of buffers on the slice.
+
+The rounds stop at the first of these:
+
+* every endpoint meets both margins after the round;
+* the round changed no cell, so a further round would repeat it;
+* the third round has run.
+
+Three rounds are enough because the first round repairs on the global
+router's estimate, the second repairs the endpoints that extraction after
+detailed routing puts back below a margin, and the third takes what the
+second round's routing disturbed. Endpoints that still miss after that need
+a changed repair rather than more cells out of the 3%. The make variable
+``B0_ROUNDS`` holds the limit. ``B0_PERIOD`` can be given on the command
+line to exercise more rounds at a stricter period, with ``-W
+flow/settings/eco.tcl`` so that make runs them again.
+
+Counts and checks
 -----------------
 
-================================== =============================================================
+Each round prints its start slack, the cells that it added, resized, moved
+and removed against its own start, and its slack at the end. ``make
+check-eco`` counts again from the DEFs with ``scripts/eco_counts.tcl``:
+
+* every round against its own start;
+* the final B0 DEF against the A0 DEF;
+* every cell that any round touched, counted once, over the A0 level's
+  standard cells.
+
+The last figure is held to the limit. It includes a cell that one round
+added and a later one removed, so it is never below the final DEF's count
+against A0. Fill, decap, tap cells and macros are not counted.
+
+================================== ===================================================
 check                              command
-================================== =============================================================
-cells touched, 3% at most          ``make check-eco`` (``scripts/eco_counts.tcl`` on both DEFs)
-SLVT share after the round         ``make check-eco``
-B0 netlist equal to the A0 netlist ``make equiv-b0``, register by register, scan included
+================================== ===================================================
+cells touched over the rounds, 3%  ``make check-eco`` (``check-eco-slice``,
+at most, pins and outline of each  ``check-eco-top``)
+round unchanged
+SLVT share after each round, 28%   ``make check-eco``
+at most
+each round's netlist equal to the  ``make equiv-b0``, register by register, scan
+A0 netlist                         included, every round in its own folder
+the count fails above the limit,   ``make check-eco-bad``: one round at 10%, a moved
+on a moved pin and on rounds that  pin, and two rounds of 3% that touch 4% together
+add up                             (2% against A0 alone)
 the proof fails on a changed gate  ``make equiv-b0-bad``
-sign-off at 1.111 ns, frozen base  ``signoff run signoff/fle_slice_b0.toml``, then the top's
-================================== =============================================================
+sign-off at 1.111 ns, frozen base  ``signoff run signoff/fle_slice_b0.toml``, then the
+                                   top's
+================================== ===================================================
+
+Frozen table
+------------
 
 The B0 sign-off configurations share every table with A0 except the files,
-the functional period (1111 ps, stricter than the locked A0 clock) and a
-``[frozen]`` table. Its start is the A0 netlist, and it holds ports, every
-cell and connection, the clock tree and the logic. A round that changes no
-cell leaves the B0 DEF equal to the A0 DEF, and the check does not take a
-start that equals the final layout, so the A0 DEF cannot be the start.
-``make check-eco`` compares placement, pins and the outline of the two
-DEFs instead. A round that adds or resizes cells must hold ``logic`` in
-place of ``netlist``.
+the functional period (1111 ps, stricter than the locked A0 clock) and the
+``[frozen]`` table. The check compares the final B0 layout with a start, and
+the right start depends on the outcome of the rounds:
+
+=========================== ==================================== =======================================
+outcome                     start                                keep
+=========================== ==================================== =======================================
+netlist unchanged from A0   ``build/layout/<level>/final.v``     ``ports``, ``netlist``, ``clock_tree``,
+                                                                 ``logic``
+cells added or resized      ``build/layout/<level>/final.def``   ``ports``, ``clock_tree``, ``logic``,
+                                                                 ``pins``, ``outline``
+=========================== ==================================== =======================================
+
+Where the rounds left the netlist as it was, the B0 DEF equals the A0 DEF,
+and the check refuses a start that equals the final layout. So the start is
+the A0 netlist, and the table holds every cell and connection. Where a round
+added or resized cells, the ``netlist`` item fails on the first buffer.
+The start is then the A0 DEF, and the table holds what B0 freezes: ports,
+clock tree, logic (sizes and buffers may differ) and the pin shapes and
+outline. ``placement`` is left out, because an ECO may move cells within its
+3%. The round itself keeps the other cells in place and the power grid as
+it was, since it locks every existing cell and routes no supply net.
+
+``make eco-b0`` writes the table of each level to
+``build/layout_b0/<level>/frozen.toml``, choosing the form by comparing the
+final B0 netlist with the A0 netlist, and the B0 configurations include that
+file. ``signoff run`` on a B0 configuration therefore needs ``make eco-b0``
+first and no edit in either outcome. The A0 configurations, which CI runs,
+do not include it.
 
 Result
 ------
 
-The first round on the routed A0 levels found every endpoint within the
-margins at 1.111 ns (slice +140.5 ps setup and +12.1 ps hold, top +93.2 ps
-and +10.6 ps in the flow's extraction) and touched no cell (run record
-eco-b0-01). Both B0 levels then gave SIGNOFF PASS at 1.111 ns (run record
-signoff-02). A round with a 15 ps hold margin would have touched 4% of the
-slice's cells and 10% of the top's, over the 3% limit, so the margins stay
-those of the A0 repairs.
+The single round of the first B0 run on the routed A0 levels found every
+endpoint within the margins at 1.111 ns and touched no cell at either level
+(run record eco-b0-01), and both B0 levels then gave SIGNOFF PASS (run
+record signoff-02). A 15 ps hold margin would have touched 4% of the slice's
+cells and 10% of the top's, so the margins stay those of the A0 repairs.
+
+The rounds described here have not yet run on the final A0 levels. The
+final run will give, for each level, the number of rounds, each round's
+start and end slack and its counts, the touched share over the rounds, the
+SLVT share after each round, the proof of each round, and the form of the
+frozen table that the sign-off used. Those figures go into the run record of
+that run and into the tables above.
