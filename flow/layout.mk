@@ -147,9 +147,10 @@ B0_FINAL     = 6_final.odb final.def final.v final.sdc final.spef
 
 # $(1) A0 folder, $(2) B0 folder, $(3) netlist, $(4) SDC, $(5) further settings. Each round
 # has a folder of its own, listed in rounds.txt, and the last round's database is copied up
-# to where the sign-off and the hand-off read it.
+# to where the sign-off and the hand-off read it. The copies of an earlier run go first, so
+# that a failed round leaves make nothing that looks up to date.
 define eco_rounds
-	@rm -rf $(2)/round* $(2)/rounds.txt && mkdir -p $(2)
+	@rm -rf $(2)/round* $(2)/rounds.txt $(addprefix $(2)/,$(B0_FINAL)) && mkdir -p $(2)
 	@start=$(1); round=1; \
 	while :; do \
 	  folder=$(2)/round$$round; mkdir -p $$folder; \
