@@ -106,7 +106,7 @@ B0_EQUIV_LIBS = $(KIT_CELL_LIBS) $(KIT_MACRO_LIBS)
 
 # $(1) level, $(2) further libraries
 define prove_rounds
-	@rm -f $(EQUIV_DIR)/b0_$(1)/pass
+	@rm -rf $(EQUIV_DIR)/b0_$(1)/pass $(EQUIV_DIR)/b0_$(1)_round*
 	@test -s $(B0_DIR)/$(1)/rounds.txt || (echo "no B0 round of $(1) to prove"; false)
 	@failed=0; \
 	for round in $$(cat $(B0_DIR)/$(1)/rounds.txt); do \
