@@ -26,7 +26,7 @@ target                    checks                                      limit
 ``check-utilization``     slice cell area over its placement rows     53% +/- 1 point
 ``check-clocks``          insertion delay at the port registers       30 ps from the mean
 ``check-flat``            setup and hold across both levels           no negative slack
-``check-eco``             cells that the B0 round touched, per level; 3% of the level's standard
+``check-eco``             cells that the B0 rounds touched, per level; 3% of the level's standard
                           pins and outline; SLVT share after it       cells; pins and outline equal
 ``checks``                all of the above
 ``checks-bad``            every check on its bad input                each must fail
@@ -159,16 +159,20 @@ unannotated.
 Left out: the slices' own SDC exceptions, which the top's SDC does not repeat, and
 crosstalk.
 
-B0 round
---------
+B0 rounds
+---------
 
-``scripts/eco_counts.tcl`` reads the COMPONENTS of a level's A0 and B0 DEFs and counts the
-standard cells that the round added, removed, resized (another master) or moved (another
-place or orientation), leaving out fill, decap and tap cells and the macros. A cell that is
-resized and moved counts once. The check fails above 3% of the A0 level's standard cells,
-when the DIEAREA or the PINS section differs between the two DEFs, white space aside, or
-when a component line cannot be parsed or the count of components differs from the
-section's header. ``check-eco`` then runs the SLVT share on the B0 DEFs. The bad inputs
-are ``tests/cases/eco_over_limit.def`` (one of ten cells resized) and
-``tests/cases/eco_pin_moved.def`` (one pin moved), both against
-``tests/cases/eco_base.def``.
+``scripts/eco_counts.tcl`` reads the COMPONENTS of a level's A0 DEF and of the DEF of each
+B0 round, in the order the rounds ran, and counts the standard cells that each round added,
+removed, resized (another master) or moved (another place or orientation) against its own
+start, leaving out fill, decap and tap cells and the macros. A cell that is resized and
+moved counts once. Over all rounds, every cell that any round touched counts once, so a cell
+that one round adds and the next removes still counts. The check fails above 3% of the A0
+level's standard cells, when the DIEAREA or the PINS section of any round differs from A0,
+white space aside, or when a component line cannot be parsed or the count of components
+differs from the section's header. ``check-eco`` then runs the SLVT share on the DEF of
+each round. The bad inputs are ``tests/cases/eco_over_limit.def`` (one of ten cells
+resized) and ``tests/cases/eco_pin_moved.def`` (one pin moved), both against
+``tests/cases/eco_base.def``, and ``tests/cases/eco_rounds_1.def`` and
+``eco_rounds_2.def``, two rounds of 3% each that touch 4% of the cells of
+``eco_rounds_base.def`` together.
