@@ -65,26 +65,93 @@ signoff: layout eco-b0
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; false; else echo "signoff: every level and check passed"; fi
 
 # HAND-OFF
-# Views of both revisions for chip integration: GDS, netlist, SPEF and SDC of each level,
-# the slice's LEF and timing views, the constraints by mode, the ring register map in the
-# interface document and the ECO round script.
-HANDOFF_DIR = build/handoff
+# Both revisions of both levels for chip integration, packed as the layouts stand. A missing
+# view stops the target, which never starts a layout run. See doc/integration.rst.
+HANDOFF_DIR       = build/handoff
+HANDOFF_WORK      = build/handoff_work
+HANDOFF_REVISIONS = a0 b0
+HANDOFF_LEVELS    = fle_slice fle_top
+HANDOFF_MODES     = func shift
+HANDOFF_CORNERS   = slow typical fast
+handoff_layout_a0 = $(LAYOUT_DIR)
+handoff_layout_b0 = $(B0_DIR)
+handoff_period_a0 = 1156
+handoff_period_b0 = 1111
 
-.PHONY: handoff
-handoff: layout eco-b0
-	rm -rf $(HANDOFF_DIR)
-	for revision in a0:build/layout b0:build/layout_b0; do \
-	  name=$${revision%%:*}; from=$${revision#*:}; \
-	  for level in fle_slice fle_top; do \
-	    mkdir -p $(HANDOFF_DIR)/$$name/$$level; \
-	    cp $$from/$$level/final.gds $$from/$$level/final.v $$from/$$level/final.spef \
-	       $$from/$$level/final.sdc $(HANDOFF_DIR)/$$name/$$level/; \
-	    cp constraints/$$level.*.sdc $(HANDOFF_DIR)/$$name/$$level/; \
+HANDOFF_INPUTS = $(foreach revision,$(HANDOFF_REVISIONS),\
+                   $(foreach level,$(HANDOFF_LEVELS),\
+                     $(addprefix $(handoff_layout_$(revision))/$(level)/,final.def final.v final.gds)) \
+                   $(addprefix $(handoff_layout_$(revision))/fle_slice/,fle_slice.lef \
+                     $(foreach corner,$(HANDOFF_CORNERS),fle_slice_$(corner).lib))) \
+                 flow/eco.tcl flow/settings/eco.tcl doc/integration.rst doc/interface.rst
+
+.PHONY: handoff handoff-packet
+handoff:
+	@missing=0; for file in $(HANDOFF_INPUTS); do \
+	  if [ ! -s $$file ]; then echo "handoff: missing $$file"; missing=1; fi; done; \
+	  if [ $$missing = 1 ]; then echo "handoff: build the layouts first (make layout eco-b0)"; false; fi
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	$(MAKE) handoff-packet
+
+# Sign-off times the clock gate from a copy of the kit's Liberty without the condition on its
+# falling arc. With scan_en held high that condition is true, which disables the gate's plain
+# arc, and in shift mode no clock edge would pass a gate.
+HANDOFF_LIB_DIR = $(HANDOFF_WORK)/liberty
+
+$(HANDOFF_LIB_DIR)/ready:
+	rm -rf $(@D) && mkdir -p $(@D)
+	ln -s $(abspath $(PLATFORM_DIR))/lib/NLDM/* $(@D)/
+	for lib in $(@D)/asap7sc7p5t_SEQ_*.lib; do \
+	  rm $$lib; perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' \
+	    $(PLATFORM_DIR)/lib/NLDM/$$(basename $$lib) > $$lib; done
+	touch $@
+
+# $(1) revision, $(2) level. One extraction serves every corner, and the constraints are read
+# in one session per mode and corner, as sign-off reads them.
+define handoff_level
+$(HANDOFF_WORK)/$(1)/$(2)/$(2).spef: flow/handoff_spef.tcl
+	@mkdir -p $$(@D)
+	LEVEL=$(2) LAYOUT_DIR=$(handoff_layout_$(1))/$(2) SLICE_LEF=$(handoff_layout_$(1))/fle_slice/fle_slice.lef \
+	OUTPUT=$$@ $(OPENROAD) -no_init -exit flow/handoff_spef.tcl > $$@.log 2>&1 || (tail -20 $$@.log; false)
+
+$(HANDOFF_WORK)/$(1)/$(2)/$(2).%.sdc: $(HANDOFF_WORK)/$(1)/$(2)/$(2).spef $(HANDOFF_LIB_DIR)/ready \
+    flow/handoff_sdc.tcl constraints/$(2).func.sdc constraints/$(2).shift.sdc
+	LEVEL=$(2) LAYOUT_DIR=$(handoff_layout_$(1))/$(2) SPEF=$$< LIB_DIR=$(HANDOFF_LIB_DIR) \
+	SDC=constraints/$(2).$$(basename $$*).sdc CORNER=$$(subst .,,$$(suffix $$*)) \
+	CORE_PERIOD=$(handoff_period_$(1)) OUTPUT=$$@ \
+	SLICE_LEF=$(handoff_layout_$(1))/fle_slice/fle_slice.lef \
+	SLICE_LIB=$(handoff_layout_$(1))/fle_slice/fle_slice_$$(subst .,,$$(suffix $$*)).lib \
+	  $(OPENROAD) -no_init -exit flow/handoff_sdc.tcl > $$@.log 2>&1 || (tail -20 $$@.log; false)
+	@grep -h "^reference\|^slack" $$@.log
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
+  $(eval $(call handoff_level,$(revision),$(level)))))
+
+HANDOFF_SDC = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
+                $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                  $(HANDOFF_WORK)/$(revision)/$(level)/$(level).$(mode).$(corner).sdc))))
+
+# Each corner has its own constraints, because the register nearest the mean clock arrival
+# differs between corners. The SPEF is copied under each corner's name.
+handoff-packet: $(HANDOFF_SDC)
+	set -e; for revision in $(HANDOFF_REVISIONS); do \
+	  case $$revision in a0) from=$(handoff_layout_a0);; b0) from=$(handoff_layout_b0);; esac; \
+	  for level in $(HANDOFF_LEVELS); do \
+	    work=$(HANDOFF_WORK)/$$revision/$$level; to=$(HANDOFF_DIR)/$$revision/$$level; \
+	    mkdir -p $$to; \
+	    cp $$from/$$level/final.gds $$to/$$level.gds; \
+	    cp $$from/$$level/final.v $$to/$$level.v; \
+	    for corner in $(HANDOFF_CORNERS); do cp $$work/$$level.spef $$to/$$level.$$corner.spef; done; \
+	    for mode in $(HANDOFF_MODES); do \
+	      for corner in $(HANDOFF_CORNERS); do cp $$work/$$level.$$mode.$$corner.sdc $$to/; done; \
+	      grep -h "^reference" $$work/$$level.$$mode.*.sdc.log >> $(HANDOFF_DIR)/$$revision/port_references.txt; \
+	    done; \
 	  done; \
-	  cp $$from/fle_slice/fle_slice.lef $$from/fle_slice/fle_slice_*.lib $(HANDOFF_DIR)/$$name/fle_slice/; \
+	  cp $$from/fle_slice/fle_slice.lef $(HANDOFF_DIR)/$$revision/fle_slice/; \
+	  for corner in $(HANDOFF_CORNERS); do cp $$from/fle_slice/fle_slice_$$corner.lib $(HANDOFF_DIR)/$$revision/fle_slice/; done; \
 	done
-	cp doc/interface.rst $(HANDOFF_DIR)/
-	mkdir -p $(HANDOFF_DIR)/eco/settings
+	mkdir -p $(HANDOFF_DIR)/eco/settings $(HANDOFF_DIR)/doc
 	cp flow/eco.tcl $(HANDOFF_DIR)/eco/
 	cp flow/settings/eco.tcl $(HANDOFF_DIR)/eco/settings/
+	cp doc/integration.rst doc/interface.rst $(HANDOFF_DIR)/doc/
 	@find $(HANDOFF_DIR) -type f | sort
