@@ -1,0 +1,389 @@
+Integration notes
+=================
+
+Okavango-FLE is one hard block, ``fle_top``, for the DPU's floorplan. It is
+an L-shaped die with the inline crypto block's notch in its north-east
+corner, and it holds four copies of the hardened slice ``fle_slice`` and 38
+SRAM macros. It runs on ``core_clk`` and on the configuration ring's
+``ring_clk``, takes its power from the chip's upper grid on M9, and reads
+the DRAM flow table over an AXI4 read master. The ports, the ring registers
+and what is seen at them are specified in the interface document, which is
+part of the packet.
+
+Timing that touches a memory rests on the typical-only SRAM views and is
+an estimate.
+
+Revisions
+---------
+
+Both revisions are one layout. B0 is the A0 database judged at the B0
+period after a timing ECO round, and that round touched no cell at either
+level (run record eco-b0-01).
+
+========= ========== ========================================= ============================
+revision  period     how it is reached                         sign-off (run record)
+========= ========== ========================================= ============================
+A0        1.156 ns   the routed database, built for 1.111 ns   SIGNOFF PASS, both levels
+          (865 MHz)                                            (signoff-02)
+B0        1.111 ns   timing ECO round on the A0 database,      SIGNOFF PASS, both levels
+          (900 MHz)  at most 3% of each level's cells          (signoff-02)
+========= ========== ========================================= ============================
+
+=============================== ============== ============== ============== ==============
+figure (signoff-02)             slice, A0      top, A0        slice, B0      top, B0
+=============================== ============== ============== ============== ==============
+setup slack at SS               +202.8 ps      +113.9 ps      +157.8 ps      +93.7 ps
+hold slack at FF                +11.6 ps       +10.9 ps       +11.6 ps       +10.9 ps
+power, workload at TT           74.8 mW        330.4 mW       75.9 mW        335.5 mW
+static drop, VDD and VSS        0.33%, 0.28%   1.69%, 1.52%   0.34%, 0.29%   1.72%, 1.54%
+DRC markers                     0              0              0              0
+=============================== ============== ============== ============== ==============
+
+The top's power includes its four slices. The routed slice has 30,319 cells
+and the top 50,206 of its own (run record route-03).
+
+Hand-off packet
+---------------
+
+``make handoff`` builds the packet in ``build/handoff/`` from the routed
+layouts of both revisions. It stops with the names of the views that are
+missing and never starts a layout run, so the layouts and the B0 round must
+be built first (``make layout eco-b0``). ``LEVEL`` below is ``fle_slice`` or
+``fle_top``, ``MODE`` is ``func`` or ``shift`` and ``CORNER`` is ``slow``,
+``typical`` or ``fast``.
+
+=========================================== ================================================
+file                                        contents
+=========================================== ================================================
+``a0/LEVEL/LEVEL.gds``                      layout, merged with the kit's cell layouts (and
+                                            at the top, the slice's layout)
+``a0/LEVEL/LEVEL.v``                        routed netlist, flat, with fill and tap cells
+``a0/LEVEL/LEVEL.CORNER.spef``              parasitics of the routed layout, one file per
+                                            corner name, all three equal (below)
+``a0/LEVEL/LEVEL.MODE.CORNER.sdc``          constraints of each mode as sign-off read them
+                                            at that corner, at 1.156 ns
+``a0/fle_slice/fle_slice.lef``              the slice's abstract
+``a0/fle_slice/fle_slice_CORNER.lib``       the slice's timing views
+``a0/port_references.txt``                  for each level, mode and corner, the register
+                                            that the port budgets count from, and the mean
+                                            clock arrival at the registers
+``b0/...``                                  the same for B0, with constraints at 1.111 ns
+``eco/eco.tcl``, ``eco/settings/eco.tcl``   the ECO round and its margins
+``doc/integration.rst``                     these notes
+``doc/interface.rst``                       ports, ring register map, results and the
+                                            outcomes where requests meet
+=========================================== ================================================
+
+Parasitics are extracted again from each level's final DEF in OpenROAD,
+with the kit's rule file and the cut resistances of its ``setRC.tcl``, as
+sign-off extracts them. The kit has one rule file for all corners, so the
+three SPEF files of a level are equal. They are handed off under each
+corner's name so that every corner has its full set of files. The router's
+own SPEF is not handed off, because its capacitance differs from the
+sign-off extraction.
+
+The packet has no LEF or timing view of the top itself. The outline, pins
+and layers below describe it, and its netlist and SPEF time it.
+
+Abstract
+--------
+
+Outline
+~~~~~~~
+
+The die is a polygon: two rows of three tiles, the north-east tile left out.
+The notch is outside the die, so the crypto block may use all of it. The
+sizes are derived in the floorplan notes (Top, Outline) and set in the
+layout's floorplan settings.
+
+=================================== ===============================================
+item                                value
+=================================== ===============================================
+die, outer box                      511.272 x 311.04 um (159,026 um2)
+die area of the L                   130,945 um2
+notch                               187.056 x 150.12 um, from (324.216, 160.92) to
+                                    (511.272, 311.04)
+die corners, anticlockwise          (0, 0), (511.272, 0), (511.272, 160.92),
+                                    (324.216, 160.92), (324.216, 311.04), (0, 311.04)
+core                                1.08 um inside every edge of the die
+slice tile                          155.034 x 147.96 um
+=================================== ===============================================
+
+Pins
+~~~~
+
+All signal pins are on the west, south and east edges of the south row.
+The notch edges and the north edge have no pin. The pins are at least two
+tracks apart.
+
+=================================== ============ ===== ====== ==========================
+interface                           edge         layer pins   span (um)
+=================================== ============ ===== ====== ==========================
+lookup, ring, scan, clocks, resets  west         M4    319    y from 0 to 150.12
+AXI read master                     south        M5    335    x from 0 to 167.022
+results                             east         M4    100    y from 0 to 160.92
+=================================== ============ ===== ====== ==========================
+
+Layers
+~~~~~~
+
+===== =========== ============ ================================================
+layer direction   pitch (um)   use in the top
+===== =========== ============ ================================================
+M1    vertical    0.036        cells, rails
+M2    horizontal  0.036        signals, rails
+M3    vertical    0.036        signals
+M4    horizontal  0.048        signals, west and east pins, slice pins
+M5    vertical    0.048        signals, south pins, straps, slice supply pins
+M6    horizontal  0.064        signals over the slices, straps
+M7    vertical    0.064        signals over the slices, straps
+M8    horizontal  0.080        power mesh only
+M9    vertical    0.080        power mesh only, the chip's feed points
+===== =========== ============ ================================================
+
+The top blocks M1 to M9 over the whole L. No signal of the chip may cross
+it on these layers, and only the chip's upper grid reaches it from above,
+landing on the M9 straps. Inside, the slices block M1 to M5 and the top
+routes over them on M6 and M7.
+
+Power
+-----
+
+The top has one supply pair, ``VDD`` and ``VSS``. Its mesh on M8 and M9 is
+of straps 2.0 um wide, the VDD and VSS strap of a pair 1.0 um apart and a
+pair every 8.0 um (floorplan notes, Power grid). The M9 straps are the
+top's supply pins.
+
+Feed points
+~~~~~~~~~~~
+
+Our drop analysis of the top feeds each rail only at points on its M9
+straps, which stand for the upper grid of the chip:
+
+* VDD at x = 20 + 40i um and y = 20 + 40j um, each moved in x onto the
+  nearest VDD strap;
+* VSS at x = 40 + 40i um and y = 40 + 40j um, half a pitch from VDD in both
+  directions, each moved onto the nearest VSS strap;
+* points 1.6 um wide, at 0.63 V.
+
+Inside the L that gives 88 VDD and 68 VSS points (run record top-route-01).
+The chip's grid must feed the M9 straps at least this densely.
+
+============================================ ================ =====================
+figure                                       value            run record
+============================================ ================ =====================
+power of the engine, workload at TT (0.7 V)  330.4 mW (A0),   signoff-02
+                                             335.5 mW (B0)
+current per rail                             472 mA (A0),     signoff-02
+                                             479 mA (B0)
+current per feed point, mean, A0             5.4 mA VDD,      signoff-02,
+                                             6.9 mA VSS       top-route-01
+============================================ ================ =====================
+
+Drop
+~~~~
+
+The specification allows 3% static drop per rail. Because the drops of the
+two levels add, it is split as 0.5% inside a slice (below its M5 pins) and
+2.5% in the top (from M9 down to the slice pins and the top's cells).
+
+=============================================== =============== =============== ============
+analysis                                        VDD             VSS             run record
+=============================================== =============== =============== ============
+slice, sign-off, fed over its M5 pins (A0)      0.33%           0.28%           signoff-02
+top, sign-off, fed over all of its M9 straps    1.69%           1.52%           signoff-02
+(A0)
+top, feed points above, slices and staging      1.52%           2.13%           route-03
+memories only
+top, feed points above, with the top's cells    2.34%           2.39%           top-ir-01
+placed, on an earlier and smaller outline
+=============================================== =============== =============== ============
+
+Sign-off feeds a net over its supply pins on their highest layer, which at
+the top are the whole M9 straps, so its figure leaves out the spread from
+the feed points through M9 and M8. The feed-point analysis with the top's
+cells has not been run on this outline. The slice's figures are its own
+and add to the top's.
+
+Clocks
+------
+
+============ ========= ===================================== ====================
+clock        port      period                                uncertainty
+============ ========= ===================================== ====================
+``core_clk`` west      1.156 ns (A0), 1.111 ns (B0);         setup 34.7 ps,
+                       10 ns in ``shift``                    hold 8 ps
+``ring_clk`` west      10 ns, asynchronous to ``core_clk``   setup 300 ps,
+                                                             hold 8 ps
+============ ========= ===================================== ====================
+
+The setup uncertainty of ``core_clk`` is 3% of the A0 period at both
+periods. The shift clock takes 300 ps on both clocks. Cells and nets are
+derated by 5% early and late, and the SRAMs by 10% (constraints notes,
+Margins). Every input is driven by a ``BUFx4_ASAP7_75t_L``, clocks too, and
+every output drives 4 fF.
+
+Each clock has its own tree in the top, from its port on the west edge to
+the top's registers and to the four slice clock pins. The tree builder
+takes each slice as a sink with the insertion delay of its view, so that
+the registers of both levels are clocked together.
+
+======================================================= ================= ================
+figure                                                  value             run record
+======================================================= ================= ================
+``core_clk`` port to the slice clock pins, SS           257.8 ps          top-route-02
+``core_clk`` port to the top's registers, SS            up to 515.2 ps    top-route-02
+latest clock path inside the slice (its view), SS       241 ps            slice-route-02
+clock skew, slice and top (A0)                          26.8 ps, 27.0 ps  signoff-02
+skew at the port registers, slice and top (A0)          9.8 ps, 9.9 ps    signoff-02
+clock slew at TT, slice and top (A0)                    30.6 ps, 29.5 ps  signoff-02
+======================================================= ================= ================
+
+Port budgets count from the mean clock arrival at the level's registers.
+``port_references.txt`` in the packet gives that mean at each corner for
+each level and revision, with the register nearest to it, which the
+constraints name as the reference.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous, active-low pins. Each
+passes a two-stage synchronizer of its own domain. In ``func`` its path from
+the pin to the first stage is bounded by one core period, with no hold
+check.
+
+* Both clocks must run while a reset is held, and each reset must be held
+  low for at least 8 cycles of its clock.
+* At power-up, ``core_rst_n`` may rise only after ``ring_rst_n`` has been
+  low for at least 8 ``ring_clk`` cycles with both clocks running, because
+  the core reads the ring's handshake as soon as it leaves reset.
+* Later, either reset may be asserted alone, in any order.
+* ``core_rst_n`` is also the reset of the AXI port, so the memory fabric's
+  side of that port must be reset with it.
+
+A core reset drops all traffic in flight. While it is low, and until the
+core has loaded its configuration, ``lk0_ready``, ``lk1_ready``,
+``rs0_valid``, ``rs1_valid``, ``axi_arvalid`` and ``axi_rready`` are low. A
+ring reset returns the ring registers to their defaults, and ring flits are
+taken from the third rising edge of ``ring_clk`` after ``ring_rst_n``
+rises. The specification (Clocks and resets) gives the rest.
+
+Port budgets
+------------
+
+Input and output delays are shares of the period of the clock that times
+the port, counted from the reference register. The minimum delay of every
+port is 0.
+
+==================================== ========= ========= ========== ========== ==========
+ports                                clock     share     A0 (ps)    B0 (ps)    ``shift``
+==================================== ========= ========= ========== ========== ==========
+``lk0_*``, ``lk1_*``                 core_clk  40%       462.4      444.4      5000 ps
+``rs0_*``, ``rs1_*``                 core_clk  45%       520.2      499.95     5000 ps
+``axi_*``                            core_clk  55%       635.8      611.05     5000 ps
+``ring_in_*``, ``ring_out_*``        ring_clk  50%       5000       5000       5000 ps
+``scan_in``, ``scan_out`` 0 to 3, 8  core_clk  50%       578.0      555.5      5000 ps
+``scan_in``, ``scan_out`` 4 to 7, 9  ring_clk  50%       5000       5000       5000 ps
+==================================== ========= ========= ========== ========== ==========
+
+In ``func`` the core scan inputs are bounded by 10 ns instead, because with
+``scan_en`` low they reach only deselected scan inputs. The exceptions and
+their reasons are in the constraints notes (Exceptions).
+
+Constraints to use
+~~~~~~~~~~~~~~~~~~
+
+The committed constraints ask the sign-off command's helper for the
+reference register, which a plain timer does not have. The packet's
+``LEVEL.MODE.CORNER.sdc`` files are the same constraints with that
+register and the revision's period written in. Each corner has its own
+file, because the register nearest the mean arrival differs between
+corners. In a plain OpenSTA session the helper itself can pick another
+register than sign-off did, because there it cannot tell the SRAMs from the
+registers.
+
+Read in OpenSTA with the level's netlist, the corner's Liberty and the
+SPEF, each file gives the worst setup and hold slack that sign-off gave, in
+a session set up as sign-off sets it:
+
+* one corner per session, with the SDC of that corner;
+* clocks propagated after the SDC is read;
+* on-chip variation, with recovery, removal and clock gating checks on;
+* at the top, each slice by its timing view of the corner;
+* the kit's sequential Liberty with the condition
+  ``(ENA) + (!ENA * SE)`` taken off the clock gates' falling arc.
+
+The last item matters in ``shift``. With ``scan_en`` held high that
+condition is true, and OpenSTA then disables the gate's plain arc, so no
+rising clock edge passes a clock gate. Sign-off and ``make handoff`` time a
+copy of the Liberty without it.
+
+Timing across both levels links the slice's netlist into the four slice
+instances and reads its SPEF into each with ``read_spef -path``, as the
+project's flat check does (project checks, Flat timing). The top's SDC
+derates only its own staging memories by 10%, so the slices' memories need
+the same derate added, and it does not repeat the slices' own exceptions.
+
+Scan
+----
+
+Full scan with separate core and ring chains. Every flop is on a chain but
+the first stages of the synchronizers. ``scan_en`` is low in ``func`` and
+high in ``shift``, and it has a buffer tree of its own. Shift runs both
+clocks at 10 ns. Every scan output passes an AND with ``scan_en``, so it
+is low in ``func``. Each scan flop inverts, and every chain ends in an
+inverter or a buffer so that a full shift returns ``scan_in`` unchanged.
+
+=============== ================ ===================== ================
+``scan_in``,    chain            clock                 flops
+``scan_out``
+=============== ================ ===================== ================
+0 to 3          core, slice 0-3  ``core_clk``          8,661 each
+4 to 7          ring, slice 0-3  ``ring_clk``          158 each
+8               core, top        ``core_clk``          10,945
+9               ring, top        ``ring_clk``          710
+=============== ================ ===================== ================
+
+The slice's chains hold the 8,821 registers of its route-03 netlist less
+its two synchronizer first stages. The top's chains were counted in the
+scan chain file of a later layout, which no run record holds yet. The
+longest chain takes 109.5 us to load at 10 ns.
+
+Configuration ring
+------------------
+
+The engine is a segment of the DPU's configuration ring on ``ring_clk``.
+Flits enter at ``ring_in_valid`` and ``ring_in_data`` and leave at
+``ring_out_valid`` and ``ring_out_data``, both on the west edge. The segment
+holds five nodes in this order: the top's node, then slices 0 to 3. Each
+delays the ring by one ``ring_clk`` cycle, so a flit passes the engine in
+five cycles.
+
+A node executes a transaction whose hop field is 0 and counts the field
+down by one otherwise. The field has three bits, so a ring master reaches
+at most seven nodes beyond the first. Where the nodes ahead of the engine
+count the field as ours do, the engine's first node must be no more than
+three hops from the master, or its last slice is out of reach. Transactions
+for nodes beyond the engine pass it with the field reduced by five. The
+header, the registers of each node and the commit rules are in the
+interface document (Ring).
+
+Not checked
+-----------
+
+* SRAM timing rests on the kit's typical-only views, which take a 10% cell
+  derate at every corner in place of the 5% of the cells. Sign-off marks
+  every path through a memory as an estimate (run record signoff-02).
+* The SRAMs are the kit's fakeram macros, which have no layout. In the GDS
+  they are empty cells, to be replaced by the real memories.
+* DRC ran the flow's KLayout deck on a draw of the die's 10 um windows, as
+  sign-off does for ASAP7: 48 of 240 windows in the slice and 333 of 1,664
+  in the top (run record signoff-02).
+* There is no LVS deck for ASAP7. Sign-off held each cell's layout to the
+  kit's and traced the GDS's metal and vias to every pin. No device was
+  extracted.
+* The kit has no antenna rules, so the antenna check had nothing to judge.
+* The kit has one set of extraction rules, so every corner uses the same
+  parasitics. Crosstalk was not analysed.
+* The top's static drop with its cells placed and fed at the points above
+  has not been run on this outline.
