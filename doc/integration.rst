@@ -16,16 +16,17 @@ an estimate.
 Revisions
 ---------
 
-Both revisions are one layout. B0 is the A0 database judged at the B0
-period after a timing ECO round, and that round touched no cell at either
-level (run record eco-b0-01).
+Both revisions come from one layout. B0 is the A0 database after timing
+ECO rounds at the B0 period, which may touch at most 3% of each level's
+standard cells in all. On the route-03 layout one round touched no cell at
+either level (run record eco-b0-01).
 
 ========= ========== ========================================= ============================
 revision  period     how it is reached                         sign-off (run record)
 ========= ========== ========================================= ============================
 A0        1.156 ns   the routed database, built for 1.111 ns   SIGNOFF PASS, both levels
           (865 MHz)                                            (signoff-02)
-B0        1.111 ns   timing ECO round on the A0 database,      SIGNOFF PASS, both levels
+B0        1.111 ns   timing ECO rounds on the A0 database,     SIGNOFF PASS, both levels
           (900 MHz)  at most 3% of each level's cells          (signoff-02)
 ========= ========== ========================================= ============================
 
@@ -39,8 +40,10 @@ static drop, VDD and VSS        0.33%, 0.28%   1.69%, 1.52%   0.34%, 0.29%   1.7
 DRC markers                     0              0              0              0
 =============================== ============== ============== ============== ==============
 
-The top's power includes its four slices. The routed slice has 30,319 cells
-and the top 50,206 of its own (run record route-03).
+These sign-off figures are of the route-03 layout, on the earlier outline
+of 155.034 um slices. The top's power includes its four slices. The layout
+on the present outline has 29,755 routed cells in the slice and 49,861 of
+the top's own (run record route-04).
 
 Hand-off packet
 ---------------
@@ -99,14 +102,15 @@ layout's floorplan settings.
 =================================== ===============================================
 item                                value
 =================================== ===============================================
-die, outer box                      511.272 x 311.04 um (159,026 um2)
-die area of the L                   130,945 um2
-notch                               187.056 x 150.12 um, from (324.216, 160.92) to
-                                    (511.272, 311.04)
-die corners, anticlockwise          (0, 0), (511.272, 0), (511.272, 160.92),
-                                    (324.216, 160.92), (324.216, 311.04), (0, 311.04)
+die, outer box                      483.084 x 311.04 um (150,258 um2, against the
+                                    specification's 152,000 um2)
+die area of the L                   123,588 um2
+notch                               177.66 x 150.12 um, from (305.424, 160.92) to
+                                    (483.084, 311.04)
+die corners, anticlockwise          (0, 0), (483.084, 0), (483.084, 160.92),
+                                    (305.424, 160.92), (305.424, 311.04), (0, 311.04)
 core                                1.08 um inside every edge of the die
-slice tile                          155.034 x 147.96 um
+slice tile                          145.638 x 147.96 um
 =================================== ===============================================
 
 Pins
@@ -117,10 +121,10 @@ The notch edges and the north edge have no pin. The pins are at least two
 tracks apart.
 
 =================================== ============ ===== ====== ==========================
-interface                           edge         layer pins   span (um)
+interface                           edge         layer pins   placed within (um)
 =================================== ============ ===== ====== ==========================
 lookup, ring, scan, clocks, resets  west         M4    319    y from 0 to 150.12
-AXI read master                     south        M5    335    x from 0 to 167.022
+AXI read master                     south        M5    335    x from 0 to 157.626
 results                             east         M4    100    y from 0 to 160.92
 =================================== ============ ===== ====== ==========================
 
@@ -166,7 +170,7 @@ straps, which stand for the upper grid of the chip:
   directions, each moved onto the nearest VSS strap;
 * points 1.6 um wide, at 0.63 V.
 
-Inside the L that gives 88 VDD and 68 VSS points (run record top-route-01).
+Inside the L that gives 80 VDD and 68 VSS points (run record route-04).
 The chip's grid must feed the M9 straps at least this densely.
 
 ============================================ ================ =====================
@@ -176,8 +180,8 @@ power of the engine, workload at TT (0.7 V)  330.4 mW (A0),   signoff-02
                                              335.5 mW (B0)
 current per rail                             472 mA (A0),     signoff-02
                                              479 mA (B0)
-current per feed point, mean, A0             5.4 mA VDD,      signoff-02,
-                                             6.9 mA VSS       top-route-01
+current per feed point, mean, A0             5.9 mA VDD,      signoff-02,
+                                             6.9 mA VSS       route-04
 ============================================ ================ =====================
 
 Drop
@@ -193,7 +197,7 @@ analysis                                        VDD             VSS             
 slice, sign-off, fed over its M5 pins (A0)      0.33%           0.28%           signoff-02
 top, sign-off, fed over all of its M9 straps    1.69%           1.52%           signoff-02
 (A0)
-top, feed points above, slices and staging      1.52%           2.13%           route-03
+top, feed points above, slices and staging      1.64%           2.21%           route-04
 memories only
 top, feed points above, with the top's cells    2.34%           2.39%           top-ir-01
 placed, on an earlier and smaller outline
@@ -201,9 +205,9 @@ placed, on an earlier and smaller outline
 
 Sign-off feeds a net over its supply pins on their highest layer, which at
 the top are the whole M9 straps, so its figure leaves out the spread from
-the feed points through M9 and M8. The feed-point analysis with the top's
-cells has not been run on this outline. The slice's figures are its own
-and add to the top's.
+the feed points through M9 and M8. The sign-off figures are of the route-03
+layout, and the feed-point analysis with the top's cells has not been run on
+the present outline. The slice's figures are its own and add to the top's.
 
 Clocks
 ------
@@ -239,9 +243,10 @@ skew at the port registers, slice and top (A0)          9.8 ps, 9.9 ps    signof
 clock slew at TT, slice and top (A0)                    30.6 ps, 29.5 ps  signoff-02
 ======================================================= ================= ================
 
-Port budgets count from the mean clock arrival at the level's registers.
-``port_references.txt`` in the packet gives that mean at each corner for
-each level and revision, with the register nearest to it, which the
+These figures are of layouts on the earlier outline. Port budgets count
+from the mean clock arrival at the level's registers, and
+``port_references.txt`` in the packet gives that mean for the packet's own
+layouts at each corner, with the register nearest to it, which the
 constraints name as the reference.
 
 Resets
@@ -344,10 +349,10 @@ inverter or a buffer so that a full shift returns ``scan_in`` unchanged.
 9               ring, top        ``ring_clk``          710
 =============== ================ ===================== ================
 
-The slice's chains hold the 8,821 registers of its route-03 netlist less
-its two synchronizer first stages. The top's chains were counted in the
-scan chain file of a later layout, which no run record holds yet. The
-longest chain takes 109.5 us to load at 10 ns.
+The chains were counted in the scan chain files of the layouts of the
+route-04 netlists. The slice's chains hold its 8,821 registers less its two
+synchronizer first stages. The longest chain takes 109.5 us to load at
+10 ns.
 
 Configuration ring
 ------------------
