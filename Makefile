@@ -95,7 +95,7 @@ handoff:
 
 # Sign-off times the clock gate from a copy of the kit's Liberty without the condition on its
 # falling arc. With scan_en held high that condition is true, which disables the gate's plain
-# arc, and in shift mode no clock edge would pass a gate.
+# arc, and in shift mode no rising clock edge would pass a gate.
 HANDOFF_LIB_DIR = $(HANDOFF_WORK)/liberty
 
 $(HANDOFF_LIB_DIR)/ready:
