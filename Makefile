@@ -93,19 +93,6 @@ handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(MAKE) handoff-packet
 
-# Sign-off times the clock gate from a copy of the kit's Liberty without the condition on its
-# falling arc. With scan_en held high that condition is true, which disables the gate's plain
-# arc, and in shift mode no rising clock edge would pass a gate.
-HANDOFF_LIB_DIR = $(HANDOFF_WORK)/liberty
-
-$(HANDOFF_LIB_DIR)/ready:
-	rm -rf $(@D) && mkdir -p $(@D)
-	ln -s $(abspath $(PLATFORM_DIR))/lib/NLDM/* $(@D)/
-	for lib in $(@D)/asap7sc7p5t_SEQ_*.lib; do \
-	  rm $$lib; perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' \
-	    $(PLATFORM_DIR)/lib/NLDM/$$(basename $$lib) > $$lib; done
-	touch $@
-
 # $(1) revision, $(2) level. One extraction serves every corner, and the constraints are read
 # in one session per mode and corner, as sign-off reads them.
 define handoff_level
@@ -114,9 +101,9 @@ $(HANDOFF_WORK)/$(1)/$(2)/$(2).spef: flow/handoff_spef.tcl
 	LEVEL=$(2) LAYOUT_DIR=$(handoff_layout_$(1))/$(2) SLICE_LEF=$(handoff_layout_$(1))/fle_slice/fle_slice.lef \
 	OUTPUT=$$@ $(OPENROAD) -no_init -exit flow/handoff_spef.tcl > $$@.log 2>&1 || (tail -20 $$@.log; false)
 
-$(HANDOFF_WORK)/$(1)/$(2)/$(2).%.sdc: $(HANDOFF_WORK)/$(1)/$(2)/$(2).spef $(HANDOFF_LIB_DIR)/ready \
+$(HANDOFF_WORK)/$(1)/$(2)/$(2).%.sdc: $(HANDOFF_WORK)/$(1)/$(2)/$(2).spef $(GATE_LIB_DIR)/ready \
     flow/handoff_sdc.tcl constraints/$(2).func.sdc constraints/$(2).shift.sdc
-	LEVEL=$(2) LAYOUT_DIR=$(handoff_layout_$(1))/$(2) SPEF=$$< LIB_DIR=$(HANDOFF_LIB_DIR) \
+	LEVEL=$(2) LAYOUT_DIR=$(handoff_layout_$(1))/$(2) SPEF=$$< LIB_DIR=$(GATE_LIB_DIR) \
 	SDC=constraints/$(2).$$(basename $$*).sdc CORNER=$$(subst .,,$$(suffix $$*)) \
 	CORE_PERIOD=$(handoff_period_$(1)) OUTPUT=$$@ \
 	SLICE_LEF=$(handoff_layout_$(1))/fle_slice/fle_slice.lef \

@@ -147,7 +147,10 @@ left without parasitics. Drivers of unused outputs have no wire in the SPEF and 
 The copies are linked with their hierarchy kept, because the router reads nets that leave
 an instance by a port only then. Each mode runs in a session of its own with the top's SDC: ``func`` at
 1.111 ns and at 1.156 ns, and ``shift`` at 10 ns. The slices' memories get the same 10%
-derate as in the slice's SDC. The check fails on any negative setup or hold slack at either
+derate as in the slice's SDC. The clock gate is timed from a copy of the kit's Liberty
+without the condition on its falling arc, as sign-off times it. With ``scan_en`` held high
+that condition disables the gate's plain arc, and the registers behind every gate would go
+untimed in shift mode. The check fails on any negative setup or hold slack at either
 corner.
 
 ``check-flat`` needs both final netlists and both SPEF files, and fails on the first one

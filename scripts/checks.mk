@@ -37,6 +37,24 @@ checks: check-reset check-reset-netlist check-scan check-slvt check-utilization 
 checks-bad: check-reset-bad check-scan-bad check-slvt-bad check-utilization-bad check-clocks-bad \
             check-flat-bad check-eco-bad
 
+# CLOCK GATE TIMING
+# Sign-off times the clock gate from a copy of the kit's Liberty without the condition on its
+# falling arc. With scan_en held high that condition is true, which disables the gate's plain
+# arc, and in shift mode no rising clock edge would pass a gate. The flat timing check and the
+# hand-off constraints read the same copy.
+GATE_LIB_DIR = build/liberty
+
+$(GATE_LIB_DIR)/ready:
+	rm -rf $(@D) && mkdir -p $(@D)
+	ln -s $(abspath $(PLATFORM_DIR))/lib/NLDM/* $(@D)/
+	for lib in $(@D)/asap7sc7p5t_SEQ_*.lib; do \
+	  rm $$lib; perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' \
+	    $(PLATFORM_DIR)/lib/NLDM/$$(basename $$lib) > $$lib; done
+	@for lib in $(@D)/asap7sc7p5t_SEQ_*.lib; do \
+	  if perl -0ne 'exit(/combinational_fall;\s*when : "\(ENA\) \+ \(!ENA \* SE\)"/ ? 0 : 1)' $$lib; then \
+	    echo "clock gate arc left in place in $$lib"; exit 1; fi; done
+	touch $@
+
 # CELL MODELS
 CELL_MODEL_DIR = $(CHECKS_DIR)/cells
 
@@ -166,17 +184,17 @@ define flat_run
 	@mkdir -p $(6)
 	@for run in $(FLAT_MODES); do \
 	  mode=$${run%%:*}; period=$${run##*:}; log=$(6)/$${mode}_$${period}.log; \
-	  MODE=$$mode CORE_PERIOD=$$period SLICE_NETLIST=$(1) TOP_NETLIST=$(2) PARASITICS=$(3) \
+	  MODE=$$mode CORE_PERIOD=$$period LIB_DIR=$(GATE_LIB_DIR) SLICE_NETLIST=$(1) TOP_NETLIST=$(2) PARASITICS=$(3) \
 	    SLICE_SPEF=$(4) TOP_SPEF=$(5) timeout $(CHECK_TIMEOUT) $(CHECK_ROUTER) scripts/flat_timing.tcl > $$log 2>&1; \
 	  grep -h "^flat \|^FAIL\|^PASS" $$log || tail -20 $$log; \
 	done
 	@! grep -L "^PASS flat timing" $(6)/*.log | grep . || (echo "flat timing failed"; false)
 endef
 
-check-flat:
+check-flat: $(GATE_LIB_DIR)/ready
 	$(call flat_run,$(LAYOUT_DIR)/fle_slice/final.v,$(LAYOUT_DIR)/fle_top/final.v,spef,$(LAYOUT_DIR)/fle_slice/final.spef,$(LAYOUT_DIR)/fle_top/final.spef,$(CHECKS_DIR)/flat/final)
 
-check-flat-placed:
+check-flat-placed: $(GATE_LIB_DIR)/ready
 	$(call flat_run,$(LAYOUT_DIR)/fle_slice/3_place.v,$(LAYOUT_DIR)/fle_top/3_place.v,none,,,$(CHECKS_DIR)/flat/placed)
 
 # SPEF files that describe one net alone must stop the run.

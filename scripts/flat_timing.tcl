@@ -1,5 +1,6 @@
 set script_dir [file dirname [info script]]
 source $script_dir/../flow/settings/platform.tcl
+if {[info exists ::env(LIB_DIR)]} { set lib_dir $::env(LIB_DIR) }
 
 set mode $::env(MODE)
 set parasitics $::env(PARASITICS)
