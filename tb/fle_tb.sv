@@ -1603,6 +1603,52 @@ module fle_tb;
     cut_armed = 1'b0;
   end
 
+  // A held line can be let go a number of core cycles after the ring queue has come down to
+  // a number of flits, and the data flit that ends an exchange is timed.
+  bit     ring_release_armed = 1'b0;
+  int     ring_release_flits;
+  int     ring_release_delay;
+  index_t ring_release_held;
+  bit     flit_armed = 1'b0;
+  longint flit_cycle;
+
+  initial forever begin
+    while (!ring_release_armed)
+      cycles(1);
+    while (u_ring.tx.size() > ring_release_flits)
+      cycles(1);
+    cycles(ring_release_delay);
+    u_memory.release_index(ring_release_held);
+    release_cycle = core_cycle;
+    ring_release_armed = 1'b0;
+  end
+
+  initial forever begin
+    while (!flit_armed)
+      cycles(1);
+    while (u_ring.tx.size() > 0)
+      cycles(1);
+    flit_cycle = core_cycle;
+    flit_armed = 1'b0;
+  end
+
+  // With the working copy disabled, lk*_ready may rise only after a commit that was accepted,
+  // and a commit that changes the base or the secret only when nothing is in flight.
+  bit     ready_watch = 1'b0;
+  longint last_busy_cycle = 0;       // last edge with a lookup unanswered
+
+  always @(posedge core_clk) begin
+    if (model != null) begin
+      if (model.total_outstanding() > 0)
+        last_busy_cycle = core_cycle;
+      if (ready_watch && (lk0_ready === 1'b1 || lk1_ready === 1'b1) && model.total_outstanding() > 0) begin
+        report_error($sformatf("lk_ready rose after a commit of a new base or secret with %0d and %0d lookups unanswered",
+                               model.outstanding(0), model.outstanding(1)));
+        ready_watch = 1'b0;
+      end
+    end
+  end
+
   initial forever begin
     while (side_command == 0)
       cycles(1);
@@ -1792,6 +1838,9 @@ module fle_tb;
   endtask
 
   // CONFIGURATION AND COMMIT
+  localparam int COMMIT_DELAYS = 16;
+  int commit_delays [COMMIT_DELAYS] = '{-150, -60, 0, 4, 7, 10, 13, 16, 19, 22, 25, 28, 31, 34, 40, 50};
+
   task automatic test_config();
     key_t      keys[$];
     int        where[$];
@@ -1949,6 +1998,104 @@ module fle_tb;
     u_ring.read(0, REG_CONTROL, value);
     if (value[0] != 1'b1)
       report_error("a write with hop 7 reached CONTROL");
+
+    // A new base or secret committed right after the last lookup, while its miss ends
+    memory_latency(10, 20);
+    foreach (commit_delays[i])
+      commit_against_miss_end(commit_delays[i], i % 4 == 3, i % 2 == 1, 1'b0);
+    commit_against_miss_end(-150, 1'b0, 1'b0, 1'b1);
+    commit_against_miss_end(-150, 1'b1, 1'b1, 1'b1);
+  endtask
+
+  // COMMIT AGAINST THE END OF A MISS
+  // A flow of slice 2 misses with its fetch held, two more lookups park behind it, and the
+  // engine is disabled. A set with a new base or secret and ENABLE set is then committed. A
+  // read goes ahead of the commit on the ring, and the line is let go delay core cycles after
+  // the read's header flit, about 26 cycles before the commit's data flit, so that the commit
+  // meets the fetch, the fill, the install, the replays or an idle engine. A negative delay
+  // lets the line go that long before the exchange. With held set, rs0_ready is low and the
+  // results wait at the port.
+  task automatic commit_against_miss_end(int delay, bit second_bucket, bit new_secret, bit held);
+    key_t      key;
+    index_t    first;
+    secret_t   secret;
+    bit [11:0] base;
+    bit [15:0] status;
+    bit        ok;
+    longint    answered;
+
+    key = pick_key(2, 1'b1);
+    place_flow(key, second_bucket ? 1 : 0);
+    first = model.dram.index_of(key, 0);
+    u_memory.hold_index[first] = 1'b1;
+    u_lookup0.push(key, CODE_FILLED);
+    u_lookup0.push(key, CODE_FILLED);
+    u_lookup1.push(key, CODE_FILLED);
+    for (int waited = 0; waited < 2000 && !u_memory.waiting_on(first); waited++)
+      cycles(1);
+    cycles(10);
+    configure(work_secret, work_base, 1'b0, 1'b0);
+    secret = new_secret ? random_secret() : work_secret;
+    base   = new_secret ? work_base : work_base ^ 12'(random.range(1, 4095));
+    write_set(secret, base, 1'b1);
+    if (held)
+      u_result0.hold_low = 1'b1;
+
+    // The commit against the end of the miss
+    ready_watch = 1'b1;
+    if (delay < 0) begin
+      u_memory.release_index(first);
+      release_cycle = core_cycle;
+      cycles(-delay);
+    end else begin
+      ring_release_flits = 3;
+      ring_release_delay = delay;
+      ring_release_held  = first;
+      ring_release_armed = 1'b1;
+    end
+    u_ring.queue_request(1'b0, 0, REG_CORE_STATUS, '0);
+    u_ring.queue_request(1'b1, 0, REG_COMMIT, 16'h0001);
+    flit_armed = 1'b1;
+    u_ring.exchange(ok);
+    while (flit_armed || ring_release_armed)
+      cycles(1);
+    wait_commit(status);
+    answered = last_busy_cycle + 1;
+    $display("commit of a new %s against a miss ending: line let go %0d and last result %0d cycles from the data flit, %s",
+             new_secret ? "secret" : "base", release_cycle - flit_cycle, answered - flit_cycle,
+             status[COMMIT_REFUSED] ? "refused" : "accepted");
+    if (status[COMMIT_REFUSED] && answered <= flit_cycle)
+      report_error($sformatf("a commit of a new %s was refused though every lookup was answered %0d cycles before its data flit",
+                             new_secret ? "secret" : "base", flit_cycle - answered));
+    if (held)
+      u_result0.hold_low = 1'b0;
+    drain();
+    ready_watch = 1'b0;
+
+    // Lookups after the commit. A new set is flushed first, as software must, and the flow is
+    // fetched again from the new base or at its new buckets.
+    if (!status[COMMIT_REFUSED]) begin
+      if (new_secret)
+        model.dram.remove(key);
+      work_secret = secret;
+      work_base   = base;
+      model.dram.secret = secret;
+      model.dram.base   = base;
+      wait_ready();
+      flush();
+      if (new_secret) begin
+        bucket_used.delete();
+        claim_buckets(key);
+        place_flow(key, second_bucket ? 1 : 0);
+      end
+      lookup_wait(1, key, CODE_FILLED);
+      lookup_wait(0, key, CODE_HIT);
+    end else begin
+      configure(work_secret, work_base, 1'b1, 1'b0);
+      wait_ready();
+      lookup_wait(1, key, CODE_HIT);
+    end
+    drain();
   endtask
 
   // A command cut off by a core reset. The key, or every installed key for a flush, is
