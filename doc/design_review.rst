@@ -63,8 +63,9 @@ that is still open.
        flush.
      - Bench runs ``core_reset`` and ``ring_reset`` (each reset alone in
        mid-traffic, an access in the first cycle after it) and ``config``
-       (commit refused while enabled, hash change); the four-state reset
-       simulation of RTL and netlists.
+       (commit refused while enabled, hash change, a new base or secret
+       committed while a miss ends, refused until its last result); the
+       four-state reset simulation of RTL and netlists.
    * - R5
      - A layout closed at 1.156 ns gives its slack back, and the B0 repair
        of every critical path would touch more than 3% of the cells.

@@ -203,7 +203,14 @@ result.
        SECRET0 while COMMIT is busy is ignored. Disable with a fetch
        pending, a refused commit while not drained, then the hash and base
        change through disable, commit, flush and enable. Register read-back,
-       read-only and unused addresses, hops 5 to 7.
+       read-only and unused addresses, hops 5 to 7. Last, a new base or
+       secret with ENABLE set is committed right after the last lookups of
+       a slice 2 miss, whose line is let go at 16 delays from 180 cycles
+       before the commit's data flit to 24 after it, and twice with
+       ``rs0_ready`` low. ``lk*_ready`` must not rise while a lookup is
+       unanswered, and a commit whose data flit follows the last result
+       must be accepted. After a flush the flow comes back FILLED from the
+       new base or at its new buckets, then HIT.
      - R4
    * - ``core_reset``
      - Core reset in mid-traffic with reads outstanding and the memory reset
@@ -355,9 +362,9 @@ lookups per cycle or more afterwards. With the mutant written into the RTL
 by hand, port 1 got 0.335 lookups per cycle and port 0 0.665, and the run failed.
 The sign-off's draw now catches it.
 
-Four mutants of the top's draw survive the final testbench. They change
-orders or status timing that the ports show only indirectly, and no test
-for them was written:
+Four mutants of the top's draw survived the testbench of sign-off run
+signoff-02. Two change orders that the interface leaves free, and no test
+is written for them:
 
 * ``u_slice3.u_fetch.u_arbiter``, bit 15 of the pointer mask stuck at 0
   after a grant: miss-status entry 15 of slice 3 is then fetched only when no
@@ -366,15 +373,47 @@ for them was written:
 * ``u_slice0.u_replay.u_arbiter``, the pointer advancing in every cycle:
   the replay unit visits entries in another order. Results of different keys
   may come back in any order.
-* ``u_slice2.idle`` ignoring a busy install unit: the slice reports idle
-  during an install. The engine's DRAINED status could then rise a few
-  cycles early, and a commit that changes the secret or base could be
-  accepted while an install is still writing. The bench commits such sets
-  only after long idle gaps, so it cannot see this. This is a weakness of the
-  bench.
-* the clock pin of one result queue entry's clock gate inverted: the entry
-  is written half a cycle off. Without delays, the simulation shows no
-  difference.
+
+The third was written into a scratch copy of the RTL by hand, and the
+patch is kept in ``tests/cases/``. It still passes every run of the
+sign-off bench, for the reasons below.
+
+``u_slice2.idle`` ignoring a busy install unit
+(``slice_idle_ignores_install.patch``, slice 2 only). The bench used to
+commit a new base or secret only after long idle gaps, so the run
+``config`` now commits one right after the last lookups of a slice 2 miss
+(see Runs). In a scratch copy with print statements, its commits met the
+held fetch, the fill, the install unit loading the line and probing, the
+replays, and results in the top or held at the port, and each was refused.
+With the patch, ``signoff run signoff/fle_top.toml --only bench`` still
+passed all 12 runs. The miss-status entry of a line stays valid until its
+install and its replays have ended, so the slice is not idle through any
+install of a fetched line, whatever the install unit reports. The patch
+changes the idle register only in single cycles. At the start of a flush,
+after a reset or by command, the other three slices flush too and DRAINED
+stays low. In an invalidate that runs alone in slice 2, the cycles in which
+the probe and the clearing write are issued make DRAINED read high 2 and 5
+cycles after the invalidate starts. The frozen RTL raises DRAINED for one
+cycle too, in the first cycle of every invalidate and flush that enters an
+idle engine, because the slice's idle register runs a cycle behind the
+top's own busy terms when the command passes from the top's channel stage
+into the slice. The ports cannot tell the two apart. The interface counts
+no maintenance command in DRAINED, and a commit of a new base or secret is
+refused while the engine is enabled, whatever DRAINED reads. With the engine
+disabled, a commit and a command come from ring writes at least two ring
+cycles apart. In a scratch run the commit was decided 10 core cycles after
+the invalidate started when the command was written first, and 24 cycles
+before it when the commit was, and each further pair of ring cycles moves
+it by 17 or 18 cycles. No commit can be decided in those cycles, so the
+mutant stays a survivor. The new step does catch its neighbour in the top,
+DRAINED without the result path (``top_drained_ignores_results.patch``):
+``config`` failed with "lk_ready rose after a commit of a new base or secret
+with 2 and 0 lookups unanswered", and the bench before the step passed all
+12 runs on it.
+
+The fourth, the clock pin of one result queue entry's clock gate inverted,
+writes the entry half a cycle off. Without delays, the simulation shows no
+difference.
 
 What is not checked
 -------------------
