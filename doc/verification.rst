@@ -28,6 +28,8 @@ file                             contents
 ``tb/fle_ring_driver.sv``        ring transactions on ``ring_clk`` with response checks
 ``tb/fle_tb.f``                  the testbench files in compile order
 ``tb/cells/``                    a behavioural model of the clock gate cell for our own runs
+``tb/fle_entry_clock_check.sv``  a check bound to every queue entry, built apart from the
+                                 sign-off bench (see Coverage and mutants)
 ================================ =============================================================
 
 The core clock takes its period from ``+period_ns`` (1.111 ns by default).
@@ -374,8 +376,8 @@ is written for them:
   the replay unit visits entries in another order. Results of different keys
   may come back in any order.
 
-The third was written into a scratch copy of the RTL by hand, and the
-patch is kept in ``tests/cases/``. It still passes every run of the
+The other two were written into a scratch copy of the RTL by hand, and the
+patches are kept in ``tests/cases/``. Both still pass every run of the
 sign-off bench, for the reasons below.
 
 ``u_slice2.idle`` ignoring a busy install unit
@@ -411,9 +413,45 @@ DRAINED without the result path (``top_drained_ignores_results.patch``):
 with 2 and 0 lookups unanswered", and the bench before the step passed all
 12 runs on it.
 
-The fourth, the clock pin of one result queue entry's clock gate inverted,
-writes the entry half a cycle off. Without delays, the simulation shows no
-difference.
+The clock pin of one result queue entry's clock gate inverted
+(``result_entry_clock_inverted.patch``, entry 1 of the direction 0 queue of
+slice 2 in the top's result crossbar). The gate's latch then opens while
+``core_clk`` is high, and the entry takes its data at the falling edge of
+the cycle in which it is written instead of the next rising edge. The data
+and the enable come from registers and hold for the whole cycle, so the
+entry takes the same value. It differs for half a cycle, and an entry is
+read at the edge that writes it only when a full queue is written and read
+at once, which the credits exclude. No port differs, in RTL or in the
+sign-off's gate simulation, which has no delays, and in silicon only
+half-cycle timing changes, which static timing covers. The sign-off's
+mutant check simulates the flat design at its ports, so the mutant stays a
+survivor there. With the patch the sign-off bench passed all 12 runs.
+
+``tb/fle_entry_clock_check.sv`` sees it. It binds a check to every entry of
+``fle_top_queue`` and ``fle_fifo`` (request and result queues, slice input
+FIFOs) that reports an error when the entry's gated clock rises while
+``core_clk`` is low. The sign-off bench may not reach inside the design, and
+its design check fails on a bind, so the check is built apart from it, from
+the project's root::
+
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+      --top-module fle_tb --Mdir build/entry-clock \
+      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+      models/*.v tb/cells/ICGx2_ASAP7_75t_L.v rtl/*.sv $(cat tb/fle_tb.f) \
+      tb/fle_entry_clock_check.sv
+    build/entry-clock/Vfle_tb +test=workload +period_ns=1.156
+
+The build takes about 2 minutes. With -O1 the bench's main process alone
+compiled for more than 30 minutes, which is why it is built at -O0. The 12
+runs take 68 s together. On the frozen RTL all 12 pass. With the patch all
+12 fail, the first at 1814.920 ns in ``workload`` with
+``fle_tb.dut.u_result_xbar.g_direction[0].g_slice[2].u_queue.u_entry_clock_check.g_entry[1]:
+entry 1 was clocked with core_clk at 0``. A second patch on entry 2 of every
+slice result queue (``slice_result_entry_clock_inverted.patch``) failed
+``workload`` and ``backpressure`` the same way, in ``u_slice2.u_results0``
+and ``u_slice0.u_results1``, while the sign-off bench passed all 12 runs on
+it. Sign-off does not run this check, so it counts as our own run, and CI
+does not start it.
 
 What is not checked
 -------------------
