@@ -335,7 +335,7 @@ Two runs failed on earlier RTL and pass on the frozen RTL.
 Coverage and mutants
 --------------------
 
-With the final testbench (sign-off run signoff-02), the runs cover 98.6% of
+With the testbench of sign-off run signoff-02, the runs cover 98.6% of
 the slice's lines (581 of 589) and 97.6% of its branches (280 of 287), and
 99.2% of the lines and 98.6% of the branches of the whole design. They catch
 29 of 30 mutants over all modules and 19 of 20 in control logic in the
@@ -365,8 +365,10 @@ by hand, port 1 got 0.335 lookups per cycle and port 0 0.665, and the run failed
 The sign-off's draw now catches it.
 
 Four mutants of the top's draw survived the testbench of sign-off run
-signoff-02. Two change orders that the interface leaves free, and no test
-is written for them:
+signoff-02, and the same four survive the present one (``signoff run
+signoff/fle_top.toml --only mutants``, 27 of 30 and 19 of 20 caught, 14
+minutes on 4 cores). Two change orders that the interface leaves free, and
+no test is written for them:
 
 * ``u_slice3.u_fetch.u_arbiter``, bit 15 of the pointer mask stuck at 0
   after a grant: miss-status entry 15 of slice 3 is then fetched only when no
@@ -414,8 +416,8 @@ with 2 and 0 lookups unanswered", and the bench before the step passed all
 12 runs on it.
 
 The clock pin of one result queue entry's clock gate inverted
-(``result_entry_clock_inverted.patch``, entry 1 of the direction 0 queue of
-slice 2 in the top's result crossbar). The gate's latch then opens while
+(``result_entry_clock_inverted.patch``, entry 0 of the direction 1 queue of
+slice 2 in the top's result crossbar, as drawn). The gate's latch then opens while
 ``core_clk`` is high, and the entry takes its data at the falling edge of
 the cycle in which it is written instead of the next rising edge. The data
 and the enable come from registers and hold for the whole cycle, so the
@@ -444,9 +446,9 @@ the project's root::
 The build takes about 2 minutes. With -O1 the bench's main process alone
 compiled for more than 30 minutes, which is why it is built at -O0. The 12
 runs take 68 s together. On the frozen RTL all 12 pass. With the patch all
-12 fail, the first at 1814.920 ns in ``workload`` with
-``fle_tb.dut.u_result_xbar.g_direction[0].g_slice[2].u_queue.u_entry_clock_check.g_entry[1]:
-entry 1 was clocked with core_clk at 0``. A second patch on entry 2 of every
+12 fail, the first at 1801.048 ns in ``workload`` with
+``fle_tb.dut.u_result_xbar.g_direction[1].g_slice[2].u_queue.u_entry_clock_check.g_entry[0]:
+entry 0 was clocked with core_clk at 0``. A second patch on entry 2 of every
 slice result queue (``slice_result_entry_clock_inverted.patch``) failed
 ``workload`` and ``backpressure`` the same way, in ``u_slice2.u_results0``
 and ``u_slice0.u_results1``, while the sign-off bench passed all 12 runs on
