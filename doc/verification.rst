@@ -433,15 +433,11 @@ survivor there. With the patch the sign-off bench passed all 12 runs.
 ``fle_top_queue`` and ``fle_fifo`` (request and result queues, slice input
 FIFOs) that reports an error when the entry's gated clock rises while
 ``core_clk`` is low. The sign-off bench may not reach inside the design, and
-its design check fails on a bind, so the check is built apart from it, from
-the project's root::
-
-    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-      --top-module fle_tb --Mdir build/entry-clock \
-      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-      models/*.v tb/cells/ICGx2_ASAP7_75t_L.v rtl/*.sv $(cat tb/fle_tb.f) \
-      tb/fle_entry_clock_check.sv
-    build/entry-clock/Vfle_tb +test=workload +period_ns=1.156
+its design check fails on a bind, so the check is built apart from it by
+``make check-entry-clock``, which builds the bench with the check in
+Verilator at -O0 and runs the 12 runs at 1.156 ns. ``make
+check-entry-clock-bad`` applies ``result_entry_clock_inverted.patch`` to a
+copy of the RTL and passes only when the check fails.
 
 The build takes about 2 minutes. With -O1 the bench's main process alone
 compiled for more than 30 minutes, which is why it is built at -O0. The 12
@@ -452,8 +448,8 @@ entry 0 was clocked with core_clk at 0``. A second patch on entry 2 of every
 slice result queue (``slice_result_entry_clock_inverted.patch``) failed
 ``workload`` and ``backpressure`` the same way, in ``u_slice2.u_results0``
 and ``u_slice0.u_results1``, while the sign-off bench passed all 12 runs on
-it. Sign-off does not run this check, so it counts as our own run, and CI
-does not start it.
+it. Sign-off does not run this check, so it is one of our own checks
+(``make checks``, ``make checks-bad``), and CI does not start it.
 
 What is not checked
 -------------------

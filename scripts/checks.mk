@@ -33,9 +33,9 @@ endef
         check-utilization-bad check-clocks check-clocks-bad check-flat check-flat-placed \
         check-flat-bad checks-bad check-eco check-eco-bad
 checks: check-reset check-reset-netlist check-scan check-slvt check-utilization check-clocks check-flat \
-        check-eco
+        check-eco check-entry-clock
 checks-bad: check-reset-bad check-scan-bad check-slvt-bad check-utilization-bad check-clocks-bad \
-            check-flat-bad check-eco-bad
+            check-flat-bad check-eco-bad check-entry-clock-bad
 
 # CLOCK GATE TIMING
 # Sign-off times the clock gate from a copy of the kit's Liberty without the condition on its
@@ -54,6 +54,48 @@ $(GATE_LIB_DIR)/ready:
 	  if perl -0ne 'exit(/combinational_fall;\s*when : "\(ENA\) \+ \(!ENA \* SE\)"/ ? 0 : 1)' $$lib; then \
 	    echo "clock gate arc left in place in $$lib"; exit 1; fi; done
 	touch $@
+
+# ENTRY CLOCKS
+# Every queue and FIFO entry's gated clock must rise with core_clk. The check binds into the
+# design, which the sign-off bench may not do, so it is built apart from it, at -O0 because
+# the bench's main process takes over half an hour to compile at -O1. Its bad input inverts the
+# clock pin of one result queue entry's gate, which no port shows.
+ENTRY_CLOCK_RUNS = workload latency buckets park mshr_full maint config core_reset ring_reset \
+                   backpressure hot_slice random
+ENTRY_CLOCK_DIR  = $(CHECKS_DIR)/entry_clock
+
+# $(1) folder, $(2) RTL folder, $(3) log folder
+define entry_clock_run
+	rm -rf $(1) && mkdir -p $(1) $(3)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --top-module fle_tb --Mdir $(1) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  models/*.v tb/cells/ICGx2_ASAP7_75t_L.v $(2)/*.sv $$(cat tb/fle_tb.f) \
+	  tb/fle_entry_clock_check.sv > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; false)
+	@for run in $(ENTRY_CLOCK_RUNS); do \
+	  $(1)/Vfle_tb +test=$$run +period_ns=1.156 > $(3)/$$run.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(3)/$$run.log; then echo "entry clocks: $$run passed"; \
+	  else echo "entry clocks: $$run failed"; grep -m 2 "was clocked\|BENCH FAIL" $(3)/$$run.log; fi; \
+	done
+	@failed=$$(grep -L "^BENCH PASS" $(3)/*.log | wc -l); \
+	if [ $$failed -ne 0 ]; then echo "FAIL entry clocks: $$failed of $(words $(ENTRY_CLOCK_RUNS)) runs"; false; \
+	else echo "PASS entry clocks: $(words $(ENTRY_CLOCK_RUNS)) runs"; fi
+endef
+
+.PHONY: check-entry-clock check-entry-clock-bad
+check-entry-clock:
+	$(call entry_clock_run,$(ENTRY_CLOCK_DIR)/build,rtl,$(ENTRY_CLOCK_DIR)/runs)
+
+check-entry-clock-bad:
+	rm -rf $(ENTRY_CLOCK_DIR)/bad_rtl && mkdir -p $(ENTRY_CLOCK_DIR)/bad_rtl
+	cp rtl/*.sv $(ENTRY_CLOCK_DIR)/bad_rtl/
+	patch -p2 -d $(ENTRY_CLOCK_DIR)/bad_rtl < tests/cases/result_entry_clock_inverted.patch \
+	  > $(ENTRY_CLOCK_DIR)/bad_patch.log
+	$(call expect_failure,$(ENTRY_CLOCK_DIR)/bad.log,FAIL entry clocks,$(MAKE) --no-print-directory \
+	  entry-clock-bad-run)
+
+.PHONY: entry-clock-bad-run
+entry-clock-bad-run:
+	$(call entry_clock_run,$(ENTRY_CLOCK_DIR)/bad_build,$(ENTRY_CLOCK_DIR)/bad_rtl,$(ENTRY_CLOCK_DIR)/bad_runs)
 
 # CELL MODELS
 CELL_MODEL_DIR = $(CHECKS_DIR)/cells
