@@ -26,9 +26,9 @@ target                    checks                                      limit
 ``check-utilization``     slice cell area over its placement rows     53% +/- 1 point
 ``check-clocks``          insertion delay at the port registers       30 ps from the mean
 ``check-flat``            setup and hold across both levels           no negative slack
-``check-entry-clock``     queue and FIFO entry clocks in the 12 runs  every entry clock rises with
-                                                                      ``core_clk``
-``check-eco``             cells that the B0 rounds touched, per level; 3% of the level's standard
+``check-entry-clock``     queue and FIFO entry clocks in the 12 runs  entry clocks rise with the
+                                                                      core clock
+``check-eco``             cells the B0 rounds touched, per level;     3% of the level's standard
                           pins and outline; SLVT share after it       cells; pins and outline equal
 ``checks``                all of the above
 ``checks-bad``            every check on its bad input                each must fail

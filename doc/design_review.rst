@@ -72,10 +72,11 @@ that is still open.
      - high
      - RTL, synthesis, placement, tree and routing target 1.111 ns from
        the first run, and A0 signs off the same database at 1.156 ns.
-     - Run records slice-place-04 to route-03: both levels placed and
-       routed at 1.111 ns with positive slack; eco-b0-01: the B0 round
-       touches no cell (``make check-eco``); signoff-02: both levels pass
-       sign-off at 1.156 ns and at 1.111 ns.
+     - Run records slice-place-04 to route-04: both levels placed and
+       routed at 1.111 ns with positive slack; eco-b0-02: one B0 round
+       touches 1.33% of the slice's cells and none of the top's
+       (``make check-eco``); signoff-03: both levels pass sign-off at
+       1.156 ns and at 1.111 ns.
    * - R6
      - One DRAM bucket per key holds three records, and about 6,800 of 2M
        records fall into full buckets and can never be found.

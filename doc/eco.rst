@@ -125,15 +125,26 @@ do not include it.
 Result
 ------
 
-The single round of the first B0 run on the routed A0 levels found every
-endpoint within the margins at 1.111 ns and touched no cell at either level
-(run record eco-b0-01), and both B0 levels then gave SIGNOFF PASS (run
-record signoff-02). A 15 ps hold margin would have touched 4% of the slice's
-cells and 10% of the top's, so the margins stay those of the A0 repairs.
+On the release layouts (run record eco-b0-02, in the clean run of
+signoff-03) one round sufficed at each level:
 
-The rounds described here have not yet run on the final A0 levels. The
-final run will give, for each level, the number of rounds, each round's
-start and end slack and its counts, the touched share over the rounds, the
-SLVT share after each round, the proof of each round, and the form of the
-frozen table that the sign-off used. Those figures go into the run record of
-that run and into the tables above.
+============ ====================== ====================== ========= ======== ============
+level        setup before, after    hold before, after     added     share    frozen form
+============ ====================== ====================== ========= ======== ============
+slice        +82.7, +82.5 ps        +9.2, +13.7 ps         397       1.33%    A0 DEF
+top          +95.2, +95.2 ps        +10.3, +10.3 ps        0         0.00%    A0 netlist
+============ ====================== ====================== ========= ======== ============
+
+The slice's A0 hold after routing was 0.8 ps under the 10 ps margin, so its
+round added 397 hold buffers and changed the netlist, and its B0 sign-off
+started from the A0 DEF. The top met both margins and its round changed
+nothing, so its B0 sign-off started from the A0 netlist, the only start the
+check takes when the final layout equals the base. Both proofs passed, the
+SLVT share stayed at 0.00%, and both B0 levels gave SIGNOFF PASS at 1.111 ns
+(signoff-03).
+
+On the earlier outline a single round touched no cell at either level
+(eco-b0-01), and a 15 ps hold margin would have touched 4% of the slice's
+cells and 10% of the top's, so the margins stay those of the A0 repairs.
+The flow's own extraction puts about 9% more wire capacitance on the slice
+than the sign-off extraction, so a round judges on the pessimistic side.

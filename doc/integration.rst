@@ -18,32 +18,31 @@ Revisions
 
 Both revisions come from one layout. B0 is the A0 database after timing
 ECO rounds at the B0 period, which may touch at most 3% of each level's
-standard cells in all. On the route-03 layout one round touched no cell at
-either level (run record eco-b0-01).
+standard cells in all. In the release run one round added 397 hold buffers
+to the slice (1.33% of its cells) and touched no cell of the top (run record
+eco-b0-02).
 
 ========= ========== ========================================= ============================
 revision  period     how it is reached                         sign-off (run record)
 ========= ========== ========================================= ============================
 A0        1.156 ns   the routed database, built for 1.111 ns   SIGNOFF PASS, both levels
-          (865 MHz)                                            (signoff-02)
+          (865 MHz)                                            (signoff-03)
 B0        1.111 ns   timing ECO rounds on the A0 database,     SIGNOFF PASS, both levels
-          (900 MHz)  at most 3% of each level's cells          (signoff-02)
+          (900 MHz)  at most 3% of each level's cells          (signoff-03)
 ========= ========== ========================================= ============================
 
 =============================== ============== ============== ============== ==============
-figure (signoff-02)             slice, A0      top, A0        slice, B0      top, B0
+figure (signoff-03)             slice, A0      top, A0        slice, B0      top, B0
 =============================== ============== ============== ============== ==============
-setup slack at SS               +202.8 ps      +113.9 ps      +157.8 ps      +93.7 ps
-hold slack at FF                +11.6 ps       +10.9 ps       +11.6 ps       +10.9 ps
-power, workload at TT           74.8 mW        330.4 mW       75.9 mW        335.5 mW
-static drop, VDD and VSS        0.33%, 0.28%   1.69%, 1.52%   0.34%, 0.29%   1.72%, 1.54%
+setup slack at SS               +149.3 ps      +117.1 ps      +104.1 ps      +96.9 ps
+hold slack at FF                +9.2 ps        +10.3 ps       +13.5 ps       +10.3 ps
+power, workload at TT           74.5 mW        329.0 mW       75.6 mW        334.1 mW
+static drop, VDD and VSS        0.36%, 0.34%   1.80%, 1.70%   0.37%, 0.35%   1.83%, 1.72%
 DRC markers                     0              0              0              0
 =============================== ============== ============== ============== ==============
 
-These sign-off figures are of the route-03 layout, on the earlier outline
-of 155.034 um slices. The top's power includes its four slices. The layout
-on the present outline has 29,755 routed cells in the slice and 49,861 of
-the top's own (run record route-04).
+The top's power includes its four slices. The slice has 29,755 routed cells
+in A0 and 30,152 in B0, and the top 49,674 of its own in both.
 
 Hand-off packet
 ---------------
@@ -176,11 +175,11 @@ The chip's grid must feed the M9 straps at least this densely.
 ============================================ ================ =====================
 figure                                       value            run record
 ============================================ ================ =====================
-power of the engine, workload at TT (0.7 V)  330.4 mW (A0),   signoff-02
-                                             335.5 mW (B0)
-current per rail                             472 mA (A0),     signoff-02
-                                             479 mA (B0)
-current per feed point, mean, A0             5.9 mA VDD,      signoff-02,
+power of the engine, workload at TT (0.7 V)  329.0 mW (A0),   signoff-03
+                                             334.1 mW (B0)
+current per rail                             470 mA (A0),     signoff-03
+                                             477 mA (B0)
+current per feed point, mean, A0             5.9 mA VDD,      signoff-03,
                                              6.9 mA VSS       route-04
 ============================================ ================ =====================
 
@@ -194,8 +193,8 @@ two levels add, it is split as 0.5% inside a slice (below its M5 pins) and
 =============================================== =============== =============== ============
 analysis                                        VDD             VSS             run record
 =============================================== =============== =============== ============
-slice, sign-off, fed over its M5 pins (A0)      0.33%           0.28%           signoff-02
-top, sign-off, fed over all of its M9 straps    1.69%           1.52%           signoff-02
+slice, sign-off, fed over its M5 pins (A0)      0.36%           0.34%           signoff-03
+top, sign-off, fed over all of its M9 straps    1.80%           1.70%           signoff-03
 (A0)
 top, feed points above, slices and staging      1.64%           2.21%           route-04
 memories only
@@ -205,9 +204,8 @@ placed, on an earlier and smaller outline
 
 Sign-off feeds a net over its supply pins on their highest layer, which at
 the top are the whole M9 straps, so its figure leaves out the spread from
-the feed points through M9 and M8. The sign-off figures are of the route-03
-layout, and the feed-point analysis with the top's cells has not been run on
-the present outline. The slice's figures are its own and add to the top's.
+the feed points through M9 and M8. The feed-point analysis with the top's
+cells has not been run on the present outline. The slice's figures are its own and add to the top's.
 
 Clocks
 ------
@@ -235,15 +233,16 @@ the registers of both levels are clocked together.
 ======================================================= ================= ================
 figure                                                  value             run record
 ======================================================= ================= ================
-``core_clk`` port to the slice clock pins, SS           257.8 ps          top-route-02
-``core_clk`` port to the top's registers, SS            up to 515.2 ps    top-route-02
-latest clock path inside the slice (its view), SS       241 ps            slice-route-02
-clock skew, slice and top (A0)                          26.8 ps, 27.0 ps  signoff-02
-skew at the port registers, slice and top (A0)          9.8 ps, 9.9 ps    signoff-02
-clock slew at TT, slice and top (A0)                    30.6 ps, 29.5 ps  signoff-02
+mean ``core_clk`` arrival at the slice's port registers  222.1 ps          signoff-03
+(from the slice's clock pin), SS
+mean ``core_clk`` arrival at the top's port registers    452.7 ps          signoff-03
+(from the top's clock port), SS
+clock skew, slice and top (A0)                          47.4 ps, 24.8 ps  signoff-03
+skew at the port registers, slice and top (A0)          19.5 ps, 12.5 ps  signoff-03
+clock slew at TT, slice and top (A0)                    30.1 ps, 26.6 ps  signoff-03
 ======================================================= ================= ================
 
-These figures are of layouts on the earlier outline. Port budgets count
+Port budgets count
 from the mean clock arrival at the level's registers, and
 ``port_references.txt`` in the packet gives that mean for the packet's own
 layouts at each corner, with the register nearest to it, which the
@@ -349,8 +348,8 @@ inverter or a buffer so that a full shift returns ``scan_in`` unchanged.
 9               ring, top        ``ring_clk``          710
 =============== ================ ===================== ================
 
-The chains were counted in the scan chain files of the layouts of the
-route-04 netlists. The slice's chains hold its 8,821 registers less its two
+The chains were counted in the scan chain files of the release run's
+layouts (signoff-03). The slice's chains hold its 8,821 registers less its two
 synchronizer first stages. The longest chain takes 109.5 us to load at
 10 ns.
 
@@ -378,12 +377,12 @@ Not checked
 
 * SRAM timing rests on the kit's typical-only views, which take a 10% cell
   derate at every corner in place of the 5% of the cells. Sign-off marks
-  every path through a memory as an estimate (run record signoff-02).
+  every path through a memory as an estimate (run record signoff-03).
 * The SRAMs are the kit's fakeram macros, which have no layout. In the GDS
   they are empty cells, to be replaced by the real memories.
 * DRC ran the flow's KLayout deck on a draw of the die's 10 um windows, as
-  sign-off does for ASAP7: 48 of 240 windows in the slice and 333 of 1,664
-  in the top (run record signoff-02).
+  sign-off does for ASAP7: 45 of 225 windows in the slice and 314 of 1,568
+  in the top (A0, run record signoff-03).
 * There is no LVS deck for ASAP7. Sign-off held each cell's layout to the
   kit's and traced the GDS's metal and vias to every pin. No device was
   extracted.

@@ -494,9 +494,10 @@ hold buffers there. Its routed cells fill 53.1% of its rows.
 Size
 ~~~~
 
-Cells by unit after synthesis at 1.111 ns, from ``make unit-cells``
-(sequential cells count registers and clock gates; the slices and memories
-are not counted):
+Cells by unit after synthesis at 1.111 ns, from ``make unit-cells`` on the
+synthesis of the release run (run record signoff-03), in which the top was
+synthesized against the routed slice's timing view. Sequential cells count
+registers and clock gates, and the slices and memories are not counted.
 
 ===================== ======== ========== ============
 slice unit            cells    sequential area (um2)
@@ -521,19 +522,19 @@ total                 24,902   8,889      4,370
 ===================== ======== ========== ============
 top unit              cells    sequential area (um2)
 ===================== ======== ========== ============
-``u_request_xbar``    13,269   7,180      2,741
-``u_ingress0``        4,130    284        515
-``u_ingress1``        4,168    284        507
-``u_result_xbar``     3,956    2,238      839
-``u_config``          3,016    903        458
-``u_fetch``           2,693    844        413
+``u_request_xbar``    13,268   7,180      2,741
+``u_ingress0``        4,099    284        518
+``u_ingress1``        4,119    284        509
+``u_result_xbar``     3,957    2,238      840
+``u_config``          3,015    903        458
+``u_fetch``           2,711    844        413
 ``u_reset``           8        5          2
-top level             1,415    1          77
-total                 32,655   11,739     5,552
+top level             1,418    1          77
+total                 32,595   11,739     5,557
 ===================== ======== ========== ============
 
 The slice is near the plan's estimate of about 28,000 cells. The top's own
-logic is about 32,700 cells, against about 17,000 in the plan. Two units take
+logic is about 32,600 cells, against about 17,000 in the plan. Two units take
 most of it. The request crossbar holds eight queues (a direction and a slice
 each) of 5 places of 146 bits (key, tag, both bucket indices, operation),
 5,840 registers with their write and read muxes, beside the launch registers

@@ -54,6 +54,12 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `outline-03`_               routed       +82.7      0          +9.2        1,283 edges  0     53.1% rows
 `route-04`_ slice           routed       +82.7      0          +9.2        1,283 edges  0     29,755 cells, 53.1% rows
 `route-04`_ top             routed       +143.0     0          +10.1       2 edges      0     150,258 um2 box, 49,861 cells
+`eco-b0-02`_ slice          routed, B0   +82.5      0          +13.7       --           0     397 cells added, 1.33%
+`eco-b0-02`_ top            routed, B0   +95.2      0          +10.3       --           --    0 cells touched
+`signoff-03`_ slice A0      sign-off     +149.3     0          +9.2        --           0     SIGNOFF PASS, 28 checks
+`signoff-03`_ top A0        sign-off     +117.1     0          +10.3       --           0     SIGNOFF PASS, 29 checks
+`signoff-03`_ slice B0      sign-off     +104.1     0          +13.5       --           0     SIGNOFF PASS, 29 checks
+`signoff-03`_ top B0        sign-off     +96.9      0          +10.3       --           0     SIGNOFF PASS, 30 checks
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -77,3 +83,5 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _outline-02: outline-02.rst
 .. _outline-03: outline-03.rst
 .. _route-04: route-04.rst
+.. _eco-b0-02: eco-b0-02.rst
+.. _signoff-03: signoff-03.rst

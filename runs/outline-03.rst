@@ -1,5 +1,5 @@
 outline-03: memories clocked one level higher in the tree
-========================================================
+=========================================================
 
 Outline-02 placed the band at 53% of the rows but missed setup by 127 ps at
 global route, on the write path into way 1's key memory, where the hold

@@ -59,6 +59,18 @@ static drop, floorplan        1.52% / 2.13%     1.64% / 2.21%
 
 (1) slice-route-02. (2) top-route-02.
 
+Synthesis of the top
+--------------------
+
+The top above was synthesized before any slice view existed, as a box with
+guessed times at the slice pins (32,661 cells). The synthesis reads the
+slice's timing view whenever the slice has been laid out first, as it is in
+a clean ``make signoff``, and the release run's top (signoff-03) was
+synthesized so: 32,601 cells, 49,674 routed, +95.2 ps of setup and +10.3 ps
+of hold after routing, 3,793 and 1,163 hold buffers at the clock tree and
+the routing stage. The slice is the same in both. The sign-off figures of
+the release come from that run.
+
 The drop is the floorplan-stage analysis of the top's grid with the slices
 and staging macros drawing their power (VDD / VSS). The L now has 80 VDD and
 68 VSS feed points. The whole sign-off runs of this layout are in the next
