@@ -84,6 +84,20 @@ corner's name so that every corner has its full set of files. The router's
 own SPEF is not handed off, because its capacitance differs from the
 sign-off extraction.
 
+``make handoff`` ran in the checkout of the release run (signoff-03) after
+its sign-off, in 12 min 43 s, and wrote 58 files (1.4 GB). Each level's
+written constraints, read in a plain OpenSTA session with the packet's
+netlist, SPEF and views, gave the worst slack that sign-off gave:
+
+========== ========= ======================= =======================
+level      revision  setup at SS (ps)        hold at FF (ps)
+========== ========= ======================= =======================
+slice      A0        +149.26                 +9.21
+top        A0        +117.12                 +10.31
+slice      B0        +104.11                 +13.52
+top        B0        +96.87                  +10.31
+========== ========= ======================= =======================
+
 The packet has no LEF or timing view of the top itself. The outline, pins
 and layers below describe it, and its netlist and SPEF time it.
 
