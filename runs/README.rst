@@ -60,6 +60,10 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `signoff-03`_ top A0        sign-off     +117.1     0          +10.3       --           0     SIGNOFF PASS, 29 checks
 `signoff-03`_ slice B0      sign-off     +104.1     0          +13.5       --           0     SIGNOFF PASS, 29 checks
 `signoff-03`_ top B0        sign-off     +96.9      0          +10.3       --           0     SIGNOFF PASS, 30 checks
+`release-1.0`_ slice A0     release      +149.3     0          +9.2        --           0     SIGNOFF PASS, 29 checks
+`release-1.0`_ top A0       release      +117.1     0          +10.3       --           0     SIGNOFF PASS, 30 checks
+`release-1.0`_ slice B0     release      +104.1     0          +13.5       --           0     SIGNOFF PASS, 30 checks
+`release-1.0`_ top B0       release      +96.9      0          +10.3       --           0     SIGNOFF PASS, 31 checks
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -85,3 +89,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _route-04: route-04.rst
 .. _eco-b0-02: eco-b0-02.rst
 .. _signoff-03: signoff-03.rst
+.. _release-1.0: release-1.0.rst
