@@ -12,7 +12,11 @@ TOP_SDC       ?= constraints/fle_top.func.sdc
 # Views of the routed slice for the top and its synthesis
 SLICE_LEF = $(SLICE_DIR)/fle_slice.lef
 SLICE_VIEWS = $(foreach corner,slow typical fast,$(SLICE_DIR)/fle_slice_$(corner).lib)
-SLICE_LIB ?= $(wildcard $(SLICE_DIR)/fle_slice_slow.lib)
+# The top's synthesis times its paths to the slice pins on the routed slice's slow view, so
+# every target that synthesizes the top lays out the slice first, and the top's netlist is
+# the same whatever was built before.
+SLICE_LIB = $(SLICE_DIR)/fle_slice_slow.lib
+$(SYNTH_DIR)/fle_top.v: $(SLICE_LIB)
 SLICE_PROOF_NETLIST ?= $(SLICE_DIR)/3_place.v
 
 SETTINGS = flow/settings/platform.tcl flow/settings/floorplan.tcl flow/common.tcl
