@@ -31,10 +31,8 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* D
 SYNTH_THREADS  = 8
 SYNTH_SCRIPT   = tools/synth.tcl
 
-# A view of the placed slice, where layout has written one, times the top's
-# paths to the slice pins; without it the slice is a box with guessed times.
-# It is read as it stands, so that synthesis of the top never waits for the
-# slice's layout.
+# The routed slice's view times the top's paths to the slice pins. The layout
+# include names it and makes it a prerequisite of the top's netlist.
 SLICE_LIB ?=
 
 define synthesize
