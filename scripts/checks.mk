@@ -276,3 +276,43 @@ check-eco-bad:
 	$(call expect_failure,$(CHECKS_DIR)/eco_pin_bad.log,FAIL eco cell count: case pins changed,tclsh scripts/eco_counts.tcl case tests/cases/eco_base.def tests/cases/eco_pin_moved.def)
 	$(call expect_failure,$(CHECKS_DIR)/eco_rounds_bad.log,FAIL eco cell count: case touches 4.00% of its cells in 2 rounds,tclsh scripts/eco_counts.tcl case \
 	  tests/cases/eco_rounds_base.def tests/cases/eco_rounds_1.def tests/cases/eco_rounds_2.def)
+
+# HOLD BUFFERS
+# The top's hold buffers by the stage that added them and by where they sit, with the clock
+# arrivals behind each group, for A0 and then B0. The stage databases and logs, the slice's fast
+# views and the sign-off extraction of the hand-off packet must be in place: the target starts
+# no layout run and stops on a missing file.
+HOLD_DIR        = build/hold_buffers
+HOLD_STAGES     = 3_place 4_cts 5_route 5_2_repair 6_final
+HOLD_A0_LISTS   = $(foreach stage,$(HOLD_STAGES),$(stage)=$(HOLD_DIR)/a0/$(stage).txt)
+HOLD_A0_LOGS    = 4_cts=$(LAYOUT_DIR)/fle_top/cts.log 5_route=$(LAYOUT_DIR)/fle_top/route.log \
+                  5_2_repair=$(LAYOUT_DIR)/fle_top/route_repair.log
+hold_b0_rounds  = $(shell cat $(B0_LAYOUT_DIR)/fle_top/rounds.txt)
+
+# $(1) database, $(2) list file
+define hold_buffer_list
+	@mkdir -p $(dir $(2))
+	DATABASE=$(1) LIST_FILE=$(2) timeout $(CHECK_TIMEOUT) $(CHECK_ROUTER) scripts/hold_buffer_list.tcl \
+	  > $(basename $(2)).log 2>&1 || (tail -20 $(basename $(2)).log; false)
+	@grep -h "^hold buffers" $(basename $(2)).log
+
+endef
+
+# $(1) revision, $(2) layout folder, $(3) slice folder, $(4) period, $(5) stage lists, $(6) stage logs
+define hold_buffer_run
+	LABEL=$(1) DATABASE=$(2)/fle_top/6_final.odb SPEF=$(HANDOFF_DIR)/$(1)/fle_top/fle_top.fast.spef \
+	  SLICE_LIB=$(3)/fle_slice_fast.lib SLICE_LEF=$(3)/fle_slice.lef CORE_PERIOD=$(4) \
+	  SDC=constraints/fle_top.func.sdc OUT_DIR=$(HOLD_DIR)/$(1) STAGE_LISTS="$(5)" STAGE_LOGS="$(6)" \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_ROUTER) scripts/hold_buffers.tcl > $(HOLD_DIR)/$(1)/run.log 2>&1 \
+	  || (tail -20 $(HOLD_DIR)/$(1)/run.log; false)
+	$(call require_line,$(HOLD_DIR)/$(1)/run.log,^PASS hold buffers)
+endef
+
+.PHONY: hold-buffers
+hold-buffers:
+	@test -s $(B0_LAYOUT_DIR)/fle_top/rounds.txt || (echo "no B0 round of fle_top"; false)
+	$(foreach stage,$(HOLD_STAGES),$(call hold_buffer_list,$(LAYOUT_DIR)/fle_top/$(stage).odb,$(HOLD_DIR)/a0/$(stage).txt))
+	$(call hold_buffer_list,$(B0_LAYOUT_DIR)/fle_top/6_final.odb,$(HOLD_DIR)/b0/b0.txt)
+	$(call hold_buffer_run,a0,$(LAYOUT_DIR),$(LAYOUT_DIR)/fle_slice,1156,$(HOLD_A0_LISTS),$(HOLD_A0_LOGS))
+	$(call hold_buffer_run,b0,$(B0_LAYOUT_DIR),$(B0_LAYOUT_DIR)/fle_slice,1111,$(HOLD_A0_LISTS) \
+	  b0=$(HOLD_DIR)/b0/b0.txt,$(HOLD_A0_LOGS) $(foreach round,$(hold_b0_rounds),b0=$(round)/eco.log))
