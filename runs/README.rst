@@ -64,6 +64,7 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `release-1.0`_ top A0       release      +117.1     0          +10.3       --           0     SIGNOFF PASS, 30 checks
 `release-1.0`_ slice B0     release      +104.1     0          +13.5       --           0     SIGNOFF PASS, 30 checks
 `release-1.0`_ top B0       release      +96.9      0          +10.3       --           0     SIGNOFF PASS, 31 checks
+`top-hold-01`_ top A0       routed, FF   --         --         +10.3       --           --    4,953 hold buffers, 427 um2
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -90,3 +91,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _eco-b0-02: eco-b0-02.rst
 .. _signoff-03: signoff-03.rst
 .. _release-1.0: release-1.0.rst
+.. _top-hold-01: top-hold-01.rst
