@@ -204,6 +204,7 @@ foreach name [lsort -dictionary [dict keys $final_names]] {
   set end_master [master_of $end]
 
   set buffer_delay 0.0
+  set own_delay 0.0
   set through {}
   set last_input ""
   foreach point [get_property $path_end points] {
@@ -211,8 +212,9 @@ foreach name [lsort -dictionary [dict keys $final_names]] {
     set arrival [get_property $point arrival]
     lappend through $pin_name
     if {[regexp {^hold\d+/A$} $pin_name]} { set last_input $arrival }
-    if {[regexp {^hold\d+/Y$} $pin_name] && $last_input ne ""} {
+    if {[regexp {^(hold\d+)/Y$} $pin_name -> on_path] && $last_input ne ""} {
       set buffer_delay [expr {$buffer_delay + $arrival - $last_input}]
+      if {$on_path eq $name} { set own_delay [expr {$arrival - $last_input}] }
     }
   }
   set first_arrival [get_property [lindex [get_property $path_end points] 0] arrival]
@@ -252,7 +254,7 @@ foreach name [lsort -dictionary [dict keys $final_names]] {
 
   lappend rows [dict create name $name master $master area $area stage $stage group $group clock $clock \
     start $start_name end $end_name slack $slack buffer_delay $buffer_delay launch $launch \
-    capture $capture launch_mid $launch_mid capture_mid $capture_mid crpr $crpr hold_time $hold_time start_delay [expr {$first_arrival - $launch}] \
+    own_delay $own_delay capture $capture launch_mid $launch_mid capture_mid $capture_mid crpr $crpr hold_time $hold_time start_delay [expr {$first_arrival - $launch}] \
     launch_net $launch_net capture_net $capture_net \
     same_leaf [expr {$launch_net ne "" && $launch_net eq $capture_net}] unit $unit]
   foreach pin $fanout { dict set endpoints $group [get_full_name $pin] 1 }
@@ -343,6 +345,23 @@ foreach group {ports slices scan memories elsewhere} {
   set bare {}
   set start_delay {}
   set same_leaf 0
+  set by_end {}
+  foreach row $members { dict lappend by_end [dict get $row end] [list [dict get $row own_delay] [dict get $row area]] }
+  foreach margin [list 0.0 $hold_margin] {
+    set spare_count 0
+    set spare_area 0.0
+    dict for {end buffers} $by_end {
+      set budget [expr {[dict get $paths $end slack] - $margin}]
+      foreach buffer [lsort -real -index 0 $buffers] {
+        lassign $buffer delay buffer_area
+        if {$delay > $budget} break
+        set budget [expr {$budget - $delay}]
+        incr spare_count
+        set spare_area [expr {$spare_area + $buffer_area}]
+      }
+    }
+    dict set spare $margin [list $spare_count $spare_area]
+  }
   dict for {end row} $paths {
     lappend launch [dict get $row launch]
     lappend capture [dict get $row capture]
@@ -368,6 +387,9 @@ foreach group {ports slices scan memories elsewhere} {
   say "  hold slack less the hold buffers' delay: [stat_text $bare]"
   say "  endpoints that miss hold without their buffers: $short, that miss the repair margin of $hold_margin ps: $short_of_margin"
   say "  launch and capture on one leaf net: $same_leaf of [dict size $paths]"
+  dict for {margin figures} $spare {
+    say [format "  buffers that their worst path could lose and keep %.1f ps: %d, %.2f um2" $margin {*}$figures]
+  }
 
   # Examples: the paths with the most buffer delay, the median and the least
   set ranked [lsort -real -index 1 [lmap {end row} $paths { list $end [dict get $row buffer_delay] }]]
