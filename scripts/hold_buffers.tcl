@@ -263,11 +263,12 @@ foreach name [lsort -dictionary [dict keys $final_names]] {
 # BUFFERS
 set handle [open $out_dir/buffers.tsv w]
 puts $handle [join {buffer cell area_um2 stage group clock startpoint endpoint slack_ps buffer_delay_ps \
-  launch_ps capture_ps crpr_ps hold_time_ps launch_net capture_net} \t]
+  own_delay_ps launch_ps capture_ps crpr_ps hold_time_ps launch_net capture_net} \t]
 foreach row $rows {
   puts $handle [join [list [dict get $row name] [dict get $row master] [dict get $row area] [dict get $row stage] \
     [dict get $row group] [dict get $row clock] [dict get $row start] [dict get $row end] \
     [format %.2f [dict get $row slack]] [format %.2f [dict get $row buffer_delay]] \
+    [format %.2f [dict get $row own_delay]] \
     [format %.2f [dict get $row launch]] [format %.2f [dict get $row capture]] \
     [format %.2f [dict get $row crpr]] [format %.2f [dict get $row hold_time]] \
     [dict get $row launch_net] [dict get $row capture_net]] \t]
