@@ -75,6 +75,27 @@ elsewhere 220     17.6   541       23    197   22.5 (sd 4.0)    +8.9       5.5  
 total     4,953   427.2            3,790 1,163
 ========= ======= ====== ========= ===== ===== ================ ========== ======== ================ ============
 
+Most groups end well above the repair margin, because the clock tree
+stage padded against placement estimates and the routing stage against
+global routes, and because a buffer adds 9 to 24 ps at a time (a median
+of 10 ps for a ``BUFx2`` and 14 ps for a ``BUFx4``). The table
+below counts, for each group, the buffers whose worst path could lose them
+on the extraction and still keep 0 ps or the margin of 10 ps. A path gives
+up its smallest buffers first. It is a first bound for an area job, with
+the limits noted under Not analysed.
+
+========= ======= ==================== ====================
+group     buffers could go, keeping    could go, keeping
+                  0 ps (um2)           10 ps (um2)
+========= ======= ==================== ====================
+ports     2,583   1,189 (98.2)         689 (53.3)
+slices    418     418 (37.2)           416 (37.0)
+scan      535     515 (41.0)           255 (19.3)
+memories  1,197   594 (49.7)           375 (30.7)
+elsewhere 220     220 (17.6)           185 (14.7)
+total     4,953   2,936 (243.6)        1,920 (155.0)
+========= ======= ==================== ====================
+
 Ports
   The AXI read channel into ``u_fetch`` (1,413 buffers, 1,366 of them on
   the read data) and the lookup keys and tags into ``u_ingress0`` and
@@ -84,8 +105,8 @@ Ports
   arrival (258.3 ps at the fast corner), and the capturing registers are
   read at their late arrival (about 297 ps). Their midway arrivals sit at
   the reference's, so the 35.4 ps is the 5% early and late derate over
-  some 280 ps of tree, with no reconvergence credit, because the port
-  delay is not traced through the tree. With the 8 ps uncertainty and the
+  some 280 ps of tree. The timer gives no reconvergence credit between
+  the reference register's clock path and the capturing register's. With the 8 ps uncertainty and the
   flop's hold time about 49 ps are needed, and the input buffer and wire
   give about 21 ps.
 
@@ -133,20 +154,21 @@ Elsewhere
   into the launch registers (15). Most came at routing, and on the
   extraction none needs its buffers.
 
-Example paths (fast corner, with the buffers in place):
+Example paths, at the fast corner with the buffers in place. The last
+column takes the buffers' delay off the slack.
 
-========= ========================================================== ================================================================================ ===== ======= ====== =======
-group     startpoint                                                 endpoint                                                                         slack buffers launch capture
-                                                                                                                                                      (ps)  (ps)    (ps)   (ps)
-========= ========================================================== ================================================================================ ===== ======= ====== =======
-ports     ``lk1_key[97]``                                            ``u_ingress1.input_key[97]$_DFF_P_/D``                                           +27.7 57.3    258.3  297.8
-ports     ``axi_rdata[77]``                                          ``u_fetch.beat_data[77]$_DFF_P_/D``                                              +39.5 79.0    258.3  296.4
-slices    ``u_slice0/res0_status[2]``                                ``u_result_xbar.g_direction[0].channel_data[2]$_DFF_P_/D``                       +77.8 59.6    132.2  299.8
-scan      ``u_request_xbar.g_slice[3].launch_entry[24]$_DFF_P_/QN``  ``u_request_xbar.g_slice[2].g_queue[0].u_queue.g_entry[1].value[94]$_DFF_P_/SI`` +18.9 14.6    263.9  302.9
-memories  ``u_fetch.beat_data[228]$_DFF_P_/QN``                      ``u_fetch.u_staging1.u_ram/wd_in[228]``                                          +32.4 63.4    257.6  302.1
-memories  ``u_fetch.step2$_DFF_P_/QN``                               ``u_fetch.u_staging1.u_ram/addr_in[5]``                                          +23.6 20.6    258.3  302.1
-elsewhere ``u_request_xbar.g_slice[1].launch_entry[106]$_DFF_P_/QN`` ``u_request_xbar.g_slice[1].channel_entry[106]$_DFF_P_/D``                       +47.3 37.7    252.3  301.0
-========= ========================================================== ================================================================================ ===== ======= ====== =======
+========= ========================================================== ================================================================================ ====== ======= ===== ======= ============
+group     startpoint                                                 endpoint                                                                         launch capture slack buffers slack
+                                                                                                                                                      (ps)   (ps)    (ps)  (ps)    without (ps)
+========= ========================================================== ================================================================================ ====== ======= ===== ======= ============
+ports     ``lk1_key[97]``                                            ``u_ingress1.input_key[97]$_DFF_P_/D``                                           258.3  297.8   +27.7 57.3    -29.6
+ports     ``axi_rdata[77]``                                          ``u_fetch.beat_data[77]$_DFF_P_/D``                                              258.3  296.4   +39.5 79.0    -39.5
+slices    ``u_slice0/res0_status[2]``                                ``u_result_xbar.g_direction[0].channel_data[2]$_DFF_P_/D``                       132.2  299.8   +77.8 59.6    +18.2
+scan      ``u_request_xbar.g_slice[3].launch_entry[24]$_DFF_P_/QN``  ``u_request_xbar.g_slice[2].g_queue[0].u_queue.g_entry[1].value[94]$_DFF_P_/SI`` 263.9  302.9   +18.9 14.6    +4.3
+memories  ``u_fetch.beat_data[228]$_DFF_P_/QN``                      ``u_fetch.u_staging1.u_ram/wd_in[228]``                                          257.6  302.1   +32.4 63.4    -31.0
+memories  ``u_fetch.step2$_DFF_P_/QN``                               ``u_fetch.u_staging1.u_ram/addr_in[5]``                                          258.3  302.1   +23.6 20.6    +3.0
+elsewhere ``u_request_xbar.g_slice[1].launch_entry[106]$_DFF_P_/QN`` ``u_request_xbar.g_slice[1].channel_entry[106]$_DFF_P_/D``                       252.3  301.0   +47.3 37.7    +9.6
+========= ========================================================== ================================================================================ ====== ======= ===== ======= ============
 
 B0
 --
@@ -174,6 +196,8 @@ would need its own runs and sign-off.
 * Slices and elsewhere: hold repair on the extraction (the route repair
   stage) instead of on the global routes, or an ECO that takes off the
   buffers that the extraction does not need, with the hold check repeated.
+  The same ECO could trim the surplus of the other groups (about 1,900
+  buffers and 155 um2 at the 10 ps margin, by the table above).
 * All groups: delay cells in place of buffer chains. The kit's hold delay
   cells are barred with the ``xp`` sizes.
 
@@ -182,9 +206,10 @@ Not analysed
 
 * Only the fast corner was timed. Hold at the slow corner and the shift
   mode's own constraints were not.
-* The slack without buffers only subtracts the buffers' delay. Their load,
-  wires and a new route are not modelled, and each buffer is judged by its
-  worst path alone.
+* The slack without buffers, and the count of buffers that could go,
+  only subtract the buffers' own delay. Their load, wires and a new route
+  are not modelled, each buffer is judged by its worst path alone, and a
+  buffer that serves several endpoints is weighed on one of them.
 * The top was timed on the slice views, not flat with the slice netlists.
 * The memory figures rest on the typical-only SRAM view and are estimates.
 * route-04's top, with 5,317 buffers, no longer exists and was not timed.
