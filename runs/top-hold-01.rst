@@ -25,8 +25,8 @@ hold slack is +10.28 ps, against +10.3 ps at sign-off::
   PASS hold buffers a0
 
 The run record route-04 gives 5,317 hold buffers among 49,861 cells. That
-is the top synthesized before the slice views existed, which was not kept.
-The release's top has the 4,953 above, as route-04 already notes for
+is the top synthesized before the slice views existed, which is not the
+release's layout and was not analysed here. The release's top has the 4,953 above, as route-04 already notes for
 signoff-03 (3,793 and 1,163 at the clock tree and routing stages).
 
 Stages
@@ -100,22 +100,23 @@ Ports
   The AXI read channel into ``u_fetch`` (1,413 buffers, 1,366 of them on
   the read data) and the lookup keys and tags into ``u_ingress0`` and
   ``u_ingress1`` (1,117) make most of the group. The ring inputs take 40
-  and the result ports 13. The
-  minimum input delay of 0 counts from the reference register's early
-  arrival (258.3 ps at the fast corner), and the capturing registers are
-  read at their late arrival (about 297 ps). Their midway arrivals sit at
-  the reference's, so the 35.4 ps is the 5% early and late derate over
-  some 280 ps of tree. The timer gives no reconvergence credit between
-  the reference register's clock path and the capturing register's. With the 8 ps uncertainty and the
-  flop's hold time about 49 ps are needed, and the input buffer and wire
-  give about 21 ps.
+  and the result ports 13. The minimum input delay of 0 counts from the
+  reference register's early arrival (258.3 ps at the fast corner), and
+  the capturing registers are read at their late arrival (about 297 ps).
+  Their midway arrivals sit at the reference's, so the 35.4 ps is the 5%
+  early and late derate over some 280 ps of tree. The timer gives no
+  reconvergence credit between the reference register's clock path and
+  the capturing register's. With the 8 ps uncertainty and the flop's hold
+  time about 49 ps are needed, and the input buffer and wire give about
+  21 ps.
 
 Memories
   Every buffer pads a pin of the two line staging macros (write data,
   address, enables). Each write data net feeds both macros, so 268 paths
   serve 526 pins. The macros' clock buffers hang one level above the tree's
   leaves and arrive 8.8 ps after the ``u_fetch`` registers (midway), but
-  the typical view's 50 ps hold time is what binds.
+  the typical view's 50 ps hold time is what binds. These figures rest on
+  that view and are estimates.
 
 Scan
   Links of the top's chain 8, mostly in ``u_request_xbar`` (360) and
@@ -125,9 +126,9 @@ Scan
   flops sit behind different clock gates, in 104 one is gated and the
   other on the free tree, and in 29 they are on two leaves of the free
   tree. The derate on the parts of the two clock paths that differ gives
-  the 14.5 ps. Without its buffers the worst path
-  keeps +8.4 ps on average, and only 20 links miss hold outright, while 277
-  would miss the repair margin of 10 ps.
+  the 14.5 ps. Without its buffers the worst path keeps +8.4 ps on
+  average, and only 20 links miss hold outright, while 277 would miss the
+  repair margin of 10 ps.
 
 Slices
   Every buffer is on a result output (``res0_*``, ``res1_*``) of slice 0
@@ -191,8 +192,8 @@ would need its own runs and sign-off.
 * Memories: the staging macros' clock buffers two tree levels above the
   leaves, as in the slice, and a hold time from the real memory's view in
   place of the stand-in's 50 ps.
-* Scan: stitching that keeps each link on one leaf net or one gated
-  branch, or a link buffer placed once per branch change.
+* Scan: stitching that keeps each link on one leaf net or behind one
+  clock gate, or a lockup latch on each link that must cross branches.
 * Slices and elsewhere: hold repair on the extraction (the route repair
   stage) instead of on the global routes, or an ECO that takes off the
   buffers that the extraction does not need, with the hold check repeated.
@@ -212,4 +213,4 @@ Not analysed
   buffer that serves several endpoints is weighed on one of them.
 * The top was timed on the slice views, not flat with the slice netlists.
 * The memory figures rest on the typical-only SRAM view and are estimates.
-* route-04's top, with 5,317 buffers, no longer exists and was not timed.
+* route-04's top, with 5,317 buffers, was not timed.
