@@ -120,6 +120,8 @@ $(TOP_DIR)/reports/ir_VSS.csv: $(TOP_DIR)/2_pdn.odb flow/top/ir.tcl flow/setting
 	$(call layout_stage,$(TOP_DIR),flow/top/ir.tcl,$(TOP_NETLIST),$(TOP_SDC))
 	@grep -h "^Net \|^Percentage drop" $(TOP_DIR)/ir.log
 
+$(TOP_DIR)/reports/ir_VSS.csv: flow/top/feed_points.tcl
+
 $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(TOP_DIR)/2_pdn.odb flow/top/place.tcl flow/settings/place.tcl
 	$(call layout_stage,$(TOP_DIR),flow/top/place.tcl,$(TOP_NETLIST),$(TOP_SDC))
 	@grep -h "^worst slack\|^tns" $(TOP_DIR)/place.log
