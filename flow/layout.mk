@@ -275,3 +275,46 @@ check-floorplan-bad:
 	@if LEVEL=fle_slice DEF=tests/cases/slice_bad_floorplan.def $(FLOORPLAN_CHECK); then \
 	  echo "floorplan check passed a bad floorplan"; false; \
 	else echo "floorplan check failed the bad floorplan, as it must"; fi
+
+# STATIC DROP OF THE ROUTED TOP
+# The routed top of each revision with every instance at its power on the workload, from the
+# sign-off power report, fed only at the feed points on its M9 straps. The recipe checks its
+# inputs instead of naming them as prerequisites, so that a missing layout stops the target
+# and never starts a layout run. The bad target doubles the slice's power report and passes
+# only when the check refuses it.
+DROP_DIR    = build/drop
+SIGNOFF_DIR = build/signoff
+
+# $(1) layout folder, $(2) sign-off folder suffix, $(3) results folder, $(4) further settings
+define routed_drop
+	@missing=0; for file in $(1)/fle_top/final.def $(1)/fle_slice/fle_slice.lef \
+	    $(SIGNOFF_DIR)/fle_top$(2)/power/instances.tsv $(SIGNOFF_DIR)/fle_top$(2)/report.json \
+	    $(or $(SLICE_POWER),$(SIGNOFF_DIR)/fle_slice$(2)/power/instances.tsv); do \
+	  if [ ! -s $$file ]; then echo "missing $$file"; missing=1; fi; done; [ $$missing = 0 ]
+	@rm -rf $(3) && mkdir -p $(3)
+	@RESULTS_DIR=$(3) LAYOUT_DEF=$(1)/fle_top/final.def SLICE_LEF=$(1)/fle_slice/fle_slice.lef \
+	TOP_POWER=$(SIGNOFF_DIR)/fle_top$(2)/power/instances.tsv SIGNOFF_REPORT=$(SIGNOFF_DIR)/fle_top$(2)/report.json \
+	SLICE_POWER=$(or $(SLICE_POWER),$(SIGNOFF_DIR)/fle_slice$(2)/power/instances.tsv) $(4) \
+	  $(OPENROAD) -no_init -threads 4 -exit flow/top/ir_routed.tcl > $(3)/ir.log 2>&1; status=$$?; \
+	grep -h "^power:\|^drop \|^feed \|^Error" $(3)/ir.log; \
+	awk '/^Net  *:/ { net = $$3 } \
+	  /^Percentage drop *:/ { if ($$NF != "%" || $$(NF - 1) !~ /^[0-9.]+$$/) { print "cannot read: " $$0; bad = 1 } \
+	    else { drop[net] = $$(NF - 1) } } \
+	  END { for (n in drop) printf "solver %s: %s%%\n", n, drop[n]; \
+	    if (!("VDD" in drop) || !("VSS" in drop)) { print "no drop reported for VDD and VSS"; bad = 1 } \
+	    exit bad }' $(3)/ir.log || status=1; \
+	exit $$status
+endef
+
+.PHONY: top-ir-routed top-ir-routed-b0 top-ir-routed-bad
+top-ir-routed:
+	$(call routed_drop,$(LAYOUT_DIR),,$(DROP_DIR)/a0)
+
+top-ir-routed-b0:
+	$(call routed_drop,$(B0_DIR),-b0,$(DROP_DIR)/b0)
+
+top-ir-routed-bad:
+	@mkdir -p $(DROP_DIR)
+	awk -F '\t' -v OFS='\t' 'NR > 1 { $$6 = 2 * $$6 } { print }' $(SIGNOFF_DIR)/fle_slice/power/instances.tsv \
+	  > $(DROP_DIR)/slice_power_doubled.tsv
+	$(call expect_failure,$(DROP_DIR)/bad.log,differs from sign-off,$(MAKE) --no-print-directory top-ir-routed DROP_DIR=$(DROP_DIR)/bad SLICE_POWER=$(DROP_DIR)/slice_power_doubled.tsv)
