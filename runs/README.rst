@@ -64,6 +64,8 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `release-1.0`_ top A0       release      +117.1     0          +10.3       --           0     SIGNOFF PASS, 30 checks
 `release-1.0`_ slice B0     release      +104.1     0          +13.5       --           0     SIGNOFF PASS, 30 checks
 `release-1.0`_ top B0       release      +96.9      0          +10.3       --           0     SIGNOFF PASS, 31 checks
+`top-ir-02`_ A0             routed       --         --         --          --           --    drop 3.43% / 3.83%, feed points
+`top-ir-02`_ B0             routed       --         --         --          --           --    drop 3.48% / 3.89%, feed points
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -90,3 +92,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _eco-b0-02: eco-b0-02.rst
 .. _signoff-03: signoff-03.rst
 .. _release-1.0: release-1.0.rst
+.. _top-ir-02: top-ir-02.rst
