@@ -285,7 +285,8 @@ check-floorplan-bad:
 DROP_DIR    = build/drop
 SIGNOFF_DIR = build/signoff
 
-# $(1) layout folder, $(2) sign-off folder suffix, $(3) results folder, $(4) further settings
+# $(1) layout folder, $(2) sign-off folder suffix, $(3) results folder. The solver's own report
+# lines are held to the share as well.
 define routed_drop
 	@missing=0; for file in $(1)/fle_top/final.def $(1)/fle_slice/fle_slice.lef \
 	    $(SIGNOFF_DIR)/fle_top$(2)/power/instances.tsv $(SIGNOFF_DIR)/fle_top$(2)/report.json \
@@ -294,13 +295,14 @@ define routed_drop
 	@rm -rf $(3) && mkdir -p $(3)
 	@RESULTS_DIR=$(3) LAYOUT_DEF=$(1)/fle_top/final.def SLICE_LEF=$(1)/fle_slice/fle_slice.lef \
 	TOP_POWER=$(SIGNOFF_DIR)/fle_top$(2)/power/instances.tsv SIGNOFF_REPORT=$(SIGNOFF_DIR)/fle_top$(2)/report.json \
-	SLICE_POWER=$(or $(SLICE_POWER),$(SIGNOFF_DIR)/fle_slice$(2)/power/instances.tsv) $(4) \
+	SLICE_POWER=$(or $(SLICE_POWER),$(SIGNOFF_DIR)/fle_slice$(2)/power/instances.tsv) \
 	  $(OPENROAD) -no_init -threads 4 -exit flow/top/ir_routed.tcl > $(3)/ir.log 2>&1; status=$$?; \
 	grep -h "^power:\|^drop \|^feed \|^Error" $(3)/ir.log; \
-	awk '/^Net  *:/ { net = $$3 } \
+	awk -v limit="$$(sed -n 's/^set ir_limit_pct //p' flow/settings/ir.tcl)" '/^Net  *:/ { net = $$3 } \
 	  /^Percentage drop *:/ { if ($$NF != "%" || $$(NF - 1) !~ /^[0-9.]+$$/) { print "cannot read: " $$0; bad = 1 } \
 	    else { drop[net] = $$(NF - 1) } } \
-	  END { for (n in drop) printf "solver %s: %s%%\n", n, drop[n]; \
+	  END { if (limit !~ /^[0-9.]+$$/) { print "no share of the drop in the settings"; bad = 1 } \
+	    for (n in drop) { printf "solver %s: %s%%\n", n, drop[n]; if (drop[n] + 0 > limit + 0) bad = 1 } \
 	    if (!("VDD" in drop) || !("VSS" in drop)) { print "no drop reported for VDD and VSS"; bad = 1 } \
 	    exit bad }' $(3)/ir.log || status=1; \
 	exit $$status
