@@ -15,10 +15,10 @@ over the top's 2.5% share of the specification's 3% drop, in both revisions::
     feed VSS: 68 points, 522.2 mA in all against 522.2 mA drawn, mean 7.68 mA, worst 12.09 mA at (357.1, 80.0)
     Error: ir_routed.tcl, 263 drop above the top's share of 2.5%: VDD 3.43%, VSS 3.83%
 
-Release 1.0 is not changed by this: sign-off's own drop check feeds each net
-over the whole of its M9 straps and passed at 1.80% and 1.70%. What fails is
-the chip's side of the promise in the integration notes, that a feed point
-every 40 um on each rail is enough.
+Release 1.0 stands, because sign-off's own drop check feeds each net over the
+whole of its M9 straps and passed at 1.80% and 1.70%. What fails is the
+statement in the integration notes that a feed point every 40 um on each rail
+is enough.
 
 Inputs and setup
 ----------------
@@ -76,7 +76,8 @@ of sign-off's drop between M9 and the slice pins. It also builds a network of
 0.43 million resistors where sign-off's solver builds 1.24 million. We did not
 find which of the two models is nearer the silicon. The check therefore runs
 the solver that sign-off runs, on the DEF, with the resistances set as sign-off
-sets them. With the kit's Liberty views loaded in that session the solver read
+sets them. The solver's own percentage and the script's reading of its
+voltage file agree on every run. With the kit's Liberty views loaded in that session the solver read
 65% on VDD, so no Liberty is read, as no power is computed.
 
 Comparison
