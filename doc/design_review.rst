@@ -146,8 +146,10 @@ that is still open.
      - Feed points on the M9 straps at a 40 um starting pitch per rail; the
        top's drop is run at the first floorplan and the pitch and M8/M9
        widths are set from it.
-     - Run records top-ir-01 (first floorplan) and slice-ir-01; the top's
-       drop is 1.52% on VDD and 2.13% on VSS in the last layout.
+     - Run records top-ir-01 (first floorplan), slice-ir-01 and top-ir-02.
+       The routed top fed every 40 um dropped 3.43% and 3.83% (A0), so the
+       pitch is 20 um: 2.44% and 2.46% for A0, 2.47% and 2.50% for B0
+       (``make top-ir-routed``).
    * - R14
      - A flow's fetch already carries its old record when software deletes
        it and invalidates the key. The miss entry stays valid, so lookups

@@ -418,9 +418,33 @@ straps land on the slice's pins, so the 11 extra pairs of the park column draw a
 quarter of each slice's current in the model, and the drop rises (last row). Pins
 that stop at the park memory's halo gave 1.18% and 1.60%.
 
-The top's share is 2.5% of the rail. The 40 um feed pitch is kept and the mesh
-carries the spread. The drop with the top's cells is worst in the ingress hash
-logic of the hub. It uses the analysis tool's default activity, not the workload's.
+The top's share is 2.5% of the rail. The figures above come from the router's
+own drop solver, which on the routed top reads about a third of the drop that
+sign-off's solver reads (run record top-ir-02), and from power allowances.
+
+The routed top was therefore fed at the points again in sign-off's solver, with
+every instance at its sign-off power on the workload (TT) drawn at 0.63 V. The
+40 um pitch was over the share on both rails, so the feed pitch is now 20 um
+(VSS points shifted by 10 um in both directions), 297 VDD and 288 VSS points in
+the L:
+
+============================== ======== ========= ========= =========
+feed pitch                     supply   revision  VDD drop  VSS drop
+============================== ======== ========= ========= =========
+40 um                          0.63 V   A0        3.43%     3.83%
+40 um                          0.63 V   B0        3.48%     3.89%
+20 um, chosen                  0.63 V   A0        2.44%     2.46%
+20 um, chosen                  0.63 V   B0        2.47%     2.50%
+20 um, chosen                  0.70 V   A0        1.97%     1.99%
+16 um                          0.63 V   B0        2.35%     2.50%
+============================== ======== ========= ========= =========
+
+The worst drop is at slice 3, whose straps end at the notch. Closer points
+gain little, because the rest is the spread through the top's M6 and M7 straps
+to the slice pins. At 0.63 V with TT power B0 has no margin left on VSS, which
+the grid over the slices would have to give in a new layout. At 0.7 V, the
+supply at which sign-off judges the drop with the same power, the top takes
+about 2.0%.
 
 Implementation
 --------------

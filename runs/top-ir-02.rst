@@ -18,7 +18,8 @@ over the top's 2.5% share of the specification's 3% drop, in both revisions::
 Release 1.0 stands, because sign-off's own drop check feeds each net over the
 whole of its M9 straps and passed at 1.80% and 1.70%. What fails is the
 statement in the integration notes that a feed point every 40 um on each rail
-is enough.
+is enough. The feed pitch is now 20 um, which keeps both revisions within the
+share (Feed pitch, below).
 
 Inputs and setup
 ----------------
@@ -116,6 +117,34 @@ the kit's widest straps already, and the grid is frozen for B0, so the remedy
 lies with the chip's grid (feed points every 20 um or closer) or with a new
 split of the 3% between the levels.
 
+Feed pitch
+----------
+
+The chip's grid is not ours to change, but the density at which it must feed
+the M9 straps is part of the hand-off. The same script was run at closer
+pitches on both revisions, at 0.63 V and at 0.7 V, the supply at which sign-off
+judges the drop with the same power:
+
+========== ======== ========= ======= ======= ==================
+pitch      supply   revision  VDD     VSS     points VDD / VSS
+========== ======== ========= ======= ======= ==================
+40 um      0.63 V   A0        3.43%   3.83%   80 / 68
+40 um      0.70 V   A0        2.78%   3.11%   80 / 68
+20 um      0.63 V   A0        2.44%   2.46%   297 / 288
+20 um      0.63 V   B0        2.47%   2.50%   297 / 288
+20 um      0.70 V   A0        1.97%   1.99%   297 / 288
+20 um      0.70 V   B0        2.00%   2.02%   297 / 288
+16 um      0.63 V   A0        2.31%   2.46%   471 / 460
+16 um      0.63 V   B0        2.35%   2.50%   471 / 460
+========== ======== ========= ======= ======= ==================
+
+Closer than 20 um gains little: the worst node stays at slices 2 and 3, and the
+rest of the drop is the spread through the top's M6 and M7 straps to the slice
+pins, which a pitch does not change. The feed pitch is now 20 um in the IR
+settings, the integration notes ask the chip for it, and the top's LEF has its
+supply pins at those points. With it both make targets pass at 0.63 V, B0's VSS
+at its share with no margin. The hand-off states the drop at both supplies.
+
 Not covered
 -----------
 
@@ -126,4 +155,5 @@ Not covered
   slice as one node puts its current where the top's grid is strongest,
   which is what sign-off does.
 * The cause of the difference between the two solvers.
-* The 20 um and 30 um pitches were run only on A0 at 0.63 V.
+* The 30 um pitch was run only on A0 at 0.63 V. The runs at other pitches and
+  at 0.7 V used a copy of the script with that one setting changed.

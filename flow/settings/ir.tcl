@@ -1,7 +1,8 @@
 # FEED POINTS
 # Points on the M9 straps stand for the upper grid of the chip. VSS points sit half a
-# pitch from VDD points in both directions.
-set feed_pitch 40.0
+# pitch from VDD points in both directions. At 40 um the routed top dropped more than its
+# share on both rails, so the chip must feed them every 20 um (floorplan notes, Static drop).
+set feed_pitch 20.0
 set feed_size 1.6
 set supply_voltage 0.63
 
