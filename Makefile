@@ -114,13 +114,26 @@ endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
   $(eval $(call handoff_level,$(revision),$(level)))))
 
+# TOP ABSTRACT
+# $(1) revision. The LEF is drawn from the routed DEF.
+define handoff_top
+$(HANDOFF_WORK)/$(1)/fle_top/fle_top.lef: flow/handoff_lef.tcl
+	@mkdir -p $$(@D)
+	LAYOUT_DIR=$(handoff_layout_$(1))/fle_top SLICE_LEF=$(handoff_layout_$(1))/fle_slice/fle_slice.lef \
+	OUTPUT=$$@ $(OPENROAD) -no_init -exit flow/handoff_lef.tcl > $$@.log 2>&1 || (tail -20 $$@.log; false)
+	@grep -h "^lef " $$@.log
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_top,$(revision))))
+
+HANDOFF_TOP = $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_WORK)/$(revision)/fle_top/fle_top.lef)
+
 HANDOFF_SDC = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
                   $(HANDOFF_WORK)/$(revision)/$(level)/$(level).$(mode).$(corner).sdc))))
 
 # Each corner has its own constraints, because the register nearest the mean clock arrival
 # differs between corners. The SPEF is copied under each corner's name.
-handoff-packet: $(HANDOFF_SDC)
+handoff-packet: $(HANDOFF_SDC) $(HANDOFF_TOP)
 	set -e; for revision in $(HANDOFF_REVISIONS); do \
 	  case $$revision in a0) from=$(handoff_layout_a0);; b0) from=$(handoff_layout_b0);; esac; \
 	  for level in $(HANDOFF_LEVELS); do \
@@ -135,6 +148,7 @@ handoff-packet: $(HANDOFF_SDC)
 	    done; \
 	  done; \
 	  cp $$from/fle_slice/fle_slice.lef $(HANDOFF_DIR)/$$revision/fle_slice/; \
+	  cp $(HANDOFF_WORK)/$$revision/fle_top/fle_top.lef $(HANDOFF_DIR)/$$revision/fle_top/; \
 	  for corner in $(HANDOFF_CORNERS); do cp $$from/fle_slice/fle_slice_$$corner.lib $(HANDOFF_DIR)/$$revision/fle_slice/; done; \
 	done
 	mkdir -p $(HANDOFF_DIR)/eco/settings $(HANDOFF_DIR)/doc
@@ -142,3 +156,39 @@ handoff-packet: $(HANDOFF_SDC)
 	cp flow/settings/eco.tcl $(HANDOFF_DIR)/eco/settings/
 	cp doc/integration.rst doc/interface.rst $(HANDOFF_DIR)/doc/
 	@find $(HANDOFF_DIR) -type f | sort
+	$(MAKE) check-top-abstract
+
+# TOP ABSTRACT CHECK
+# Each revision's LEF against its routed DEF: every pin by name, layer and rectangle, the
+# outline, the notch and the blocked layers. The kit's technology LEF leaves the overlap layer
+# commented out, so the check reads a run-time copy that declares it. The bad input moves one
+# pin and closes the notch in a copy of the A0 LEF, and the -bad target passes only when the
+# check fails.
+TOP_CHECK_DIR = $(HANDOFF_WORK)/check
+TOP_TECH_LEF  = $(TOP_CHECK_DIR)/tech_overlap.lef
+
+$(TOP_TECH_LEF):
+	@mkdir -p $(@D)
+	sed -e 's/^#LAYER OVERLAP/LAYER OVERLAP/' -e 's/^#  TYPE OVERLAP ;/  TYPE OVERLAP ;/' \
+	  -e 's/^#END OVERLAP/END OVERLAP/' $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $@
+	@grep -q "^LAYER OVERLAP" $@ || (echo "no overlap layer in $@"; rm $@; false)
+
+# $(1) LEF, $(2) layout folder of the revision
+top_abstract_check = LEF=$(1) DEF=$(2)/fle_top/final.def TECH_LEF=$(TOP_TECH_LEF) \
+  SLICE_LEF=$(2)/fle_slice/fle_slice.lef $(OPENROAD) -no_init -exit scripts/check_top_abstract.tcl
+
+.PHONY: check-top-abstract check-top-abstract-bad
+check-top-abstract: $(TOP_TECH_LEF)
+	@for revision in $(HANDOFF_REVISIONS); do \
+	  case $$revision in a0) from=$(handoff_layout_a0);; b0) from=$(handoff_layout_b0);; esac; \
+	  log=$(TOP_CHECK_DIR)/abstract_$$revision.log; \
+	  $(call top_abstract_check,$(HANDOFF_DIR)/$$revision/fle_top/fle_top.lef,$$from) > $$log 2>&1; \
+	  grep -h "^fault\|^top abstract\|^FAIL\|^PASS" $$log; \
+	  grep -q "^PASS top abstract" $$log || { tail -5 $$log; exit 1; }; \
+	done
+
+check-top-abstract-bad: $(TOP_TECH_LEF)
+	cp $(HANDOFF_DIR)/a0/fle_top/fle_top.lef $(TOP_CHECK_DIR)/fle_top_bad.lef
+	patch -s $(TOP_CHECK_DIR)/fle_top_bad.lef tests/cases/top_lef_pin_moved_notch_closed.patch
+	$(call expect_failure,$(TOP_CHECK_DIR)/abstract_bad.log,FAIL top abstract,\
+	  $(call top_abstract_check,$(TOP_CHECK_DIR)/fle_top_bad.lef,$(handoff_layout_a0)))
