@@ -114,18 +114,30 @@ endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
   $(eval $(call handoff_level,$(revision),$(level)))))
 
-# TOP ABSTRACT
-# $(1) revision. The LEF is drawn from the routed DEF.
+# TOP ABSTRACT AND MODEL
+# $(1) revision. The LEF is drawn from the routed DEF. Each corner's model is written in a
+# session of its own from the functional constraints of that corner, with the slices by their
+# own views of the corner and revision.
 define handoff_top
 $(HANDOFF_WORK)/$(1)/fle_top/fle_top.lef: flow/handoff_lef.tcl
 	@mkdir -p $$(@D)
 	LAYOUT_DIR=$(handoff_layout_$(1))/fle_top SLICE_LEF=$(handoff_layout_$(1))/fle_slice/fle_slice.lef \
 	OUTPUT=$$@ $(OPENROAD) -no_init -exit flow/handoff_lef.tcl > $$@.log 2>&1 || (tail -20 $$@.log; false)
 	@grep -h "^lef " $$@.log
+
+$(HANDOFF_WORK)/$(1)/fle_top/fle_top_%.lib: $(HANDOFF_WORK)/$(1)/fle_top/fle_top.func.%.sdc flow/handoff_model.tcl
+	LAYOUT_DIR=$(handoff_layout_$(1))/fle_top CORNER=$$* LIB_DIR=$(GATE_LIB_DIR) SDC=$$< \
+	SPEF=$(HANDOFF_WORK)/$(1)/fle_top/fle_top.spef OUTPUT=$$@ \
+	SLICE_LEF=$(handoff_layout_$(1))/fle_slice/fle_slice.lef \
+	SLICE_LIB=$(handoff_layout_$(1))/fle_slice/fle_slice_$$*.lib \
+	  $(OPENROAD) -no_init -exit flow/handoff_model.tcl > $$@.log 2>&1 || (tail -20 $$@.log; false)
+	@grep "^model reference" $$@.log > $(HANDOFF_WORK)/$(1)/fle_top/fle_top_$$*.references
+	@grep -h "^model " $$@.log
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_top,$(revision))))
 
-HANDOFF_TOP = $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_WORK)/$(revision)/fle_top/fle_top.lef)
+HANDOFF_TOP = $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_WORK)/$(revision)/fle_top/fle_top.lef \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(revision)/fle_top/fle_top_$(corner).lib))
 
 HANDOFF_SDC = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -149,6 +161,10 @@ handoff-packet: $(HANDOFF_SDC) $(HANDOFF_TOP)
 	  done; \
 	  cp $$from/fle_slice/fle_slice.lef $(HANDOFF_DIR)/$$revision/fle_slice/; \
 	  cp $(HANDOFF_WORK)/$$revision/fle_top/fle_top.lef $(HANDOFF_DIR)/$$revision/fle_top/; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $(HANDOFF_WORK)/$$revision/fle_top/fle_top_$$corner.lib $(HANDOFF_DIR)/$$revision/fle_top/; \
+	    cat $(HANDOFF_WORK)/$$revision/fle_top/fle_top_$$corner.references >> $(HANDOFF_DIR)/$$revision/port_references.txt; \
+	  done; \
 	  for corner in $(HANDOFF_CORNERS); do cp $$from/fle_slice/fle_slice_$$corner.lib $(HANDOFF_DIR)/$$revision/fle_slice/; done; \
 	done
 	mkdir -p $(HANDOFF_DIR)/eco/settings $(HANDOFF_DIR)/doc
@@ -156,7 +172,7 @@ handoff-packet: $(HANDOFF_SDC) $(HANDOFF_TOP)
 	cp flow/settings/eco.tcl $(HANDOFF_DIR)/eco/settings/
 	cp doc/integration.rst doc/interface.rst $(HANDOFF_DIR)/doc/
 	@find $(HANDOFF_DIR) -type f | sort
-	$(MAKE) check-top-abstract
+	$(MAKE) check-top-abstract check-top-model
 
 # TOP ABSTRACT CHECK
 # Each revision's LEF against its routed DEF: every pin by name, layer and rectangle, the
@@ -177,7 +193,7 @@ $(TOP_TECH_LEF):
 top_abstract_check = LEF=$(1) DEF=$(2)/fle_top/final.def TECH_LEF=$(TOP_TECH_LEF) \
   SLICE_LEF=$(2)/fle_slice/fle_slice.lef $(OPENROAD) -no_init -exit scripts/check_top_abstract.tcl
 
-.PHONY: check-top-abstract check-top-abstract-bad
+.PHONY: check-top-abstract check-top-abstract-bad check-top-model check-top-model-bad
 check-top-abstract: $(TOP_TECH_LEF)
 	@for revision in $(HANDOFF_REVISIONS); do \
 	  case $$revision in a0) from=$(handoff_layout_a0);; b0) from=$(handoff_layout_b0);; esac; \
@@ -192,3 +208,51 @@ check-top-abstract-bad: $(TOP_TECH_LEF)
 	patch -s $(TOP_CHECK_DIR)/fle_top_bad.lef tests/cases/top_lef_pin_moved_notch_closed.patch
 	$(call expect_failure,$(TOP_CHECK_DIR)/abstract_bad.log,FAIL top abstract,\
 	  $(call top_abstract_check,$(TOP_CHECK_DIR)/fle_top_bad.lef,$(handoff_layout_a0)))
+
+# TOP MODEL CHECK
+# Each corner's model in a wrapper with a register at every port, in a plain timer, against
+# the flat routed top with the packet's netlist, SPEF and written constraints. The tolerance is
+# derived in the integration notes (Timing model). The bad input shifts the setup arc of the
+# A0 slow model's worst AXI input by 50 ps.
+TOP_MODEL_TOLERANCE = 20
+STA = sta -threads 4 -no_init -exit
+
+# $(1) revision, $(2) corner
+define top_model_check
+$(TOP_CHECK_DIR)/flat_$(1)_$(2).log: $(HANDOFF_WORK)/$(1)/fle_top/fle_top.func.$(2).sdc scripts/top_model_timing.tcl
+	@mkdir -p $$(@D)
+	SIDE=flat CORNER=$(2) LIB_DIR=$(GATE_LIB_DIR) SDC=$$< NETLIST=$(handoff_layout_$(1))/fle_top/final.v \
+	SPEF=$(HANDOFF_WORK)/$(1)/fle_top/fle_top.spef SLICE_LIB=$(handoff_layout_$(1))/fle_slice/fle_slice_$(2).lib \
+	  $(STA) scripts/top_model_timing.tcl > $$@.run 2>&1 || (tail -5 $$@.run; false)
+	mv $$@.run $$@
+
+$(TOP_CHECK_DIR)/model_$(1)_$(2).log: $(HANDOFF_WORK)/$(1)/fle_top/fle_top_$(2).lib scripts/top_model_timing.tcl
+	@mkdir -p $$(@D)
+	SIDE=wrapper CORNER=$(2) LIB_DIR=$(GATE_LIB_DIR) SDC=$(HANDOFF_WORK)/$(1)/fle_top/fle_top.func.$(2).sdc \
+	MODEL=$$< REFERENCES=$(HANDOFF_WORK)/$(1)/fle_top/fle_top_$(2).references OUTPUT=$$@ \
+	  $(STA) scripts/top_model_timing.tcl > $$@.run 2>&1 || (tail -5 $$@.run; false)
+	mv $$@.run $$@
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call top_model_check,$(revision),$(corner)))))
+
+TOP_MODEL_LOGS = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS),\
+                   $(TOP_CHECK_DIR)/flat_$(revision)_$(corner).log $(TOP_CHECK_DIR)/model_$(revision)_$(corner).log))
+
+check-top-model: $(TOP_MODEL_LOGS)
+	@failed=0; for revision in $(HANDOFF_REVISIONS); do for corner in $(HANDOFF_CORNERS); do \
+	  echo "$$revision $$corner"; \
+	  tclsh scripts/compare_top_model.tcl $(TOP_CHECK_DIR)/flat_$${revision}_$$corner.log \
+	    $(TOP_CHECK_DIR)/model_$${revision}_$$corner.log $(TOP_MODEL_TOLERANCE) || failed=1; \
+	done; done; test $$failed = 0
+
+check-top-model-bad: $(TOP_CHECK_DIR)/flat_a0_slow.log $(TOP_CHECK_DIR)/model_a0_slow.log
+	tclsh tests/cases/top_model_arc_shifted.tcl $(HANDOFF_WORK)/a0/fle_top/fle_top_slow.lib \
+	  $(TOP_CHECK_DIR)/model_a0_slow.log 50 $(TOP_CHECK_DIR)/bad/fle_top_slow.lib
+	SIDE=wrapper CORNER=slow LIB_DIR=$(GATE_LIB_DIR) SDC=$(HANDOFF_WORK)/a0/fle_top/fle_top.func.slow.sdc \
+	MODEL=$(TOP_CHECK_DIR)/bad/fle_top_slow.lib REFERENCES=$(HANDOFF_WORK)/a0/fle_top/fle_top_slow.references \
+	OUTPUT=$(TOP_CHECK_DIR)/bad/model_a0_slow.log \
+	  $(STA) scripts/top_model_timing.tcl > $(TOP_CHECK_DIR)/bad/model_a0_slow.log 2>&1
+	$(call expect_failure,$(TOP_CHECK_DIR)/bad/compare.log,FAIL top model,\
+	  tclsh scripts/compare_top_model.tcl $(TOP_CHECK_DIR)/flat_a0_slow.log $(TOP_CHECK_DIR)/bad/model_a0_slow.log \
+	  $(TOP_MODEL_TOLERANCE))
