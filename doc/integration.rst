@@ -66,9 +66,13 @@ file                                        contents
                                             at that corner, at 1.156 ns
 ``a0/fle_slice/fle_slice.lef``              the slice's abstract
 ``a0/fle_slice/fle_slice_CORNER.lib``       the slice's timing views
+``a0/fle_top/fle_top.lef``                  the top's abstract (Abstract, below)
+``a0/fle_top/fle_top_CORNER.lib``           the top's timing model (Timing model, below)
 ``a0/port_references.txt``                  for each level, mode and corner, the register
                                             that the port budgets count from, and the mean
-                                            clock arrival at the registers
+                                            clock arrival at the registers; for each corner
+                                            of the top's model, the arrival at that register
+                                            from the model's clock port
 ``b0/...``                                  the same for B0, with constraints at 1.111 ns
 ``eco/eco.tcl``, ``eco/settings/eco.tcl``   the ECO round and its margins
 ``doc/integration.rst``                     these notes
@@ -98,8 +102,12 @@ slice      B0        +104.11                 +13.52
 top        B0        +96.87                  +10.31
 ========== ========= ======================= =======================
 
-The packet has no LEF or timing view of the top itself. The outline, pins
-and layers below describe it, and its netlist and SPEF time it.
+Release 1.0.1 adds the top's own LEF and timing model. ``make handoff``
+writes them from the same layouts and ends with two checks that fail the
+target: ``make check-top-abstract`` holds each LEF to its routed DEF, and
+``make check-top-model`` times each model against the flat top. Both ran on
+the release layouts (signoff-03), and their figures are given below. The
+whole target wrote 66 files.
 
 Abstract
 --------
@@ -158,18 +166,62 @@ M8    horizontal  0.080        power mesh only
 M9    vertical    0.080        power mesh only, the chip's feed points
 ===== =========== ============ ================================================
 
-The top blocks M1 to M9 over the whole L. No signal of the chip may cross
-it on these layers, and only the chip's upper grid reaches it from above,
-landing on the M9 straps. Inside, the slices block M1 to M5 and the top
-routes over them on M6 and M7.
+The top blocks M1 to M7 over the L, and no signal of the chip may cross it
+on these layers. On M8 and M9 only the top's straps are blocked, so the
+chip may use the space between them over the L. The chip's upper grid lands
+on the M9 straps at the feed points (Power, below). The notch is free on
+every layer. Inside, the slices block M1 to M5 and the top routes over them
+on M6 and M7.
+
+LEF
+~~~
+
+``fle_top.lef`` is drawn by our own script from the routed DEF of its
+revision, because the router's abstract writer draws one rectangle and
+cannot leave the notch open. It holds:
+
+* ``SIZE`` 483.084 by 311.04, the outer box;
+* the L as one polygon on the ``OVERLAP`` layer, so that the chip's placer
+  can put the crypto block into the notch;
+* obstructions over the L only, two rectangles on each of M1 to M7;
+* on M8 and M9, the 197 straps of the mesh exactly as the grid draws them
+  (in the L only), as obstructions;
+* every signal pin on its layer and edge, with the rectangle of the routed
+  DEF;
+* ``VDD`` and ``VSS`` as 1.6 um squares on M9 at the feed points, which lie
+  on the M9 straps and so inside their obstructions.
+
+The kit's technology LEF has its ``OVERLAP`` layer commented out. A reader
+of our LEF needs a technology LEF that declares it, and our check reads a
+run-time copy of the kit's with those lines restored.
+
+``make check-top-abstract`` reads each revision's LEF beside its routed DEF
+and fails on any difference in size, overlap shape, notch, blocked region
+of M1 to M7, straps of M8 and M9, or in any signal pin's name, direction,
+layer and rectangle. Every feed point must be a 1.6 um square on an M9
+strap of its own net. On the release layouts (signoff-03) both revisions
+passed:
+
+========= ========== =========== ========== ======= ============ ============
+revision  west, M4   south, M5   east, M4   north   VDD points   VSS points
+========= ========== =========== ========== ======= ============ ============
+A0        319        335         100        0       80           68
+B0        319        335         100        0       80           68
+========= ========== =========== ========== ======= ============ ============
+
+Its bad input (``make check-top-abstract-bad``) is a copy of the A0 LEF
+with ``lk0_key[0]`` moved one M4 track north and the overlap polygon closed
+into the outer box. The check failed it with three faults: the overlap
+shape, the notch and that pin.
 
 Power
 -----
 
 The top has one supply pair, ``VDD`` and ``VSS``. Its mesh on M8 and M9 is
 of straps 2.0 um wide, the VDD and VSS strap of a pair 1.0 um apart and a
-pair every 8.0 um (floorplan notes, Power grid). The M9 straps are the
-top's supply pins.
+pair every 8.0 um (floorplan notes, Power grid). In the DEF the M9 straps
+are the top's supply pins. The LEF gives the feed points below as its pins
+and blocks the straps.
 
 Feed points
 ~~~~~~~~~~~
@@ -342,6 +394,156 @@ project's flat check does (project checks, Flat timing). The top's SDC
 derates only its own staging memories by 10%, so the slices' memories need
 the same derate added, and it does not repeat the slices' own exceptions.
 
+Timing model
+------------
+
+``fle_top_CORNER.lib`` describes the top at its ports: a setup and a hold
+constraint of every input against its clock, a clock-to-output delay of
+every output by load, the capacitance of every pin and an area. It is
+written with OpenSTA's model writer from the routed top of the revision,
+its SPEF and the written functional constraints of the corner, with the
+clocks propagated and the slices by their own views of that corner and
+revision. Each corner has a session of its own, because with several
+corners loaded the fast model gets the slow clock-to-output. The
+constraints are read without their ``set_driving_cell`` lines, because the
+writer would count the clock port's driver into every arc.
+
+We change two things in what the writer gives, and the model differs from
+the flat top in several more points:
+
+* The clock tree is inside every arc, counted from the model's clock
+  port. The writer also adds clock tree path groups to each clock pin
+  (187 ps minimum and 203 ps maximum on ``core_clk`` at SS). A timer of the
+  model takes these off every check and clock-to-output arc at that pin
+  once more, so we take them out of the file.
+* The writer leaves the semicolon off the area line, and we add it. The
+  area is the summed Liberty area of the top's cells, memories and slices
+  (60,890 um2), not its outline, which the LEF gives.
+* The writer ignores derates, so the arcs carry none of the 5% on cells and
+  nets or the 10% on the staging memories. A chip timed on the model must
+  allow for them itself (below).
+* Input constraints are single values, taken with an ideal edge at the
+  port. Output delays are tables over a load from 1.44 to 92.16 fF.
+* Each output has one clock-to-output arc, the latest path. The shortest
+  path to an output is not in the model, so output hold read from it is
+  optimistic (below).
+* It covers ``func`` only, with ``scan_en`` low. The 20 constant AXI
+  outputs (``axi_arburst``, ``axi_arcache``, ``axi_arlen``,
+  ``axi_arprot`` and ``axi_arsize``) have no arc.
+
+The port budgets count from the reference register, which the model does
+not contain. ``port_references.txt`` gives its clock arrival from the
+model's clock port, without derates and without a port driver. An input
+with a budget of D must arrive at the pin within the late arrival plus D
+after the clock edge at ``core_clk``, and must not change before the
+early arrival. An output's budget ends at the late arrival of the next edge
+less the budget, and its hold at the early arrival of the same edge. The
+arrivals are the same in A0 and B0.
+
+========= ==================== ====================
+corner    ``core_clk`` late,   ``ring_clk`` late,
+          early (ps)           early (ps)
+========= ==================== ====================
+slow      437.55, 420.41       300.99, 288.43
+typical   332.42, 319.57       229.99, 221.18
+fast      271.68, 263.07       189.60, 182.93
+========= ==================== ====================
+
+Check against the flat top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-top-model`` times each model in a plain OpenSTA session, in a
+wrapper netlist with one ``DFFHQNx1_ASAP7_75t_L`` at every timed port. An
+input is driven by a register and an output is captured by one, on
+``core_clk`` or ``ring_clk`` as its budget says. The clocks are ideal, so
+the model's clock pin sees the edge at 0. Each register's clock latency is
+set so that its output reaches the port at the reference arrival plus the
+budget (late) or at the reference arrival (early), and so that a capture
+register requires its data at the reference arrival less the budget, with
+the register's own clock-to-output, setup and hold measured in a first
+pass and taken out. The clock periods, uncertainties and budgets are read
+from the written constraints of the corner.
+
+On the other side, the packet's netlist, SPEF and ``fle_top.func.CORNER.sdc``
+are read in a plain OpenSTA session as sign-off reads them. Each port group
+is timed twice, with the constraints' derates and without them. The scan
+and reset ports are left out on both sides: in ``func`` the scan ports are
+held by case analysis, and the reset pins are bounded without clock
+latency, which a model cannot carry.
+
+The tolerance follows from what differs between the two sessions:
+
+======================= ============================================= ========================
+difference              effect on the model's slack at SS             handling
+======================= ============================================= ========================
+derates                 +9 to +88 ps, since the model's arcs carry    compared with the flat
+                        none                                          top without derates
+clock tree path groups  -187 to -287 ps on every check and output     taken out of the model
+reference register      none, since the wrapper's registers are       exact
+                        clocked from its arrival in the model
+port driver             inputs: setup +2.0 to +5.4 ps, hold -2.0 to   in the tolerance, 6 ps
+                        -3.9 ps (an ideal edge in the model, a
+                        ``BUFx4_ASAP7_75t_L`` in the constraints)
+output load             outputs: +13.8 ps (a register's input of      in the tolerance, 14 ps
+                        about 0.6 fF against the constraints' 4 fF,
+                        measured with 3.4 fF added in the wrapper)
+table interpolation     under 1 ps below the first load point of      in the tolerance
+                        1.44 fF, where the tables are linear
+output arcs             output hold +11 to +86 ps, since each output  output hold not compared
+                        has one arc, the latest path
+======================= ============================================= ========================
+
+That gives 6 ps and 14 ps, so the check allows 20 ps between the model's
+slack and the flat top's without derates, in each of 12 groups per corner
+(four interfaces, inputs and outputs, setup and hold, less output hold).
+The outputs' setup came out within 1.7 ps instead of the 14 ps of the load
+term alone. Another term of about -15 ps at SS, which we have not traced,
+offsets it, and the tolerance covers either.
+
+On the release layouts (signoff-03) every corner of both revisions passed.
+The largest difference of each kind:
+
+========= ========= =============== =============== =============== ===================
+revision  corner    inputs, setup   inputs, hold    outputs, setup  outputs, hold (not
+                    (ps)            (ps)            (ps)            compared, ps)
+========= ========= =============== =============== =============== ===================
+A0        slow      +5.39           -3.92           -1.65           +86.15
+A0        typical   +3.55           -2.84           -1.16           +60.30
+A0        fast      +3.87           -2.16           -0.92           +45.62
+B0        slow      +5.39           -3.92           -1.65           +86.15
+B0        typical   +3.55           -2.84           -1.16           +60.30
+B0        fast      +3.87           -2.16           -0.92           +45.62
+========= ========= =============== =============== =============== ===================
+
+The worst slack of each group at SS in A0, from the flat top with the
+constraints' derates, without them, and from the model:
+
+================= ============ ============= ============= =============
+group             check        flat (ps)     flat, no      model (ps)
+                                             derates (ps)
+================= ============ ============= ============= =============
+lookup inputs     setup        357.37        412.82        417.92
+lookup outputs    setup        466.43        475.60        473.95
+result inputs     setup        170.55        232.37        237.22
+result outputs    setup        244.37        261.36        259.75
+AXI inputs        setup        117.12        175.58        180.70
+AXI outputs       setup        241.39        253.01        251.42
+ring inputs       setup        3442.17       3530.41       3535.80
+ring outputs      setup        3949.04       3984.80       3983.15
+lookup inputs     hold         42.82         93.05         89.26
+result inputs     hold         41.95         93.80         90.14
+AXI inputs        hold         60.69         112.70        108.91
+ring inputs       hold         40.68         77.46         73.54
+================= ============ ============= ============= =============
+
+The derates are worth up to 88 ps of an input's setup at SS. A chip timed
+on the model must derate the model's arcs itself, or keep that much margin
+on the top's ports.
+
+The bad input (``make check-top-model-bad``) takes the A0 slow model and
+makes the setup arc of the worst AXI input (``axi_arready``) 50 ps later.
+The check failed it, with that group 44.88 ps under the flat top.
+
 Scan
 ----
 
@@ -405,3 +607,15 @@ Not checked
   parasitics. Crosstalk was not analysed.
 * The top's static drop with its cells placed and fed at the points above
   has not been run on this outline.
+* The top's timing model has no path between two of its registers, and
+  none inside the slices. Its arcs carry no derate and no crosstalk, and
+  every arc through a staging memory rests on the typical-only view. Output
+  hold from the model is optimistic by up to 86 ps at SS, so a chip must
+  time its hold into our outputs with the netlist and SPEF. There is no
+  model of ``shift``.
+* The model was compared with the flat top only in OpenSTA, and at the
+  ports' own budgets. It was not read by a chip's timer with other clocks
+  or loads.
+* The LEF was read by OpenROAD in our check and once by KLayout's LEF
+  reader, which found the same pins and shapes. It was not tried in a
+  chip's placement or routing, and it has no antenna figures.
