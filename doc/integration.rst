@@ -107,7 +107,9 @@ writes them from the same layouts and ends with two checks that fail the
 target: ``make check-top-abstract`` holds each LEF to its routed DEF, and
 ``make check-top-model`` times each model against the flat top. Both ran on
 the release layouts (signoff-03), and their figures are given below. The
-whole target wrote 66 files.
+whole target took 61 min 36 s on a machine shared with other runs (load
+average 20 to 45 on 15 cores), of which 15 min 8 s went to the new views
+and checks, and wrote 66 files (1.4 GB).
 
 Abstract
 --------
