@@ -420,7 +420,8 @@ the flat top in several more points:
   once more, so we take them out of the file.
 * The writer leaves the semicolon off the area line, and we add it. The
   area is the summed Liberty area of the top's cells, memories and slices
-  (60,890 um2), not its outline, which the LEF gives.
+  (60,890 um2 in A0 and 61,006 um2 in B0, with its hold buffers in the
+  slices), not its outline, which the LEF gives.
 * The writer ignores derates, so the arcs carry none of the 5% on cells and
   nets or the 10% on the staging memories. A chip timed on the model must
   allow for them itself (below).
