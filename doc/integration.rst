@@ -38,11 +38,23 @@ setup slack at SS               +149.3 ps      +117.1 ps      +104.1 ps      +96
 hold slack at FF                +9.2 ps        +10.3 ps       +13.5 ps       +10.3 ps
 power, workload at TT           74.5 mW        329.0 mW       75.6 mW        334.1 mW
 static drop, VDD and VSS        0.36%, 0.34%   1.80%, 1.70%   0.37%, 0.35%   1.83%, 1.72%
-DRC markers                     0              0              0              0
+DRC markers judged by sign-off  0              0              0              0
+stock-rule markers, not judged  24,909         257,397        24,945         257,415
+router's DRC markers            0              0              0              0
 =============================== ============== ============== ============== ==============
 
 The top's power includes its four slices. The slice has 29,755 routed cells
 in A0 and 30,152 in B0, and the top 49,674 of its own in both.
+
+Sign-off runs the flow's KLayout deck on a draw of the die's 10 um windows
+(45 of the slice's 225 and 314 of the top's 1,568) and judges no marker in
+a rule that stock blocks of the kit break too, as the specification's ASAP7
+rule allows. Every marker that it found lies in such a rule, 8 rules in the
+slice (LIG.S.4-5, M1.S.2, M4.S.3, M4.S.4, M4.S.5, V0.S.1, V2.M3.AUX.2 and
+V4.M5.AUX.2) and 15 in the top (those and GATE.S.1, LIG.LISD.S.7, M5.S.5,
+V1.S.4, V5.M6.AUX.2, V6.M7.AUX.2 and V7.M8.AUX.2). No other rule has a
+marker in those windows. The router's own check of the routed wires found
+none.
 
 Hand-off packet
 ---------------
@@ -207,8 +219,8 @@ passed:
 ========= ========== =========== ========== ======= ============ ============
 revision  west, M4   south, M5   east, M4   north   VDD points   VSS points
 ========= ========== =========== ========== ======= ============ ============
-A0        319        335         100        0       80           68
-B0        319        335         100        0       80           68
+A0        319        335         100        0       297          288
+B0        319        335         100        0       297          288
 ========= ========== =========== ========== ======= ============ ============
 
 Its bad input (``make check-top-abstract-bad``) is a copy of the A0 LEF
@@ -231,14 +243,16 @@ Feed points
 Our drop analysis of the top feeds each rail only at points on its M9
 straps, which stand for the upper grid of the chip:
 
-* VDD at x = 20 + 40i um and y = 20 + 40j um, each moved in x onto the
+* VDD at x = 10 + 20i um and y = 10 + 20j um, each moved in x onto the
   nearest VDD strap;
-* VSS at x = 40 + 40i um and y = 40 + 40j um, half a pitch from VDD in both
+* VSS at x = 20 + 20i um and y = 20 + 20j um, half a pitch from VDD in both
   directions, each moved onto the nearest VSS strap;
 * points 1.6 um wide, at 0.63 V.
 
-Inside the L that gives 80 VDD and 68 VSS points (run record route-04).
-The chip's grid must feed the M9 straps at least this densely.
+Inside the L that gives 297 VDD and 288 VSS points (run record top-ir-02).
+The chip's grid must feed the M9 straps at least this densely. Release 1.0
+gave a pitch of 40 um (80 and 68 points), at which the routed top drops more
+than its share (Drop, below).
 
 ============================================ ================ =====================
 figure                                       value            run record
@@ -247,8 +261,10 @@ power of the engine, workload at TT (0.7 V)  329.0 mW (A0),   signoff-03
                                              334.1 mW (B0)
 current per rail                             470 mA (A0),     signoff-03
                                              477 mA (B0)
-current per feed point, mean, A0             5.9 mA VDD,      signoff-03,
-                                             6.9 mA VSS       route-04
+current per feed point, A0, at 0.63 V        1.76 mA VDD and  top-ir-02
+                                             1.81 mA VSS mean,
+                                             6.41 and 8.10 mA
+                                             worst
 ============================================ ================ =====================
 
 Drop
@@ -268,12 +284,25 @@ top, feed points above, slices and staging      1.64%           2.21%           
 memories only
 top, feed points above, with the top's cells    2.34%           2.39%           top-ir-01
 placed, on an earlier and smaller outline
+top, routed, points every 20 um, A0, 0.63 V     2.44%           2.46%           top-ir-02
+top, routed, points every 20 um, B0, 0.63 V     2.47%           2.50%           top-ir-02
+top, routed, points every 20 um, A0, 0.7 V      1.97%           1.99%           top-ir-02
+top, routed, points every 40 um, A0, 0.63 V     3.43%           3.83%           top-ir-02
 =============================================== =============== =============== ============
 
 Sign-off feeds a net over its supply pins on their highest layer, which at
 the top are the whole M9 straps, so its figure leaves out the spread from
-the feed points through M9 and M8. The feed-point analysis with the top's
-cells has not been run on the present outline. The slice's figures are its own and add to the top's.
+the feed points through M9 and M8. The rows of top-ir-02 feed the routed
+top only at the points above, with every instance at its sign-off power on
+the workload of its revision, in the solver that sign-off runs
+(``make top-ir-routed``, ``make top-ir-routed-b0``). At 0.63 V with that TT
+power, which draws 11% more current than at 0.7 V, the top is within its
+2.5% share, and B0's VSS has no margin left. At 0.7 V, the supply at which
+sign-off judges the drop, it takes about 2.0%. The worst node is slice 3,
+whose straps end at the notch. Feed points closer than 20 um gain little
+(2.35% and 2.50% for B0 at 16 um), since the rest is the spread through
+the top's M6 and M7 straps to the slice pins. The slice's figures are its
+own and add to the top's.
 
 Clocks
 ------
@@ -601,15 +630,18 @@ Not checked
   they are empty cells, to be replaced by the real memories.
 * DRC ran the flow's KLayout deck on a draw of the die's 10 um windows, as
   sign-off does for ASAP7: 45 of 225 windows in the slice and 314 of 1,568
-  in the top (A0, run record signoff-03).
+  in the top (A0, run record signoff-03). The markers in rules that stock
+  blocks break too (Revisions, above) were not judged, and the other
+  windows were not run.
 * There is no LVS deck for ASAP7. Sign-off held each cell's layout to the
   kit's and traced the GDS's metal and vias to every pin. No device was
   extracted.
 * The kit has no antenna rules, so the antenna check had nothing to judge.
 * The kit has one set of extraction rules, so every corner uses the same
   parasitics. Crosstalk was not analysed.
-* The top's static drop with its cells placed and fed at the points above
-  has not been run on this outline.
+* The top's drop at the feed points uses TT power, the specification's SRAM
+  figures and one supply node for each slice. Dynamic drop was not
+  analysed, and the kit has no current limits.
 * The top's timing model has no path between two of its registers, and
   none inside the slices. Its arcs carry no derate and no crosstalk, and
   every arc through a staging memory rests on the typical-only view. Output
