@@ -181,3 +181,34 @@ resized) and ``tests/cases/eco_pin_moved.def`` (one pin moved), both against
 ``tests/cases/eco_base.def``, and ``tests/cases/eco_rounds_1.def`` and
 ``eco_rounds_2.def``, two rounds of 3% each that touch 4% of the cells of
 ``eco_rounds_base.def`` together.
+
+Hand-off and drop
+-----------------
+
+Three more checks need the sign-off outputs or the hand-off packet, so they run after
+``make signoff`` and are not part of ``make checks``:
+
+============================ ========================================= ==============================
+target                       checks                                    limit
+============================ ========================================= ==============================
+``check-top-abstract``       the top's LEF against its routed DEF       pins, outline, notch, blocked
+                                                                       layers and feed points equal
+``check-top-model``          the top's timing model in a wrapper        20 ps from the flat top per
+                             against the flat top, per corner           port group
+``top-ir-routed``,           the routed top's static drop, fed only     2.5% per rail
+``top-ir-routed-b0``         at the feed points, every instance at its
+                             sign-off power
+============================ ========================================= ==============================
+
+``make handoff`` ends with the first two. Their bad inputs are
+``tests/cases/top_lef_pin_moved_notch_closed.patch`` (one pin moved and the notch closed)
+and ``tests/cases/top_model_arc_shifted.tcl`` (one AXI setup arc 50 ps later), and the
+tolerance is derived in the integration notes (Timing model). ``top-ir-routed-bad``
+doubles the slice's power report and passes only when the check refuses a total that
+differs from sign-off's. The drop runs in the solver that sign-off runs, from the DEF,
+because the router's solver read about a third of sign-off's drop on the same grid (run
+record top-ir-02).
+
+``make hold-buffers`` is an analysis, not a check: it counts the top's hold buffers by
+stage and by the paths they pad (run record top-hold-01), and fails only when an input is
+missing or a line cannot be read.
