@@ -119,7 +119,7 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
 # session of its own from the functional constraints of that corner, with the slices by their
 # own views of the corner and revision.
 define handoff_top
-$(HANDOFF_WORK)/$(1)/fle_top/fle_top.lef: flow/handoff_lef.tcl flow/settings/ir.tcl
+$(HANDOFF_WORK)/$(1)/fle_top/fle_top.lef: flow/handoff_lef.tcl flow/top/feed_points.tcl flow/settings/ir.tcl
 	@mkdir -p $$(@D)
 	LAYOUT_DIR=$(handoff_layout_$(1))/fle_top SLICE_LEF=$(handoff_layout_$(1))/fle_slice/fle_slice.lef \
 	OUTPUT=$$@ $(OPENROAD) -no_init -exit flow/handoff_lef.tcl > $$@.log 2>&1 || (tail -20 $$@.log; false)

@@ -2,6 +2,7 @@ set flow_dir [file normalize [file dirname [info script]]]
 source $flow_dir/settings/platform.tcl
 source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/ir.tcl
+source $flow_dir/top/feed_points.tcl
 
 set layout $::env(LAYOUT_DIR)
 set output $::env(OUTPUT)
@@ -106,48 +107,25 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 # M8 and M9 carry only the mesh. Its straps are blocked as drawn and the space between them
 # stays open for the chip.
 proc strap_rects {net_name layer_name} {
-  set rects {}
-  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} { continue }
-      if {[[$box getTechLayer] getName] ne $layer_name} { continue }
-      lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return [lsort -unique $rects]
+  return [lsort -unique [strap_boxes $net_name $layer_name]]
 }
 
 # FEED POINTS
-# The supply pins are the points where the drop analysis feeds each rail, on the lattice
-# of the IR settings: each point on the M9 strap of its net nearest in x, dropped where
-# no strap is within half a pitch.
-proc feed_points {net_name offset} {
-  global feed_pitch feed_size dbu die
+# The supply pins are the points where the drop analysis feeds each rail, as squares in
+# database units.
+proc feed_squares {net_name offset} {
+  global feed_size dbu
   set half [expr {round($feed_size * $dbu / 2)}]
-  set points {}
-  set straps [strap_rects $net_name M9]
-  for {set y [expr {$offset + $feed_pitch / 2}]} {$y < [$die yMax] / double($dbu)} {set y [expr {$y + $feed_pitch}]} {
-    for {set x [expr {$offset + $feed_pitch / 2}]} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + $feed_pitch}]} {
-      set best ""
-      set best_distance 1e9
-      foreach strap $straps {
-        lassign $strap xl yl xh yh
-        if {$y * $dbu < $yl || $y * $dbu > $yh} { continue }
-        set centre [expr {($xl + $xh) / 2}]
-        set distance [expr {abs($centre - $x * $dbu)}]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set best $centre
-        }
-      }
-      if {$best eq "" || $best_distance > $feed_pitch * $dbu / 2} { continue }
-      set yc [expr {round($y * $dbu)}]
-      lappend points [list [expr {$best - $half}] [expr {$yc - $half}] [expr {$best + $half}] [expr {$yc + $half}]]
-    }
+  set squares {}
+  foreach point [feed_lattice $net_name $offset] {
+    lassign $point x y
+    set xc [expr {round($x * $dbu)}]
+    set yc [expr {round($y * $dbu)}]
+    lappend squares [list [expr {$xc - $half}] [expr {$yc - $half}] [expr {$xc + $half}] [expr {$yc + $half}]]
   }
-  return $points
+  return $squares
 }
-set supply_points [dict create VDD [feed_points VDD 0.0] VSS [feed_points VSS [expr {$feed_pitch / 2}]]]
+set supply_points [dict create VDD [feed_squares VDD 0.0] VSS [feed_squares VSS [expr {$feed_pitch / 2}]]]
 
 # LEF
 set out [open $output w]

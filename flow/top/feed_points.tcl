@@ -11,13 +11,13 @@ proc strap_boxes {net_name layer_name} {
   return $boxes
 }
 
-proc write_feed_points {net_name offset file_name} {
-  global feed_pitch feed_size supply_voltage
+# A place with no strap of its net within half a pitch gets no point. Points are in microns.
+proc feed_lattice {net_name offset} {
+  global feed_pitch
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set boxes [strap_boxes $net_name M9]
   set die [[ord::get_db_block] getDieArea]
-  set points 0
-  set out [open $file_name w]
+  set points {}
   for {set y [expr {$offset + $feed_pitch / 2}]} {$y < [$die yMax] / double($dbu)} {set y [expr {$y + $feed_pitch}]} {
     for {set x [expr {$offset + $feed_pitch / 2}]} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + $feed_pitch}]} {
       set best ""
@@ -33,10 +33,20 @@ proc write_feed_points {net_name offset file_name} {
         }
       }
       if {$best eq "" || $best_distance > $feed_pitch / 2} { continue }
-      puts $out [format "%.3f, %.3f, %.3f, %.3f" $best $y $feed_size $supply_voltage]
-      incr points
+      lappend points [list $best $y]
     }
   }
+  return $points
+}
+
+proc write_feed_points {net_name offset file_name} {
+  global feed_size supply_voltage
+  set points [feed_lattice $net_name $offset]
+  set out [open $file_name w]
+  foreach point $points {
+    lassign $point x y
+    puts $out [format "%.3f, %.3f, %.3f, %.3f" $x $y $feed_size $supply_voltage]
+  }
   close $out
-  puts "$net_name: $points feed points"
+  puts "$net_name: [llength $points] feed points"
 }
