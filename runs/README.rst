@@ -67,6 +67,9 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `top-hold-01`_ top A0       routed, FF   --         --         +10.3       --           --    4,953 hold buffers, 427 um2
 `top-ir-02`_ A0             routed       --         --         --          --           --    drop 3.43% / 3.83%, feed points
 `top-ir-02`_ B0             routed       --         --         --          --           --    drop 3.48% / 3.89%, feed points
+`top-ir-02`_ A0 20 um       routed       --         --         --          --           --    drop 2.44% / 2.46%, feed points
+`top-ir-02`_ B0 20 um       routed       --         --         --          --           --    drop 2.47% / 2.50%, feed points
+`build-order-01`_           synthesis    --         --         --          --           --    top netlist equal in both orders
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -95,3 +98,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _release-1.0: release-1.0.rst
 .. _top-hold-01: top-hold-01.rst
 .. _top-ir-02: top-ir-02.rst
+.. _build-order-01: build-order-01.rst
