@@ -14,9 +14,10 @@ SLICE_LEF = $(SLICE_DIR)/fle_slice.lef
 SLICE_VIEWS = $(foreach corner,slow typical fast,$(SLICE_DIR)/fle_slice_$(corner).lib)
 # The top's synthesis times its paths to the slice pins on the routed slice's slow view, so
 # every target that synthesizes the top lays out the slice first, and the top's netlist is
-# the same whatever was built before.
+# the same whatever was built before. The other views come with it, because a netlist of the
+# top is judged with the slice's views of every corner.
 SLICE_LIB = $(SLICE_DIR)/fle_slice_slow.lib
-$(SYNTH_DIR)/fle_top.v: $(SLICE_LIB)
+$(SYNTH_DIR)/fle_top.v: $(SLICE_VIEWS) $(SLICE_LEF)
 SLICE_PROOF_NETLIST ?= $(SLICE_DIR)/3_place.v
 
 SETTINGS = flow/settings/platform.tcl flow/settings/floorplan.tcl flow/common.tcl
