@@ -100,10 +100,11 @@ corner's name so that every corner has its full set of files. The router's
 own SPEF is not handed off, because its capacitance differs from the
 sign-off extraction.
 
-``make handoff`` ran in the checkout of the release run (signoff-03) after
-its sign-off, in 12 min 43 s, and wrote 58 files (1.4 GB). Each level's
-written constraints, read in a plain OpenSTA session with the packet's
-netlist, SPEF and views, gave the worst slack that sign-off gave:
+``make -j3 handoff`` ran in the checkout of the release run of 1.0.1 (run
+record release-1.0.1), on the layouts of its clean sign-off, in 17 min 39 s,
+and wrote 66 files (1.4 GB). Each level's written constraints, read in a
+plain OpenSTA session with the packet's netlist, SPEF and views, gave the
+worst slack that sign-off gave:
 
 ========== ========= ======================= =======================
 level      revision  setup at SS (ps)        hold at FF (ps)
@@ -117,11 +118,9 @@ top        B0        +96.87                  +10.31
 Release 1.0.1 adds the top's own LEF and timing model. ``make handoff``
 writes them from the same layouts and ends with two checks that fail the
 target: ``make check-top-abstract`` holds each LEF to its routed DEF, and
-``make check-top-model`` times each model against the flat top. Both ran on
-the release layouts (signoff-03), and their figures are given below. The
-whole target took 61 min 36 s on a machine shared with other runs (load
-average 20 to 45 on 15 cores), of which 15 min 8 s went to the new views
-and checks, and wrote 66 files (1.4 GB).
+``make check-top-model`` times each model against the flat top. Both passed
+in the release run, and each failed its bad input (run record
+release-1.0.1). Their figures are given below.
 
 Abstract
 --------
@@ -213,7 +212,7 @@ run-time copy of the kit's with those lines restored.
 and fails on any difference in size, overlap shape, notch, blocked region
 of M1 to M7, straps of M8 and M9, or in any signal pin's name, direction,
 layer and rectangle. Every feed point must be a 1.6 um square on an M9
-strap of its own net. On the release layouts (signoff-03) both revisions
+strap of its own net. In the release run (release-1.0.1) both revisions
 passed:
 
 ========= ========== =========== ========== ======= ============ ============
@@ -532,7 +531,7 @@ The outputs' setup came out within 1.7 ps instead of the 14 ps of the load
 term alone. Another term of about -15 ps at SS, which we have not traced,
 offsets it, and the tolerance covers either.
 
-On the release layouts (signoff-03) every corner of both revisions passed.
+In the release run (release-1.0.1) every corner of both revisions passed.
 The largest difference of each kind:
 
 ========= ========= =============== =============== =============== ===================

@@ -70,6 +70,10 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `top-ir-02`_ A0 20 um       routed       --         --         --          --           --    drop 2.44% / 2.46%, feed points
 `top-ir-02`_ B0 20 um       routed       --         --         --          --           --    drop 2.47% / 2.50%, feed points
 `build-order-01`_           synthesis    --         --         --          --           --    top netlist equal in both orders
+`release-1.0.1`_ slice A0   release      +149.3     0          +9.2        --           0     SIGNOFF PASS, 29 checks
+`release-1.0.1`_ top A0     release      +117.1     0          +10.3       --           0     SIGNOFF PASS, 30 checks
+`release-1.0.1`_ slice B0   release      +104.1     0          +13.5       --           0     SIGNOFF PASS, 30 checks
+`release-1.0.1`_ top B0     release      +96.9      0          +10.3       --           0     SIGNOFF PASS, 31 checks
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -99,3 +103,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _top-hold-01: top-hold-01.rst
 .. _top-ir-02: top-ir-02.rst
 .. _build-order-01: build-order-01.rst
+.. _release-1.0.1: release-1.0.1.rst

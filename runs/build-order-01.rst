@@ -33,3 +33,11 @@ and two staging SRAMs of the top and the nine SRAMs of the slice.
 
 A top synthesized on its own now waits for the slice's layout, about three
 minutes here. The landing checks' top synthesis step takes that much longer.
+
+The landing checks then stopped at the early sign-off of the top, which reads
+the slice's views of every corner and found only the slow one, because the
+prerequisite named that view alone. From the commit after 013c269 the top's
+netlist waits for all three views and the slice's LEF. In a clone of that
+commit, in the order of the landing checks (the slice placed, its proof, then
+``make synth-top``), the top's netlist again had the checksum
+0c338a983ab11fd480181bf03a1ffbbf, and the early sign-off of the top ran.
