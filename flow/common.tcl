@@ -480,3 +480,10 @@ proc keep_port_buffers {} {
   }
   puts "kept $kept port buffers"
 }
+
+# REVISION SETTINGS
+# A revision that is laid out again from the RTL (C0) names a settings file of its own, which
+# is read after every other settings file and changes only what that revision changes.
+if {[info exists ::env(REVISION_SETTINGS)] && $::env(REVISION_SETTINGS) ne ""} {
+  source $::env(REVISION_SETTINGS)
+}

@@ -19,7 +19,7 @@ SLICE_LIB = $(SLICE_DIR)/fle_slice_slow.lib
 $(SYNTH_DIR)/fle_top.v: $(SLICE_LIB)
 SLICE_PROOF_NETLIST ?= $(SLICE_DIR)/3_place.v
 
-SETTINGS = flow/settings/platform.tcl flow/settings/floorplan.tcl flow/common.tcl
+SETTINGS = flow/settings/platform.tcl flow/settings/floorplan.tcl flow/common.tcl $(REVISION_SETTINGS)
 SCAN     = flow/settings/scan.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 CTS      = flow/settings/place.tcl flow/settings/cts.tcl flow/scan_stitch.tcl
 ROUTE    = flow/route.tcl flow/settings/route.tcl flow/settings/cts.tcl
@@ -273,3 +273,6 @@ check-floorplan-bad:
 	@if LEVEL=fle_slice DEF=tests/cases/slice_bad_floorplan.def $(FLOORPLAN_CHECK); then \
 	  echo "floorplan check passed a bad floorplan"; false; \
 	else echo "floorplan check failed the bad floorplan, as it must"; fi
+
+# C0
+include flow/c0.mk
