@@ -1,0 +1,24 @@
+include = ["signoff/fle_slice.limits.toml", "signoff/fle_slice.common.toml"]
+name = "fle_slice-c0"
+design = "designs/fle_slice.json"
+
+# C0: the frozen RTL synthesized and laid out again at 1000 ps (doc/c0.rst)
+[files]
+synth = "build/synth_c0/fle_slice.v"
+def = "build/layout_c0/fle_slice/final.def"
+gds = "build/layout_c0/fle_slice/final.gds"
+
+# MODES
+# C0 is judged at its own period of 1000 ps, which is stricter than the locked A0 clock.
+[[mode]]
+name = "func"
+sdc = ["constraints/fle_slice.func.sdc"]
+vars = { CORE_PERIOD = "1000" }
+
+# The power workload runs at the C0 period too.
+[power]
+workload = "test=workload +period_ns=1.000"
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fle_slice.shift.sdc"]
