@@ -40,4 +40,5 @@ set top_stage_lane_width 14.04
 set top_stage_margin 10.8              ;# staging macros stand this far from the hub's south and east edges
 set top_macro_grid 2.16                ;# rows of 0.27 from 1.08 meet M4 tracks of 0.048 from 0.012
 set top_pin_layers {M4 M5}
+set top_pin_plan ""                    ;# place_pin commands that fix every signal pin, else place_pins
 set top_top_layer M7

@@ -87,8 +87,14 @@ set_io_pin_constraint -pin_names [get_ports {lk0_* lk1_* ring_* scan_* core_clk 
   -region left:0-$hub_top
 set_io_pin_constraint -pin_names [get_ports axi_*] -region bottom:0-$hub_ux
 set_io_pin_constraint -pin_names [get_ports {rs0_* rs1_*}] -region right:0-$notch_y
-place_pins -hor_layers [lindex $top_pin_layers 0] -ver_layers [lindex $top_pin_layers 1] \
-  -min_distance 2 -min_distance_in_tracks
+# A revision laid out again from its own netlist keeps the released pins, which place_pins
+# would move with the netlist.
+if {$top_pin_plan ne ""} {
+  source $top_pin_plan
+} else {
+  place_pins -hor_layers [lindex $top_pin_layers 0] -ver_layers [lindex $top_pin_layers 1] \
+    -min_distance 2 -min_distance_in_tracks
+}
 
 # SCAN FLOPS
 source $flow_dir/scan_swap.tcl
