@@ -51,7 +51,8 @@ ci:
 # SIGN-OFF
 # Rebuilds both levels to GDS, runs the B0 round on them, runs the sign-off command on the
 # slice and then the top for A0 and for B0, proves each B0 netlist equal to its A0 netlist,
-# and runs the project's own checks. Every step runs; the last line says which failed.
+# and runs the project's own checks. C0 follows with its own layouts, sign-off runs and
+# checks. Every step runs; the last line says which failed.
 .PHONY: signoff
 signoff: layout eco-b0
 	@failed=""; \
@@ -62,14 +63,19 @@ signoff: layout eco-b0
 	$(MAKE) -k equiv-b0 equiv-b0-bad || failed="$$failed equiv-b0"; \
 	$(MAKE) -k checks || failed="$$failed checks"; \
 	$(MAKE) -k checks-bad || failed="$$failed checks-bad"; \
+	$(MAKE) layout-c0 || failed="$$failed layout-c0"; \
+	signoff run signoff/fle_slice_c0.toml --record || failed="$$failed fle_slice-c0"; \
+	signoff run signoff/fle_top_c0.toml --record || failed="$$failed fle_top-c0"; \
+	$(MAKE) -k checks-c0 || failed="$$failed checks-c0"; \
+	$(MAKE) -k checks-c0-bad || failed="$$failed checks-c0-bad"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; false; else echo "signoff: every level and check passed"; fi
 
 # HAND-OFF
-# Both revisions of both levels for chip integration, packed as the layouts stand. A missing
-# view stops the target, which never starts a layout run. See doc/integration.rst.
+# A0, B0 and C0, each with both levels, for chip integration, packed as the layouts stand.
+# A missing view stops the target, which never starts a layout run. See doc/integration.rst.
 HANDOFF_DIR       = build/handoff
 HANDOFF_WORK      = build/handoff_work
-HANDOFF_REVISIONS = a0 b0
+HANDOFF_REVISIONS = a0 b0 c0
 HANDOFF_LEVELS    = fle_slice fle_top
 HANDOFF_MODES     = func shift
 HANDOFF_CORNERS   = slow typical fast
@@ -77,6 +83,8 @@ handoff_layout_a0 = $(LAYOUT_DIR)
 handoff_layout_b0 = $(B0_DIR)
 handoff_period_a0 = 1156
 handoff_period_b0 = 1111
+handoff_layout_c0 = $(C0_DIR)
+handoff_period_c0 = $(C0_PERIOD)
 
 HANDOFF_INPUTS = $(foreach revision,$(HANDOFF_REVISIONS),\
                    $(foreach level,$(HANDOFF_LEVELS),\
@@ -89,7 +97,7 @@ HANDOFF_INPUTS = $(foreach revision,$(HANDOFF_REVISIONS),\
 handoff:
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
 	  if [ ! -s $$file ]; then echo "handoff: missing $$file"; missing=1; fi; done; \
-	  if [ $$missing = 1 ]; then echo "handoff: build the layouts first (make layout eco-b0)"; false; fi
+	  if [ $$missing = 1 ]; then echo "handoff: build the layouts first (make layout eco-b0 layout-c0)"; false; fi
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(MAKE) handoff-packet
 
@@ -122,7 +130,7 @@ HANDOFF_SDC = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_
 # differs between corners. The SPEF is copied under each corner's name.
 handoff-packet: $(HANDOFF_SDC)
 	set -e; for revision in $(HANDOFF_REVISIONS); do \
-	  case $$revision in a0) from=$(handoff_layout_a0);; b0) from=$(handoff_layout_b0);; esac; \
+	  case $$revision in a0) from=$(handoff_layout_a0);; b0) from=$(handoff_layout_b0);; c0) from=$(handoff_layout_c0);; esac; \
 	  for level in $(HANDOFF_LEVELS); do \
 	    work=$(HANDOFF_WORK)/$$revision/$$level; to=$(HANDOFF_DIR)/$$revision/$$level; \
 	    mkdir -p $$to; \
