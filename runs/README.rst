@@ -11,7 +11,7 @@ that the router keeps after its reserve. From slice-place-04 on, the reserve is
 30% of M2, 25% of M3 and 10% above, and every edge counted still had free
 tracks. Sign-off figures come from the sign-off command, at 1.156 ns for A0 and
 1.111 ns for B0; the rows before signoff-01 ran its slack and electrical checks
-only. RTL freeze and the outline are recorded in `rtl-freeze`_.
+only. The rows from c0-timing-01 on are C0's, at 1.000 ns. RTL freeze and the outline are recorded in `rtl-freeze`_.
 
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overflow     DRC   area
@@ -64,6 +64,16 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `release-1.0`_ top A0       release      +117.1     0          +10.3       --           0     SIGNOFF PASS, 30 checks
 `release-1.0`_ slice B0     release      +104.1     0          +13.5       --           0     SIGNOFF PASS, 30 checks
 `release-1.0`_ top B0       release      +96.9      0          +10.3       --           0     SIGNOFF PASS, 31 checks
+`c0-timing-01`_ slice       B0, 1.000 ns -6.9       -13        +13.5       --           --    sign-off slack only
+`c0-timing-01`_ top         B0, 1.000 ns +40.7      0          +10.3       --           --    slice view period 1028.5 ps
+`c0-attempt-01`_ slice      placement    +94.1      0          +3.4        1,665 edges  --    26,828 cells, SLVT 3.35%
+`c0-attempt-01`_ slice      clock tree   +116.9     0          +10.1       --           --    52.4% rows
+`c0-attempt-01`_ slice      global route -101.8     -562       +10.2       975 edges    --    53.1% rows
+`c0-attempt-01`_ slice      routed       +28.5      0          +10.9       --           0     29,240 cells, SLVT 3.47%
+`c0-attempt-01`_ top        placement    +124.0     0          +6.6        --           --    39,216 cells, SLVT 2.30%
+`c0-attempt-01`_ top        clock tree   +80.8      0          +10.0       --           --    24.6% rows
+`c0-attempt-01`_ top        global route +94.6      0          +10.1       3 edges      --    26.3% rows
+`c0-attempt-01`_ top        routed       +77.8      0          +9.4        --           0     50,676 cells, SLVT 2.83%
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -90,3 +100,5 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _eco-b0-02: eco-b0-02.rst
 .. _signoff-03: signoff-03.rst
 .. _release-1.0: release-1.0.rst
+.. _c0-timing-01: c0-timing-01.rst
+.. _c0-attempt-01: c0-attempt-01.rst
