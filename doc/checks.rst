@@ -181,3 +181,14 @@ resized) and ``tests/cases/eco_pin_moved.def`` (one pin moved), both against
 ``tests/cases/eco_base.def``, and ``tests/cases/eco_rounds_1.def`` and
 ``eco_rounds_2.def``, two rounds of 3% each that touch 4% of the cells of
 ``eco_rounds_base.def`` together.
+
+C0
+--
+
+``make checks-c0`` runs the reset simulation of the netlists, the scan shift, the SLVT
+share, utilization, the clocks at the port registers and flat timing on the C0 layouts in
+``build/layout_c0``, with flat timing at 1000 ps and in shift mode, and puts its scratch
+files in ``build/checks_c0/``. ``make checks-c0-bad`` runs the same checks on their bad
+inputs, with the C0 layouts where a bad input is built from a layout. The RTL reset run and
+the entry clock check do not depend on the layout and are A0's, and the B0 counts do not
+apply, because C0 has no ECO round.

@@ -16,7 +16,7 @@ an estimate.
 Revisions
 ---------
 
-Both revisions come from one layout. B0 is the A0 database after timing
+A0 and B0 come from one layout. B0 is the A0 database after timing
 ECO rounds at the B0 period, which may touch at most 3% of each level's
 standard cells in all. In the release run one round added 397 hold buffers
 to the slice (1.33% of its cells) and touched no cell of the top (run record
@@ -29,7 +29,15 @@ A0        1.156 ns   the routed database, built for 1.111 ns   SIGNOFF PASS, bot
           (865 MHz)                                            (signoff-03)
 B0        1.111 ns   timing ECO rounds on the A0 database,     SIGNOFF PASS, both levels
           (900 MHz)  at most 3% of each level's cells          (signoff-03)
+C0        1.000 ns   the frozen RTL synthesized and laid out   not signed off; its checks
+          (1 GHz)    again, on the released outline and pins   pass in ``--only`` runs
+                                                               (c0-signoff-01)
 ========= ========== ========================================= ============================
+
+C0 has its own netlists and layouts at both levels. The top's outline,
+notch, pins and feed points are those of A0 and B0, and the slice keeps its
+outline, but its pins are placed anew, so the C0 slice views go only with
+the C0 top (``doc/c0.rst``).
 
 =============================== ============== ============== ============== ==============
 figure (signoff-03)             slice, A0      top, A0        slice, B0      top, B0
@@ -70,6 +78,7 @@ file                                        contents
                                             that the port budgets count from, and the mean
                                             clock arrival at the registers
 ``b0/...``                                  the same for B0, with constraints at 1.111 ns
+``c0/...``                                  the same for C0, with constraints at 1.000 ns
 ``eco/eco.tcl``, ``eco/settings/eco.tcl``   the ECO round and its margins
 ``doc/integration.rst``                     these notes
 ``doc/interface.rst``                       ports, ring register map, results and the

@@ -36,12 +36,15 @@ Clocks and resets
 ============ ============ ===================================== ==========================
 clock        port         period                                relation
 ============ ============ ===================================== ==========================
-``core_clk`` ``core_clk`` 1.156 ns (A0), 1.111 ns (B0, target)   main clock
+``core_clk`` ``core_clk`` 1.156 ns (A0), 1.111 ns (B0, target),  main clock
+                          1.000 ns (C0)
 ``ring_clk`` ``ring_clk`` 10 ns                                  asynchronous to the core
 ============ ============ ===================================== ==========================
 
 The RTL, synthesis, placement, clock tree and routing all target 1.111 ns.
 A0 signs off the same database at 1.156 ns, and B0 is a timing ECO on it.
+C0 is the same RTL synthesized and laid out again at 1.000 ns, inside the
+released outline and pins (``doc/c0.rst``).
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous active-low pins. Each
 passes a two-stage synchronizer in its own domain, and the logic behind it

@@ -74,6 +74,8 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `c0-attempt-01`_ top        clock tree   +80.8      0          +10.0       --           --    24.6% rows
 `c0-attempt-01`_ top        global route +94.6      0          +10.1       3 edges      --    26.3% rows
 `c0-attempt-01`_ top        routed       +77.8      0          +9.4        --           0     50,676 cells, SLVT 2.83%
+`c0-signoff-01`_ slice      sign-off     +53.2      0          +10.6       --           0     --only runs pass, drop 0.39%
+`c0-signoff-01`_ top        sign-off     +84.8      0          +8.6        --           0     --only runs pass, released pins
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -102,3 +104,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _release-1.0: release-1.0.rst
 .. _c0-timing-01: c0-timing-01.rst
 .. _c0-attempt-01: c0-attempt-01.rst
+.. _c0-signoff-01: c0-signoff-01.rst

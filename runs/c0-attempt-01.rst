@@ -123,6 +123,19 @@ sign-off             see below
 The routed top has 50,676 cells, 1,433 of them SLVT, and needed no repair
 after detailed routing. It ended with no routing violation.
 
+A0 and B0 unchanged
+-------------------
+
+C0 changes shared files only where its settings file or the pin plan is
+named: ``flow/common.tcl`` reads ``REVISION_SETTINGS`` when it is set, the
+top's floorplan reads ``top_pin_plan`` when it is not empty, and the layout
+include adds the settings file to the floorplans' prerequisites. With those
+changes in, the A0 slice and the A0 top were placed again from the release's
+netlists and views (``make slice-place`` into a scratch folder, and the top's
+floorplan, grid and placement scripts by hand with the release's slice
+views). Both ``3_place.def`` files equal the release run's byte for byte
+(md5 ``f13aa9c0...`` for the slice, ``060cd2da...`` for the top).
+
 Checks
 ------
 
