@@ -90,3 +90,12 @@ check (``make c0-check-floorplan``) passed on both placed levels.
 ``make handoff-packet`` built the C0 part of the hand-off, whose written
 constraints give the slice's sign-off setup slack (+53.18 ps) in a plain
 timer.
+
+Rebuild
+-------
+
+``make layout-c0`` with ``C0_DIR`` and ``C0_SYNTH_DIR`` pointing at empty
+scratch folders, on commit f925d4a, synthesized both levels and laid them
+out again in 12.5 minutes. Both netlists, the slice's slow view and both
+final DEF files equal those judged here byte for byte, so the top built
+here with the pin plan is the one that make builds.
