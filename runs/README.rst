@@ -64,6 +64,12 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `release-1.0`_ top A0       release      +117.1     0          +10.3       --           0     SIGNOFF PASS, 30 checks
 `release-1.0`_ slice B0     release      +104.1     0          +13.5       --           0     SIGNOFF PASS, 30 checks
 `release-1.0`_ top B0       release      +96.9      0          +10.3       --           0     SIGNOFF PASS, 31 checks
+`top-hold-01`_ top A0       routed, FF   --         --         +10.3       --           --    4,953 hold buffers, 427 um2
+`top-ir-02`_ A0             routed       --         --         --          --           --    drop 3.43% / 3.83%, feed points
+`top-ir-02`_ B0             routed       --         --         --          --           --    drop 3.48% / 3.89%, feed points
+`top-ir-02`_ A0 20 um       routed       --         --         --          --           --    drop 2.44% / 2.46%, feed points
+`top-ir-02`_ B0 20 um       routed       --         --         --          --           --    drop 2.47% / 2.50%, feed points
+`build-order-01`_           synthesis    --         --         --          --           --    top netlist equal in both orders
 `c0-timing-01`_ slice       B0, 1.000 ns -6.9       -13        +13.5       --           --    sign-off slack only
 `c0-timing-01`_ top         B0, 1.000 ns +40.7      0          +10.3       --           --    slice view period 1028.5 ps
 `c0-attempt-01`_ slice      placement    +94.1      0          +3.4        1,665 edges  --    26,828 cells, SLVT 3.35%
@@ -102,6 +108,9 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _eco-b0-02: eco-b0-02.rst
 .. _signoff-03: signoff-03.rst
 .. _release-1.0: release-1.0.rst
+.. _top-hold-01: top-hold-01.rst
+.. _top-ir-02: top-ir-02.rst
+.. _build-order-01: build-order-01.rst
 .. _c0-timing-01: c0-timing-01.rst
 .. _c0-attempt-01: c0-attempt-01.rst
 .. _c0-signoff-01: c0-signoff-01.rst
