@@ -308,12 +308,15 @@ define routed_drop
 	exit $$status
 endef
 
-.PHONY: top-ir-routed top-ir-routed-b0 top-ir-routed-bad
+.PHONY: top-ir-routed top-ir-routed-b0 top-ir-routed-c0 top-ir-routed-bad
 top-ir-routed:
 	$(call routed_drop,$(LAYOUT_DIR),,$(DROP_DIR)/a0)
 
 top-ir-routed-b0:
 	$(call routed_drop,$(B0_DIR),-b0,$(DROP_DIR)/b0)
+
+top-ir-routed-c0:
+	$(call routed_drop,$(C0_DIR),-c0,$(DROP_DIR)/c0)
 
 top-ir-routed-bad:
 	@mkdir -p $(DROP_DIR)
