@@ -212,3 +212,14 @@ record top-ir-02).
 ``make hold-buffers`` is an analysis, not a check: it counts the top's hold buffers by
 stage and by the paths they pad (run record top-hold-01), and fails only when an input is
 missing or a line cannot be read.
+
+C0
+--
+
+``make checks-c0`` runs the reset simulation of the netlists, the scan shift, the SLVT
+share, utilization, the clocks at the port registers and flat timing on the C0 layouts in
+``build/layout_c0``, with flat timing at 1000 ps and in shift mode, and puts its scratch
+files in ``build/checks_c0/``. ``make checks-c0-bad`` runs the same checks on their bad
+inputs, with the C0 layouts where a bad input is built from a layout. The RTL reset run and
+the entry clock check do not depend on the layout and are A0's, and the B0 counts do not
+apply, because C0 has no ECO round.

@@ -20,7 +20,7 @@ SLICE_LIB = $(SLICE_DIR)/fle_slice_slow.lib
 $(SYNTH_DIR)/fle_top.v: $(SLICE_VIEWS) $(SLICE_LEF)
 SLICE_PROOF_NETLIST ?= $(SLICE_DIR)/3_place.v
 
-SETTINGS = flow/settings/platform.tcl flow/settings/floorplan.tcl flow/common.tcl
+SETTINGS = flow/settings/platform.tcl flow/settings/floorplan.tcl flow/common.tcl $(REVISION_SETTINGS)
 SCAN     = flow/settings/scan.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 CTS      = flow/settings/place.tcl flow/settings/cts.tcl flow/scan_stitch.tcl
 ROUTE    = flow/route.tcl flow/settings/route.tcl flow/settings/cts.tcl
@@ -309,15 +309,21 @@ define routed_drop
 	exit $$status
 endef
 
-.PHONY: top-ir-routed top-ir-routed-b0 top-ir-routed-bad
+.PHONY: top-ir-routed top-ir-routed-b0 top-ir-routed-c0 top-ir-routed-bad
 top-ir-routed:
 	$(call routed_drop,$(LAYOUT_DIR),,$(DROP_DIR)/a0)
 
 top-ir-routed-b0:
 	$(call routed_drop,$(B0_DIR),-b0,$(DROP_DIR)/b0)
 
+top-ir-routed-c0:
+	$(call routed_drop,$(C0_DIR),-c0,$(DROP_DIR)/c0)
+
 top-ir-routed-bad:
 	@mkdir -p $(DROP_DIR)
 	awk -F '\t' -v OFS='\t' 'NR > 1 { $$6 = 2 * $$6 } { print }' $(SIGNOFF_DIR)/fle_slice/power/instances.tsv \
 	  > $(DROP_DIR)/slice_power_doubled.tsv
 	$(call expect_failure,$(DROP_DIR)/bad.log,differs from sign-off,$(MAKE) --no-print-directory top-ir-routed DROP_DIR=$(DROP_DIR)/bad SLICE_POWER=$(DROP_DIR)/slice_power_doubled.tsv)
+
+# C0
+include flow/c0.mk
