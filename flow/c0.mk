@@ -10,7 +10,7 @@ C0_CHECKS_DIR = build/checks_c0
 C0_PIN_PLAN   = flow/top/pins_release.tcl
 
 C0_VARIABLES  = LAYOUT_DIR=$(C0_DIR) SYNTH_DIR=$(C0_SYNTH_DIR) CORE_PERIOD=$(C0_PERIOD) \
-                REVISION_SETTINGS=$(C0_SETTINGS) EQUIV_DIR=build/eqcheck_c0 \
+                REVISION_SETTINGS=$(C0_SETTINGS) EQUIV_DIR=build/equiv_c0 \
                 CHECKS_DIR=$(C0_CHECKS_DIR) FLAT_MODES="func:$(C0_PERIOD) shift:10000"
 C0_MAKE       = $(MAKE) --no-print-directory $(C0_VARIABLES)
 
