@@ -72,7 +72,11 @@ SLVT share         3.47%           2.83%           c0-attempt-01
 cells              29,240          50,676          c0-attempt-01
 ================== =============== =============== =============================
 
-The sign-off figures are in c0-signoff-01.
+The ``--only`` runs on the first layout are in c0-signoff-01, and the whole
+runs with the record, SIGNOFF PASS at both levels, in c0-signoff-02. Fed only
+at the 20 um feed points, the C0 top drops 2.59% and 2.61% at 0.63 V, over its
+2.5% share (``make top-ir-routed-c0`` fails, c0-signoff-02), because its grid
+over the slices is the released one.
 
 Targets
 -------

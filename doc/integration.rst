@@ -29,9 +29,9 @@ A0        1.156 ns   the routed database, built for 1.111 ns   SIGNOFF PASS, bot
           (865 MHz)                                            (signoff-03)
 B0        1.111 ns   timing ECO rounds on the A0 database,     SIGNOFF PASS, both levels
           (900 MHz)  at most 3% of each level's cells          (signoff-03)
-C0        1.000 ns   the frozen RTL synthesized and laid out   not signed off; its checks
-          (1 GHz)    again, on the released outline and pins   pass in ``--only`` runs
-                                                               (c0-signoff-01)
+C0        1.000 ns   the frozen RTL synthesized and laid out   SIGNOFF PASS, both levels
+          (1 GHz)    again, on the released outline and pins   (c0-signoff-02); not
+                                                               released
 ========= ========== ========================================= ============================
 
 C0 has its own netlists and layouts at both levels. The top's outline,

@@ -86,6 +86,8 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `c0-attempt-01`_ top        routed       +77.8      0          +9.4        --           0     50,676 cells, SLVT 2.83%
 `c0-signoff-01`_ slice      sign-off     +53.2      0          +10.6       --           0     --only runs pass, drop 0.39%
 `c0-signoff-01`_ top        sign-off     +84.8      0          +8.6        --           0     --only runs pass, released pins
+`c0-signoff-02`_ slice      sign-off     +53.2      0          +10.6       --           0     SIGNOFF PASS, 28 checks
+`c0-signoff-02`_ top        sign-off     +84.8      0          +8.6        --           0     SIGNOFF PASS, 29 checks; feed-point drop 2.59% / 2.61%
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -119,3 +121,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _c0-timing-01: c0-timing-01.rst
 .. _c0-attempt-01: c0-attempt-01.rst
 .. _c0-signoff-01: c0-signoff-01.rst
+.. _c0-signoff-02: c0-signoff-02.rst

@@ -43,6 +43,28 @@ fle_slice-b0,setup_slack_ns,0.10411
 fle_slice-b0,synth_cells,24902
 fle_slice-b0,timed_endpoints,37144
 fle_slice-b0,wire_length_um,366806
+fle_slice-c0,bench_cycles,7512
+fle_slice-c0,bench_hit_latency_cycles,10
+fle_slice-c0,bench_hot_slice_lookups_per_cycle,1
+fle_slice-c0,bench_lookups_per_cycle,1.9972
+fle_slice-c0,bench_miss_entries_in_flight,16
+fle_slice-c0,bench_other_direction_rate_rs0_held,1
+fle_slice-c0,bench_other_direction_rate_rs1_held,1
+fle_slice-c0,bench_steady_end_ns,8573.5
+fle_slice-c0,bench_steady_start_ns,3949.5
+fle_slice-c0,cell_area_um2,5526.52
+fle_slice-c0,core_area_um2,21232.7
+fle_slice-c0,die_area_um2,21548.6
+fle_slice-c0,excepted_endpoints,520
+fle_slice-c0,exceptions,10
+fle_slice-c0,hold_slack_ns,0.010604
+fle_slice-c0,max_delays_ns,11
+fle_slice-c0,period_ns,1
+fle_slice-c0,power_mw,79.1821
+fle_slice-c0,setup_slack_ns,0.053182
+fle_slice-c0,synth_cells,24753
+fle_slice-c0,timed_endpoints,37144
+fle_slice-c0,wire_length_um,361929
 fle_top,bench_cycles,7512
 fle_top,bench_hit_latency_cycles,10
 fle_top,bench_hot_slice_lookups_per_cycle,1
@@ -87,3 +109,25 @@ fle_top-b0,setup_slack_ns,0.096868
 fle_top-b0,synth_cells,32595
 fle_top-b0,timed_endpoints,51658
 fle_top-b0,wire_length_um,695782
+fle_top-c0,bench_cycles,7512
+fle_top-c0,bench_hit_latency_cycles,10
+fle_top-c0,bench_hot_slice_lookups_per_cycle,1
+fle_top-c0,bench_lookups_per_cycle,1.9972
+fle_top-c0,bench_miss_entries_in_flight,16
+fle_top-c0,bench_other_direction_rate_rs0_held,1
+fle_top-c0,bench_other_direction_rate_rs1_held,1
+fle_top-c0,bench_steady_end_ns,8573.5
+fle_top-c0,bench_steady_start_ns,3949.5
+fle_top-c0,cell_area_um2,8064.48
+fle_top-c0,core_area_um2,148548
+fle_top-c0,die_area_um2,150258
+fle_top-c0,excepted_endpoints,1149
+fle_top-c0,exceptions,15
+fle_top-c0,hold_slack_ns,0.008579
+fle_top-c0,max_delays_ns,11
+fle_top-c0,period_ns,1
+fle_top-c0,power_mw,350.37
+fle_top-c0,setup_slack_ns,0.08481
+fle_top-c0,synth_cells,32716
+fle_top-c0,timed_endpoints,51658
+fle_top-c0,wire_length_um,683490
