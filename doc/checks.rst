@@ -196,8 +196,8 @@ target                       checks                                    limit
 ``check-top-model``          the top's timing model in a wrapper        20 ps from the flat top per
                              against the flat top, per corner           port group
 ``top-ir-routed``,           the routed top's static drop, fed only     2.5% per rail
-``top-ir-routed-b0``         at the feed points, every instance at its
-                             sign-off power
+``top-ir-routed-b0``,        at the feed points, every instance at its
+``top-ir-routed-c0``         sign-off power
 ============================ ========================================= ==============================
 
 ``make handoff`` ends with the first two. Their bad inputs are
