@@ -75,8 +75,13 @@ cells              29,240          50,676          c0-attempt-01
 The ``--only`` runs on the first layout are in c0-signoff-01, and the whole
 runs with the record, SIGNOFF PASS at both levels, in c0-signoff-02. Fed only
 at the 20 um feed points, the C0 top drops 2.59% and 2.61% at 0.63 V, over its
-2.5% share (``make top-ir-routed-c0`` fails, c0-signoff-02), because its grid
-over the slices is the released one.
+2.5% share (``make top-ir-routed-c0`` fails, c0-signoff-02). Most of that
+figure lies in the slices' own M5 pin straps, because the drop solver draws
+each slice's current at one node in the middle of each strap. Drawn evenly
+along the straps, the C0 top drops 0.98% and 1.15% at its worst cell and
+0.3% to 0.4% at the slice pins (run record c0-ir-01), so the top's grid over
+the slices was not laid out again. The check is unchanged and stays a
+listed miss.
 
 Targets
 -------

@@ -191,11 +191,11 @@ Three more checks need the sign-off outputs or the hand-off packet, so they run 
 ============================ ========================================= ==============================
 target                       checks                                    limit
 ============================ ========================================= ==============================
-``check-top-abstract``       the top's LEF against its routed DEF       pins, outline, notch, blocked
+``check-top-abstract``       the top's LEF against its routed DEF      pins, outline, notch, blocked
                                                                        layers and feed points equal
-``check-top-model``          the top's timing model in a wrapper        20 ps from the flat top per
-                             against the flat top, per corner           port group
-``top-ir-routed``,           the routed top's static drop, fed only     2.5% per rail
+``check-top-model``          the top's timing model in a wrapper       20 ps from the flat top per
+                             against the flat top, per corner          port group
+``top-ir-routed``,           the routed top's static drop, fed only    2.5% per rail
 ``top-ir-routed-b0``,        at the feed points, every instance at its
 ``top-ir-routed-c0``         sign-off power
 ============================ ========================================= ==============================

@@ -262,18 +262,18 @@ The chip's grid must feed the M9 straps at least this densely. Release 1.0
 gave a pitch of 40 um (80 and 68 points), at which the routed top drops more
 than its share (Drop, below).
 
-============================================ ================ =====================
-figure                                       value            run record
-============================================ ================ =====================
-power of the engine, workload at TT (0.7 V)  329.0 mW (A0),   signoff-03
+============================================ ================== =====================
+figure                                       value              run record
+============================================ ================== =====================
+power of the engine, workload at TT (0.7 V)  329.0 mW (A0),     signoff-03
                                              334.1 mW (B0)
-current per rail                             470 mA (A0),     signoff-03
+current per rail                             470 mA (A0),       signoff-03
                                              477 mA (B0)
-current per feed point, A0, at 0.63 V        1.76 mA VDD and  top-ir-02
+current per feed point, A0, at 0.63 V        1.76 mA VDD and    top-ir-02
                                              1.81 mA VSS mean,
                                              6.41 and 8.10 mA
                                              worst
-============================================ ================ =====================
+============================================ ================== =====================
 
 Drop
 ~~~~
@@ -296,6 +296,10 @@ top, routed, points every 20 um, A0, 0.63 V     2.44%           2.46%           
 top, routed, points every 20 um, B0, 0.63 V     2.47%           2.50%           top-ir-02
 top, routed, points every 20 um, A0, 0.7 V      1.97%           1.99%           top-ir-02
 top, routed, points every 40 um, A0, 0.63 V     3.43%           3.83%           top-ir-02
+top, routed, points every 20 um, C0, 0.63 V     2.59%           2.61%           c0-signoff-02
+top, as above, slice current drawn evenly       0.98%           1.15%           c0-ir-01
+along its pin straps, C0, 0.63 V
+top, as above, A0 and B0, 0.63 V                0.83%, 0.84%    0.85%, 0.86%    c0-ir-01
 =============================================== =============== =============== ============
 
 Sign-off feeds a net over its supply pins on their highest layer, which at
@@ -308,9 +312,18 @@ power, which draws 11% more current than at 0.7 V, the top is within its
 2.5% share, and B0's VSS has no margin left. At 0.7 V, the supply at which
 sign-off judges the drop, it takes about 2.0%. The worst node is slice 3,
 whose straps end at the notch. Feed points closer than 20 um gain little
-(2.35% and 2.50% for B0 at 16 um), since the rest is the spread through
-the top's M6 and M7 straps to the slice pins. The slice's figures are its
-own and add to the top's.
+(2.35% and 2.50% for B0 at 16 um). The slice's figures are its own and add
+to the top's.
+
+Most of the top's figure at the feed points lies in the slices' own M5 pin
+straps, not in the top's grid: the solver draws each slice's current at one
+node in the middle of each of its pin straps, so that the whole current of
+the slice runs along them, up to 74 um. With the straps cut into 27 or 54
+pieces, so that the current is drawn evenly along them, the C0 top drops
+0.98% and 1.15% at its worst cell and 0.3% to 0.4% at the slice pins, and A0
+and B0 about 0.85% (run record c0-ir-01). Neither model is known to be
+nearer the silicon, and our check keeps the solver's: it passes for A0 and
+B0 and fails for C0 (2.59% and 2.61%).
 
 Clocks
 ------

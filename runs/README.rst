@@ -88,6 +88,8 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `c0-signoff-01`_ top        sign-off     +84.8      0          +8.6        --           0     --only runs pass, released pins
 `c0-signoff-02`_ slice      sign-off     +53.2      0          +10.6       --           0     SIGNOFF PASS, 28 checks
 `c0-signoff-02`_ top        sign-off     +84.8      0          +8.6        --           0     SIGNOFF PASS, 29 checks; feed-point drop 2.59% / 2.61%
+`c0-ir-01`_ top C0          routed       --         --         --          --           --    drop 0.98% / 1.15%, slice drawn evenly
+`c0-ir-01`_ top A0, B0      routed       --         --         --          --           --    drop 0.83% / 0.85%, 0.84% / 0.86%
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -122,3 +124,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _c0-attempt-01: c0-attempt-01.rst
 .. _c0-signoff-01: c0-signoff-01.rst
 .. _c0-signoff-02: c0-signoff-02.rst
+.. _c0-ir-01: c0-ir-01.rst

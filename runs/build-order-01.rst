@@ -1,5 +1,5 @@
 build-order-01: one top netlist whatever the build order
-=======================================================
+========================================================
 
 The top's synthesis times its paths to the slice pins on the routed slice's
 slow view. Up to release 1.0 it read that view only if the slice had already

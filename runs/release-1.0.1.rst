@@ -1,5 +1,5 @@
 release-1.0.1: clean sign-off, release runs and hand-off of the maintenance release
-==================================================================================
+===================================================================================
 
 Release 1.0.1 changes no RTL, testbench, constraint or layout script that
 reaches the A0 or B0 databases. It adds the top's LEF and timing model to the
