@@ -73,7 +73,10 @@ cells              29,240          50,676          c0-attempt-01
 ================== =============== =============== =============================
 
 The ``--only`` runs on the first layout are in c0-signoff-01, and the whole
-runs with the record, SIGNOFF PASS at both levels, in c0-signoff-02. Fed only
+runs with the record, SIGNOFF PASS at both levels, in c0-signoff-02. Release
+1.1 rebuilt C0 from a clean checkout with A0 and B0, recorded the same
+figures, and gave SIGNOFF PASS in the release runs of both levels
+(release-1.1). Fed only
 at the 20 um feed points, the C0 top drops 2.59% and 2.61% at 0.63 V, over its
 2.5% share (``make top-ir-routed-c0`` fails, c0-signoff-02). Most of that
 figure lies in the slices' own M5 pin straps, because the drop solver draws

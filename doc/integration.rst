@@ -26,12 +26,12 @@ eco-b0-02).
 revision  period     how it is reached                         sign-off (run record)
 ========= ========== ========================================= ============================
 A0        1.156 ns   the routed database, built for 1.111 ns   SIGNOFF PASS, both levels
-          (865 MHz)                                            (signoff-03)
+          (865 MHz)                                            (signoff-03, release-1.1)
 B0        1.111 ns   timing ECO rounds on the A0 database,     SIGNOFF PASS, both levels
-          (900 MHz)  at most 3% of each level's cells          (signoff-03)
+          (900 MHz)  at most 3% of each level's cells          (signoff-03, release-1.1)
 C0        1.000 ns   the frozen RTL synthesized and laid out   SIGNOFF PASS, both levels
-          (1 GHz)    again, on the released outline and pins   (c0-signoff-02); not
-                                                               released
+          (1 GHz)    again, on the released outline and pins   (c0-signoff-02,
+                                                               release-1.1)
 ========= ========== ========================================= ============================
 
 C0 has its own netlists and layouts at both levels. The top's outline,
@@ -51,8 +51,22 @@ stock-rule markers, not judged  24,909         257,397        24,945         257
 router's DRC markers            0              0              0              0
 =============================== ============== ============== ============== ==============
 
+=============================== ============== ==============
+figure (c0-signoff-02)          slice, C0      top, C0
+=============================== ============== ==============
+setup slack at SS, 1.000 ns     +53.2 ps       +84.8 ps
+hold slack at FF                +10.6 ps       +8.6 ps
+power, workload at TT           79.2 mW        350.4 mW
+static drop, VDD and VSS        0.39%, 0.37%   1.91%, 1.80%
+DRC markers judged by sign-off  0              0
+stock-rule markers, not judged  24,779         258,132
+router's DRC markers            0              0
+=============================== ============== ==============
+
 The top's power includes its four slices. The slice has 29,755 routed cells
-in A0 and 30,152 in B0, and the top 49,674 of its own in both.
+in A0, 30,152 in B0 and 29,240 in C0, and the top 49,674 of its own in A0 and
+B0 and 50,676 in C0. The release run of 1.1 recorded these figures again
+unchanged (release-1.1).
 
 Sign-off runs the flow's KLayout deck on a draw of the die's 10 um windows
 (45 of the slice's 225 and 314 of the top's 1,568) and judges no marker in

@@ -11,7 +11,7 @@ that the router keeps after its reserve. From slice-place-04 on, the reserve is
 30% of M2, 25% of M3 and 10% above, and every edge counted still had free
 tracks. Sign-off figures come from the sign-off command, at 1.156 ns for A0 and
 1.111 ns for B0; the rows before signoff-01 ran its slack and electrical checks
-only. The rows from c0-timing-01 on are C0's, at 1.000 ns. RTL freeze and the outline are recorded in `rtl-freeze`_.
+only. The rows from c0-timing-01 on are C0's, at 1.000 ns, unless they name A0 or B0. RTL freeze and the outline are recorded in `rtl-freeze`_.
 
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overflow     DRC   area
@@ -90,6 +90,12 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `c0-signoff-02`_ top        sign-off     +84.8      0          +8.6        --           0     SIGNOFF PASS, 29 checks; feed-point drop 2.59% / 2.61%
 `c0-ir-01`_ top C0          routed       --         --         --          --           --    drop 0.98% / 1.15%, slice drawn evenly
 `c0-ir-01`_ top A0, B0      routed       --         --         --          --           --    drop 0.83% / 0.85%, 0.84% / 0.86%
+`release-1.1`_ slice A0     release      +149.3     0          +9.2        --           0     SIGNOFF PASS, 29 checks
+`release-1.1`_ top A0       release      +117.1     0          +10.3       --           0     SIGNOFF PASS, 30 checks
+`release-1.1`_ slice B0     release      +104.1     0          +13.5       --           0     SIGNOFF PASS, 30 checks
+`release-1.1`_ top B0       release      +96.9      0          +10.3       --           0     SIGNOFF PASS, 31 checks
+`release-1.1`_ slice C0     release      +53.2      0          +10.6       --           0     SIGNOFF PASS, 29 checks
+`release-1.1`_ top C0       release      +84.8      0          +8.6        --           0     SIGNOFF PASS, 30 checks
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -125,3 +131,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _c0-signoff-01: c0-signoff-01.rst
 .. _c0-signoff-02: c0-signoff-02.rst
 .. _c0-ir-01: c0-ir-01.rst
+.. _release-1.1: release-1.1.rst
