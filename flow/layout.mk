@@ -325,5 +325,58 @@ top-ir-routed-bad:
 	  > $(DROP_DIR)/slice_power_doubled.tsv
 	$(call expect_failure,$(DROP_DIR)/bad.log,differs from sign-off,$(MAKE) --no-print-directory top-ir-routed DROP_DIR=$(DROP_DIR)/bad SLICE_POWER=$(DROP_DIR)/slice_power_doubled.tsv)
 
+# FLAT STATIC DROP OF THE ROUTED TOP
+# The routed top with each slice instance replaced by the slice's own routed cells and grid,
+# every cell at its own sign-off power, fed at the same feed points. FLAT_DROP_LAYOUT and
+# FLAT_DROP_RESULTS point any of the three targets at another layout folder and results
+# folder, and TOP_POWER, SLICE_POWER and SIGNOFF_REPORT at other power reports. The bad
+# target runs twice, with one line left out of the slice's power report and with one slice's
+# grid left out, and passes only when the check refuses both.
+FLAT_DROP_DIR = build/drop_flat
+
+# $(1) layout folder, $(2) sign-off folder suffix, $(3) results folder. The solver's own report
+# lines are held to the rail's budget, the sum of the two levels' locked shares.
+define flat_drop
+	@missing=0; for file in $(1)/fle_top/final.def $(1)/fle_slice/final.def \
+	    $(or $(TOP_POWER),$(SIGNOFF_DIR)/fle_top$(2)/power/instances.tsv) \
+	    $(or $(SIGNOFF_REPORT),$(SIGNOFF_DIR)/fle_top$(2)/report.json) \
+	    $(or $(SLICE_POWER),$(SIGNOFF_DIR)/fle_slice$(2)/power/instances.tsv); do \
+	  if [ ! -s $$file ]; then echo "missing $$file"; missing=1; fi; done; [ $$missing = 0 ]
+	@rm -rf $(3) && mkdir -p $(3)
+	@start=$$(date +%s); \
+	RESULTS_DIR=$(3) TOP_DEF=$(1)/fle_top/final.def SLICE_DEF=$(1)/fle_slice/final.def LEAVE_OUT="$(FLAT_LEAVE_OUT)" \
+	TOP_POWER=$(or $(TOP_POWER),$(SIGNOFF_DIR)/fle_top$(2)/power/instances.tsv) \
+	SIGNOFF_REPORT=$(or $(SIGNOFF_REPORT),$(SIGNOFF_DIR)/fle_top$(2)/report.json) \
+	SLICE_POWER=$(or $(SLICE_POWER),$(SIGNOFF_DIR)/fle_slice$(2)/power/instances.tsv) \
+	  $(OPENROAD) -no_init -threads 4 -exit flow/top/ir_flat.tcl > $(3)/ir.log 2>&1; status=$$?; \
+	grep -h "^flat view:\|^power:\|^landings \|^solved \|^flat \|^pins \|^slice \|^inside \|^top \|^run time\|^Error" $(3)/ir.log; \
+	awk '/^ir_drop_pct *=/ { limit += $$3; shares++ } /^Net  *:/ { net = $$3 } \
+	  /^Percentage drop *:/ { if ($$NF != "%" || $$(NF - 1) !~ /^[0-9.]+$$/) { print "cannot read: " $$0; bad = 1 } \
+	    else { drop[net] = $$(NF - 1) } } \
+	  END { if (shares != 2) { print "no rail budget in the locked limits"; bad = 1 } \
+	    for (n in drop) { printf "solver %s: %s%%\n", n, drop[n]; if (drop[n] + 0 > limit + 0) bad = 1 } \
+	    if (!("VDD" in drop) || !("VSS" in drop)) { print "no drop reported for VDD and VSS"; bad = 1 } \
+	    exit bad }' signoff/fle_top.limits.toml signoff/fle_slice.limits.toml $(3)/ir.log || status=1; \
+	echo "elapsed $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+endef
+
+.PHONY: top-ir-flat top-ir-flat-b0 top-ir-flat-c0 top-ir-flat-bad
+top-ir-flat:
+	$(call flat_drop,$(or $(FLAT_DROP_LAYOUT),$(LAYOUT_DIR)),,$(or $(FLAT_DROP_RESULTS),$(FLAT_DROP_DIR)/a0))
+
+top-ir-flat-b0:
+	$(call flat_drop,$(or $(FLAT_DROP_LAYOUT),$(B0_DIR)),-b0,$(or $(FLAT_DROP_RESULTS),$(FLAT_DROP_DIR)/b0))
+
+top-ir-flat-c0:
+	$(call flat_drop,$(or $(FLAT_DROP_LAYOUT),$(C0_DIR)),-c0,$(or $(FLAT_DROP_RESULTS),$(FLAT_DROP_DIR)/c0))
+
+top-ir-flat-bad:
+	@mkdir -p $(FLAT_DROP_DIR)
+	awk -F '\t' 'NR == 1 || $$6 + 0 == 0 || removed++ { print }' $(SIGNOFF_DIR)/fle_slice/power/instances.tsv \
+	  > $(FLAT_DROP_DIR)/slice_power_short.tsv
+	$(call expect_failure,$(FLAT_DROP_DIR)/bad_power.log,have no power in,$(MAKE) --no-print-directory top-ir-flat FLAT_DROP_RESULTS=$(FLAT_DROP_DIR)/bad_power SLICE_POWER=$(FLAT_DROP_DIR)/slice_power_short.tsv)
+	$(call expect_failure,$(FLAT_DROP_DIR)/bad_grid.log,find no strap,$(MAKE) --no-print-directory top-ir-flat FLAT_DROP_RESULTS=$(FLAT_DROP_DIR)/bad_grid FLAT_LEAVE_OUT=u_slice2)
+
 # C0
 include flow/c0.mk
