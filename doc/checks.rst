@@ -185,7 +185,7 @@ resized) and ``tests/cases/eco_pin_moved.def`` (one pin moved), both against
 Hand-off and drop
 -----------------
 
-Three more checks need the sign-off outputs or the hand-off packet, so they run after
+Four more checks need the sign-off outputs or the hand-off packet, so they run after
 ``make signoff`` and are not part of ``make checks``:
 
 ============================ ========================================= ==============================
@@ -198,6 +198,10 @@ target                       checks                                    limit
 ``top-ir-routed``,           the routed top's static drop, fed only    2.5% per rail
 ``top-ir-routed-b0``,        at the feed points, every instance at its
 ``top-ir-routed-c0``         sign-off power
+``top-ir-flat``,             the same drop on the flat view, every     3% per rail at any cell, 2.5%
+``top-ir-flat-b0``,          cell of each slice at its own power       at the slice pins and the
+``top-ir-flat-c0``                                                     top's cells, 0.5% inside a
+                                                                       slice
 ============================ ========================================= ==============================
 
 ``make handoff`` ends with the first two. Their bad inputs are
@@ -208,6 +212,25 @@ doubles the slice's power report and passes only when the check refuses a total 
 differs from sign-off's. The drop runs in the solver that sign-off runs, from the DEF,
 because the router's solver read about a third of sign-off's drop on the same grid (run
 record top-ir-02).
+
+``top-ir-flat`` builds a flat view of the routed top in its results folder: the top's DEF with
+each slice instance replaced by the slice's own routed components and special wiring, placed
+with the instance's location and orientation under names such as ``u_slice0/...``. The top's
+V5 vias then land on the slice's M5 pin straps, and each landing must find a strap of its net
+in the slice. A probe without power is placed on every landing, so that the solver gives the
+voltage of the M5 node there. Each slice cell takes the line of its own name in the slice's
+power report, the top's cells take theirs, and the total must equal sign-off's. The check
+fails when a cell is over 3% (the sum of the two levels' locked shares), a landing or a top
+cell over 2.5%, or a slice cell more than 0.5% below the landing nearest to it. It also fails
+on an instance without a power line, a line without an instance, a landing off the straps or
+any instance without a voltage. ``FLAT_DROP_LAYOUT`` and ``FLAT_DROP_RESULTS`` point a target
+at another layout and results folder, for example
+``make top-ir-flat-c0 FLAT_DROP_LAYOUT=build/trial FLAT_DROP_RESULTS=build/drop_flat/trial``,
+and ``TOP_POWER``, ``SLICE_POWER`` and ``SIGNOFF_REPORT`` at other power reports.
+``top-ir-flat-bad`` runs A0 with one line left out of the slice's power report and again with
+the grid of slice 2 left out, and passes only when the check refuses both, which it does
+before the solver runs. A run on a revision takes about 9 minutes and 5 GB with four threads
+(run record drop-flat-01).
 
 ``make hold-buffers`` is an analysis, not a check: it counts the top's hold buffers by
 stage and by the paths they pad (run record top-hold-01), and fails only when an input is
