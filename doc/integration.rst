@@ -314,6 +314,11 @@ top, routed, points every 20 um, C0, 0.63 V     2.59%           2.61%           
 top, as above, slice current drawn evenly       0.98%           1.15%           c0-ir-01
 along its pin straps, C0, 0.63 V
 top, as above, A0 and B0, 0.63 V                0.83%, 0.84%    0.85%, 0.86%    c0-ir-01
+flat top, every slice cell at its own power,    1.74%           1.58%           drop-flat-01
+worst cell, A0, 0.63 V
+flat top, as above, B0 and C0                   1.79%, 1.89%    1.62%, 1.72%    drop-flat-01
+flat top, slice pins, A0, B0 and C0             1.34%, 1.37%,   1.26%, 1.29%,   drop-flat-01
+                                                1.46%           1.37%
 =============================================== =============== =============== ============
 
 Sign-off feeds a net over its supply pins on their highest layer, which at
@@ -338,6 +343,22 @@ pieces, so that the current is drawn evenly along them, the C0 top drops
 and B0 about 0.85% (run record c0-ir-01). Neither model is known to be
 nearer the silicon, and our check keeps the solver's: it passes for A0 and
 B0 and fails for C0 (2.59% and 2.61%).
+
+The flat run takes the slice's model out of the question. It lays each
+slice's own routed cells, memories and grid into the top, so that every cell
+draws its own sign-off current where it stands, fed at the same points (``make top-ir-flat``, run
+record drop-flat-01). At 0.63 V the worst cell of C0 drops 1.89% on VDD and
+1.72% on VSS, within the 3% per rail, and A0 and B0 drop less. The slice
+pins, read where the top's V5 vias land on the M5 straps, drop at most
+1.46%, within the top's 2.5%. Both worst places sit at the slices' park
+memories, whose current the solver still draws at the middle of their pins.
+The slice's 0.5% is exceeded at this voltage by its memories, which drop
+0.53% to 0.63% below the landing nearest to them, while its standard cells
+stay at 0.46% or less. The slice's own sign-off judges its drop at 0.7 V
+(0.34% to 0.39%), where the same power draws less current and the flat
+figures would be about a fifth lower (0.43% to 0.51%, an estimate, not a
+run). The feed-point check is unchanged and still fails for C0, and the flat
+check fails on the memories for every revision.
 
 Clocks
 ------
