@@ -96,6 +96,9 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `release-1.1`_ top B0       release      +96.9      0          +10.3       --           0     SIGNOFF PASS, 31 checks
 `release-1.1`_ slice C0     release      +53.2      0          +10.6       --           0     SIGNOFF PASS, 29 checks
 `release-1.1`_ top C0       release      +84.8      0          +8.6        --           0     SIGNOFF PASS, 30 checks
+`drop-flat-01`_ top A0      routed       --         --         --          --           --    flat drop 1.74% / 1.58%, slice 0.58%
+`drop-flat-01`_ top B0      routed       --         --         --          --           --    flat drop 1.79% / 1.62%, slice 0.59%
+`drop-flat-01`_ top C0      routed       --         --         --          --           --    flat drop 1.89% / 1.72%, slice 0.63%
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -132,3 +135,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _c0-signoff-02: c0-signoff-02.rst
 .. _c0-ir-01: c0-ir-01.rst
 .. _release-1.1: release-1.1.rst
+.. _drop-flat-01: drop-flat-01.rst
