@@ -51,8 +51,8 @@ ci:
 # SIGN-OFF
 # Rebuilds both levels to GDS, runs the B0 round on them, runs the sign-off command on the
 # slice and then the top for A0 and for B0, proves each B0 netlist equal to its A0 netlist,
-# and runs the project's own checks. C0 follows with its own layouts, sign-off runs and
-# checks. Every step runs; the last line says which failed.
+# and runs the project's own checks, the routed top's drop among them. C0 follows with its
+# own layouts, sign-off runs and checks. Every step runs; the last line says which failed.
 .PHONY: signoff
 signoff: layout eco-b0
 	@failed=""; \
@@ -63,11 +63,14 @@ signoff: layout eco-b0
 	$(MAKE) -k equiv-b0 equiv-b0-bad || failed="$$failed equiv-b0"; \
 	$(MAKE) -k checks || failed="$$failed checks"; \
 	$(MAKE) -k checks-bad || failed="$$failed checks-bad"; \
+	$(MAKE) -k top-ir-routed top-ir-routed-b0 top-ir-routed-bad || failed="$$failed top-ir-routed"; \
+	$(MAKE) -k top-ir-flat top-ir-flat-b0 top-ir-flat-bad || failed="$$failed top-ir-flat"; \
 	$(MAKE) layout-c0 || failed="$$failed layout-c0"; \
 	signoff run signoff/fle_slice_c0.toml --record || failed="$$failed fle_slice-c0"; \
 	signoff run signoff/fle_top_c0.toml --record || failed="$$failed fle_top-c0"; \
 	$(MAKE) -k checks-c0 || failed="$$failed checks-c0"; \
 	$(MAKE) -k checks-c0-bad || failed="$$failed checks-c0-bad"; \
+	$(MAKE) -k top-ir-routed-c0 top-ir-flat-c0 || failed="$$failed top-ir-c0"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; false; else echo "signoff: every level and check passed"; fi
 
 # HAND-OFF
