@@ -76,15 +76,28 @@ The ``--only`` runs on the first layout are in c0-signoff-01, and the whole
 runs with the record, SIGNOFF PASS at both levels, in c0-signoff-02. Release
 1.1 rebuilt C0 from a clean checkout with A0 and B0, recorded the same
 figures, and gave SIGNOFF PASS in the release runs of both levels
-(release-1.1). Fed only
-at the 20 um feed points, the C0 top drops 2.59% and 2.61% at 0.63 V, over its
-2.5% share (``make top-ir-routed-c0`` fails, c0-signoff-02). Most of that
+(release-1.1).
+
+Fed only at the 20 um feed points, the C0 top drops 2.59% and 2.61% at
+0.63 V, over its 2.5% share (``make top-ir-routed-c0`` fails, c0-signoff-02). Most of that
 figure lies in the slices' own M5 pin straps, because the drop solver draws
-each slice's current at one node in the middle of each strap. Drawn evenly
-along the straps, the C0 top drops 0.98% and 1.15% at its worst cell and
-0.3% to 0.4% at the slice pins (run record c0-ir-01), so the top's grid over
-the slices was not laid out again. The check is unchanged and stays a
-listed miss.
+each slice's current at one node in the middle of each strap (c0-ir-01).
+With every cell of the slices drawing its own current where it stands, the
+C0 top drops 1.89% and 1.72% at its worst cell and 1.46% and 1.37% at the
+slice pins (drop-flat-01).
+
+Three grid changes were tried on C0 to meet the check as it stands:
+
+* slice pin straps of 0.216 um instead of 0.12 um, where the slice's routing
+  no longer closed at a memory corner (c0-grid-01);
+* twice the M6 and M7 straps over the slices, 1.77% and 1.41%, with 26 M7
+  spacing violations where the channel meets a flipped slice (c0-grid-02);
+* twice the M6 straps alone, 2.09% and 1.70%, with 216 V6 cut violations at
+  the west edge of slice 3 (c0-grid-03).
+
+None gave a layout that closes, so C0 keeps the grid of release 1.1 and the
+check is a listed miss in the sign-off pending list. C0 is not signed off
+while that row stands, although the sign-off command passes at both levels.
 
 Targets
 -------

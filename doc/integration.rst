@@ -360,6 +360,13 @@ figures would be about a fifth lower (0.43% to 0.51%, an estimate, not a
 run). The feed-point check is unchanged and still fails for C0, and the flat
 check fails on the memories for every revision.
 
+Three grid changes were tried on C0 to meet the feed-point check as it
+stands: wider slice pin straps, and twice the M6 straps over the slices with
+and without twice the M7 (run records c0-grid-01 to c0-grid-03). The last two
+bring the check to 1.8% to 2.1%, but none of the three gave a layout that
+closes, so C0 keeps its released grid. Both misses stand in the sign-off
+pending list, and C0 is not signed off while its row stands.
+
 Clocks
 ------
 

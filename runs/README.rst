@@ -99,6 +99,9 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `drop-flat-01`_ top A0      routed       --         --         --          --           --    flat drop 1.74% / 1.58%, slice 0.58%
 `drop-flat-01`_ top B0      routed       --         --         --          --           --    flat drop 1.79% / 1.62%, slice 0.59%
 `drop-flat-01`_ top C0      routed       --         --         --          --           --    flat drop 1.89% / 1.72%, slice 0.63%
+`c0-grid-01`_ slice C0      routed       +52.6      0          +10.9       1,205 edges  1     0.216 um straps, short at a memory corner
+`c0-grid-02`_ top C0        routed       +105.6     0          +8.8        38 edges     26    dense M6, M7: drop 1.77% / 1.41%
+`c0-grid-03`_ top C0        routed       +101.1     0          +7.2        10 edges     216   dense M6: drop 2.09% / 1.70%
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -136,3 +139,6 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _c0-ir-01: c0-ir-01.rst
 .. _release-1.1: release-1.1.rst
 .. _drop-flat-01: drop-flat-01.rst
+.. _c0-grid-01: c0-grid-01.rst
+.. _c0-grid-02: c0-grid-02.rst
+.. _c0-grid-03: c0-grid-03.rst
