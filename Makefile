@@ -63,6 +63,7 @@ signoff: layout eco-b0
 	$(MAKE) -k equiv-b0 equiv-b0-bad || failed="$$failed equiv-b0"; \
 	$(MAKE) -k checks || failed="$$failed checks"; \
 	$(MAKE) -k checks-bad || failed="$$failed checks-bad"; \
+	$(MAKE) check-utilization LAYOUT_DIR=$(B0_DIR) || failed="$$failed check-utilization-b0"; \
 	$(MAKE) -k top-ir-routed top-ir-routed-b0 top-ir-routed-bad || failed="$$failed top-ir-routed"; \
 	$(MAKE) -k top-ir-flat top-ir-flat-b0 top-ir-flat-bad || failed="$$failed top-ir-flat"; \
 	$(MAKE) layout-c0 || failed="$$failed layout-c0"; \
