@@ -122,10 +122,11 @@ endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
   $(eval $(call handoff_level,$(revision),$(level)))))
 
-# TOP ABSTRACT AND MODEL
-# $(1) revision. The LEF is drawn from the routed DEF. Each corner's model is written in a
-# session of its own from the functional constraints of that corner, with the slices by their
-# own views of the corner and revision.
+# TOP ABSTRACT AND MODELS
+# $(1) revision. The LEF is drawn from the routed DEF. Each corner's max and min models are
+# written in a session of their own from the functional constraints of that corner, with the
+# slices by their own views of the corner and revision. The writer's own model, without the
+# derates, is kept beside them for the check's bad input.
 define handoff_top
 $(HANDOFF_WORK)/$(1)/fle_top/fle_top.lef: flow/handoff_lef.tcl flow/top/feed_points.tcl flow/settings/ir.tcl
 	@mkdir -p $$(@D)
@@ -133,19 +134,22 @@ $(HANDOFF_WORK)/$(1)/fle_top/fle_top.lef: flow/handoff_lef.tcl flow/top/feed_poi
 	OUTPUT=$$@ $(OPENROAD) -no_init -exit flow/handoff_lef.tcl > $$@.log 2>&1 || (tail -20 $$@.log; false)
 	@grep -h "^lef " $$@.log
 
-$(HANDOFF_WORK)/$(1)/fle_top/fle_top_%.lib: $(HANDOFF_WORK)/$(1)/fle_top/fle_top.func.%.sdc flow/handoff_model.tcl
+$(HANDOFF_WORK)/$(1)/fle_top/fle_top_%_max.lib $(HANDOFF_WORK)/$(1)/fle_top/fle_top_%_min.lib \
+  $(HANDOFF_WORK)/$(1)/fle_top/fle_top_%_writer.lib: $(HANDOFF_WORK)/$(1)/fle_top/fle_top.func.%.sdc flow/handoff_model.tcl
 	LAYOUT_DIR=$(handoff_layout_$(1))/fle_top CORNER=$$* LIB_DIR=$(GATE_LIB_DIR) SDC=$$< \
-	SPEF=$(HANDOFF_WORK)/$(1)/fle_top/fle_top.spef OUTPUT=$$@ \
+	SPEF=$(HANDOFF_WORK)/$(1)/fle_top/fle_top.spef OUTPUT=$(HANDOFF_WORK)/$(1)/fle_top/fle_top_$$* \
 	SLICE_LEF=$(handoff_layout_$(1))/fle_slice/fle_slice.lef \
 	SLICE_LIB=$(handoff_layout_$(1))/fle_slice/fle_slice_$$*.lib \
-	  $(OPENROAD) -no_init -exit flow/handoff_model.tcl > $$@.log 2>&1 || (tail -20 $$@.log; false)
-	@grep "^model reference" $$@.log > $(HANDOFF_WORK)/$(1)/fle_top/fle_top_$$*.references
-	@grep -h "^model " $$@.log
+	  $(OPENROAD) -no_init -exit flow/handoff_model.tcl > $(HANDOFF_WORK)/$(1)/fle_top/fle_top_$$*.model.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/$(1)/fle_top/fle_top_$$*.model.log; false)
+	@grep "^model reference" $(HANDOFF_WORK)/$(1)/fle_top/fle_top_$$*.model.log > $(HANDOFF_WORK)/$(1)/fle_top/fle_top_$$*.references
+	@grep -h "^model \|^wrote " $(HANDOFF_WORK)/$(1)/fle_top/fle_top_$$*.model.log
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_top,$(revision))))
 
 HANDOFF_TOP = $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_WORK)/$(revision)/fle_top/fle_top.lef \
-                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(revision)/fle_top/fle_top_$(corner).lib))
+                $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,max min,\
+                  $(HANDOFF_WORK)/$(revision)/fle_top/fle_top_$(corner)_$(side).lib)))
 
 HANDOFF_SDC = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -170,7 +174,8 @@ handoff-packet: $(HANDOFF_SDC) $(HANDOFF_TOP)
 	  cp $$from/fle_slice/fle_slice.lef $(HANDOFF_DIR)/$$revision/fle_slice/; \
 	  cp $(HANDOFF_WORK)/$$revision/fle_top/fle_top.lef $(HANDOFF_DIR)/$$revision/fle_top/; \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    cp $(HANDOFF_WORK)/$$revision/fle_top/fle_top_$$corner.lib $(HANDOFF_DIR)/$$revision/fle_top/; \
+	    cp $(HANDOFF_WORK)/$$revision/fle_top/fle_top_$${corner}_max.lib $(HANDOFF_DIR)/$$revision/fle_top/; \
+	    cp $(HANDOFF_WORK)/$$revision/fle_top/fle_top_$${corner}_min.lib $(HANDOFF_DIR)/$$revision/fle_top/; \
 	    cat $(HANDOFF_WORK)/$$revision/fle_top/fle_top_$$corner.references >> $(HANDOFF_DIR)/$$revision/port_references.txt; \
 	  done; \
 	  for corner in $(HANDOFF_CORNERS); do cp $$from/fle_slice/fle_slice_$$corner.lib $(HANDOFF_DIR)/$$revision/fle_slice/; done; \
@@ -218,12 +223,19 @@ check-top-abstract-bad: $(TOP_TECH_LEF)
 	  $(call top_abstract_check,$(TOP_CHECK_DIR)/fle_top_bad.lef,$(handoff_layout_a0)))
 
 # TOP MODEL CHECK
-# Each corner's model in a wrapper with a register at every port, in a plain timer, against
-# the flat routed top with the packet's netlist, SPEF and written constraints. The tolerance is
-# derived in the integration notes (Timing model). The bad input shifts the setup arc of the
-# A0 slow model's worst AXI input by 50 ps.
-TOP_MODEL_TOLERANCE = 20
+# Each corner's models in a wrapper whose ports carry the budgets, read as a chip reads them
+# (the max model for setup, the min model for hold), against the flat routed top with the
+# packet's netlist, SPEF and written constraints, derates included. The tolerance is derived
+# in the integration notes (Timing model). The bad input shifts the setup arc of the A0 slow
+# max model's worst AXI input by 50 ps.
+TOP_MODEL_TOLERANCE = 5
 STA = sta -threads 4 -no_init -exit
+
+# $(1) revision, $(2) corner, $(3) max model, $(4) min model, $(5) log
+top_model_wrapper = SIDE=wrapper CORNER=$(2) LIB_DIR=$(GATE_LIB_DIR) SDC=$(HANDOFF_WORK)/$(1)/fle_top/fle_top.func.$(2).sdc \
+  MAX_MODEL=$(strip $(3)) MIN_MODEL=$(strip $(4)) REFERENCES=$(HANDOFF_WORK)/$(1)/fle_top/fle_top_$(2).references \
+  OUTPUT=$(strip $(5)) \
+  $(STA) scripts/top_model_timing.tcl
 
 # $(1) revision, $(2) corner
 define top_model_check
@@ -234,11 +246,10 @@ $(TOP_CHECK_DIR)/flat_$(1)_$(2).log: $(HANDOFF_WORK)/$(1)/fle_top/fle_top.func.$
 	  $(STA) scripts/top_model_timing.tcl > $$@.run 2>&1 || (tail -5 $$@.run; false)
 	mv $$@.run $$@
 
-$(TOP_CHECK_DIR)/model_$(1)_$(2).log: $(HANDOFF_WORK)/$(1)/fle_top/fle_top_$(2).lib scripts/top_model_timing.tcl
+$(TOP_CHECK_DIR)/model_$(1)_$(2).log: $(HANDOFF_WORK)/$(1)/fle_top/fle_top_$(2)_max.lib \
+    $(HANDOFF_WORK)/$(1)/fle_top/fle_top_$(2)_min.lib scripts/top_model_timing.tcl
 	@mkdir -p $$(@D)
-	SIDE=wrapper CORNER=$(2) LIB_DIR=$(GATE_LIB_DIR) SDC=$(HANDOFF_WORK)/$(1)/fle_top/fle_top.func.$(2).sdc \
-	MODEL=$$< REFERENCES=$(HANDOFF_WORK)/$(1)/fle_top/fle_top_$(2).references OUTPUT=$$@ \
-	  $(STA) scripts/top_model_timing.tcl > $$@.run 2>&1 || (tail -5 $$@.run; false)
+	$$(call top_model_wrapper,$(1),$(2),$$(word 1,$$^),$$(word 2,$$^),$$@) > $$@.run 2>&1 || (tail -5 $$@.run; false)
 	mv $$@.run $$@
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -254,13 +265,17 @@ check-top-model: $(TOP_MODEL_LOGS)
 	    $(TOP_CHECK_DIR)/model_$${revision}_$$corner.log $(TOP_MODEL_TOLERANCE) || failed=1; \
 	done; done; test $$failed = 0
 
+TOP_MODEL_BAD = $(TOP_CHECK_DIR)/bad
+A0_SLOW_MODEL = $(HANDOFF_WORK)/a0/fle_top/fle_top_slow
+
+# $(1) name of the bad input
+top_model_compare_bad = tclsh scripts/compare_top_model.tcl $(TOP_CHECK_DIR)/flat_a0_slow.log \
+  $(TOP_MODEL_BAD)/model_a0_slow_$(1).log $(TOP_MODEL_TOLERANCE)
+
 check-top-model-bad: $(TOP_CHECK_DIR)/flat_a0_slow.log $(TOP_CHECK_DIR)/model_a0_slow.log
-	tclsh tests/cases/top_model_arc_shifted.tcl $(HANDOFF_WORK)/a0/fle_top/fle_top_slow.lib \
-	  $(TOP_CHECK_DIR)/model_a0_slow.log 50 $(TOP_CHECK_DIR)/bad/fle_top_slow.lib
-	SIDE=wrapper CORNER=slow LIB_DIR=$(GATE_LIB_DIR) SDC=$(HANDOFF_WORK)/a0/fle_top/fle_top.func.slow.sdc \
-	MODEL=$(TOP_CHECK_DIR)/bad/fle_top_slow.lib REFERENCES=$(HANDOFF_WORK)/a0/fle_top/fle_top_slow.references \
-	OUTPUT=$(TOP_CHECK_DIR)/bad/model_a0_slow.log \
-	  $(STA) scripts/top_model_timing.tcl > $(TOP_CHECK_DIR)/bad/model_a0_slow.log 2>&1
-	$(call expect_failure,$(TOP_CHECK_DIR)/bad/compare.log,FAIL top model,\
-	  tclsh scripts/compare_top_model.tcl $(TOP_CHECK_DIR)/flat_a0_slow.log $(TOP_CHECK_DIR)/bad/model_a0_slow.log \
-	  $(TOP_MODEL_TOLERANCE))
+	@mkdir -p $(TOP_MODEL_BAD)
+	tclsh tests/cases/top_model_arc_shifted.tcl $(A0_SLOW_MODEL)_max.lib \
+	  $(TOP_CHECK_DIR)/model_a0_slow.log 50 $(TOP_MODEL_BAD)/setup_arc_max.lib
+	$(call top_model_wrapper,a0,slow,$(TOP_MODEL_BAD)/setup_arc_max.lib,$(A0_SLOW_MODEL)_min.lib,\
+	  $(TOP_MODEL_BAD)/model_a0_slow_setup_arc.log) > $(TOP_MODEL_BAD)/model_a0_slow_setup_arc.log 2>&1
+	$(call expect_failure,$(TOP_MODEL_BAD)/compare_setup_arc.log,FAIL top model,$(call top_model_compare_bad,setup_arc))

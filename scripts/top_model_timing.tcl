@@ -35,11 +35,17 @@ set source [open $sdc_file]
 set sdc_text [string map {"\\\n" " "} [read $source]]
 close $source
 set clock_lines {}
+set derate_lines {}
 foreach line [split $sdc_text "\n"] {
   if {[regexp {^(create_clock|set_clock_uncertainty|set (core_period|\w+_delay) )} $line]} {
     lappend clock_lines $line
   }
+  if {[regexp {^set_timing_derate -(early|late) -(cell|net)_delay [\d.]+\s*$} $line]} {
+    lappend derate_lines $line
+  }
 }
+if {[llength $derate_lines] != 4} { fail "[llength $derate_lines] global derates in $sdc_file, 4 expected" }
+if {![regexp -line {^set_load ([\d.]+) \[all_outputs\]} $sdc_text -> output_load]} { fail "no output load in $sdc_file" }
 
 # Worst slack of the paths and the pin where the worst one ends
 proc worst {paths} {
@@ -51,18 +57,12 @@ proc worst {paths} {
   return [list [expr {[$worst_path slack] / [sta::time_ui_sta 1.0]}] [get_full_name [$worst_path pin]]]
 }
 
-proc report_group {group direction check worst {derates ""}} {
-  global label port_of
+proc report_group {group direction check worst} {
+  global label
   if {$worst eq ""} { fail "no timed path for $group $direction ($check)" }
   lassign $worst slack pin_name
-  set instance [lindex [split $pin_name /] 0]
-  if {[info exists port_of($instance)]} {
-    set pin_name $port_of($instance)
-  } else {
-    regsub {^u_top/} $pin_name {} pin_name
-  }
-  puts [format "slack %s %s %s %s%s: %.2f ps (%s)" $label $group $direction $check \
-          [expr {$derates eq "" ? "" : " $derates"}] $slack $pin_name]
+  regsub {^u_top/} $pin_name {} pin_name
+  puts [format "slack %s %s %s %s: %.2f ps (%s)" $label $group $direction $check $slack $pin_name]
 }
 
 suppress_msg 1212
@@ -86,103 +86,77 @@ if {$side eq "flat"} {
   set sta_recovery_removal_checks_enabled 1
   set sta_gated_clock_checks_enabled 1
 
-  # The model's arcs carry no derate, so each group is also timed without the derates, and
-  # the comparison is made there. The difference between the two is reported.
-  foreach derates {derated underated} {
-    if {$derates eq "underated"} { unset_timing_derate }
-    dict for {group setting} $groups {
-      set inputs [get_ports -filter "direction == input" [lindex $setting 2]]
-      set outputs [get_ports -filter "direction == output" [lindex $setting 2]]
-      foreach {check delay} {setup max hold min} {
-        report_group $group inputs $check [worst [find_timing_paths -from $inputs -path_delay $delay \
-          -group_path_count 1000 -endpoint_path_count 1]] $derates
-        report_group $group outputs $check [worst [find_timing_paths -to $outputs -path_delay $delay \
-          -group_path_count 1000 -endpoint_path_count 1]] $derates
-      }
+  dict for {group setting} $groups {
+    set inputs [get_ports -filter "direction == input" [lindex $setting 2]]
+    set outputs [get_ports -filter "direction == output" [lindex $setting 2]]
+    foreach {check delay} {setup max hold min} {
+      report_group $group inputs $check [worst [find_timing_paths -from $inputs -path_delay $delay \
+        -group_path_count 1000 -endpoint_path_count 1]]
+      report_group $group outputs $check [worst [find_timing_paths -to $outputs -path_delay $delay \
+        -group_path_count 1000 -endpoint_path_count 1]]
     }
   }
   exit 0
 }
 if {$side ne "wrapper"} { fail "SIDE must be flat or wrapper, not $side" }
 
-# MODEL IN A WRAPPER
-set model $::env(MODEL)
-require $model "model"
-read_liberty $model
+# MODELS IN A WRAPPER
+# Read as a chip reads them: the max model for setup and the min model for hold
+set max_model $::env(MAX_MODEL)
+set min_model $::env(MIN_MODEL)
+require $max_model "max model"
+require $min_model "min model"
+read_liberty -max $max_model
+read_liberty -min $min_model
+puts "setup from $max_model (read_liberty -max), hold from $min_model (read_liberty -min)"
 
-# Ports of the model, bit by bit, from its Liberty
-set source [open $model]
-set model_text [read $source]
-close $source
-set bits {}
-foreach {match name direction} [regexp -all -inline {pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*(\w+)} $model_text] {
-  if {$name in {VDD VSS}} { continue }
-  dict set bits $name $direction
+# Ports of the models, bit by bit, from their Liberty
+foreach side {max min} {
+  set source [open [set ${side}_model]]
+  set model_text [read $source]
+  close $source
+  set ports($side) {}
+  foreach {match name direction} [regexp -all -inline {pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*(\w+)} $model_text] {
+    if {$name in {VDD VSS}} { continue }
+    dict set ports($side) $name $direction
+  }
 }
-if {[dict size $bits] < 700} { fail "[dict size $bits] ports in $model" }
+set bits $ports(max)
+if {[dict size $bits] < 700} { fail "[dict size $bits] ports in $max_model" }
+if {[lsort [dict keys $bits]] ne [lsort [dict keys $ports(min)]]} { fail "the min and max models differ in their ports" }
 
-# One register at each port of a group, clocked as its budget says. Inputs are driven by a
-# register's output and outputs captured by a register's input.
-set register DFFHQNx1_ASAP7_75t_L
-set launch {}
-set capture {}
-set wires {}
-set connections {}
-set cells {}
-set index 0
+# Every port of the model is a port of the wrapper with the same name
+set buses {}
+set widths {}
 dict for {name direction} $bits {
   regexp {^([^\[]+)(\[(\d+)\])?$} $name -> base - bit
-  if {$bit ne ""} {
-    dict lappend wires $base $bit
-    set wire "${base}_wire\[$bit\]"
-  } else {
-    dict lappend wires $base ""
-    set wire "${base}_wire"
-  }
-  set clock ""
-  dict for {group setting} $groups {
-    foreach pattern [lindex $setting 2] {
-      if {[string match $pattern $name]} { set clock [lindex $setting 0] }
-    }
-  }
-  if {$name in {core_clk ring_clk}} {
-    dict set connections $base $name
-    continue
-  }
-  dict set connections $base "${base}_wire"
-  if {$clock eq ""} { continue }
-  set instance "port_reg_$index"
-  incr index
-  if {$direction eq "input"} {
-    lappend cells "  $register $instance (.CLK($clock), .QN($wire));"
-    dict set launch $name [list $instance $clock]
-  } else {
-    lappend cells "  $register $instance (.CLK($clock), .D($wire));"
-    dict set capture $name [list $instance $clock]
-    set port_of($instance) $name
+  dict set buses $base $direction
+  if {$bit ne "" && (![dict exists $widths $base] || $bit >= [dict get $widths $base])} {
+    dict set widths $base [expr {$bit + 1}]
   }
 }
-
 set wrapper_file [file rootname $::env(OUTPUT)].v
 set out [open $wrapper_file w]
-puts $out "module fle_top_wrapper (core_clk, ring_clk);"
-puts $out "  input core_clk;\n  input ring_clk;"
-dict for {base indices} $wires {
-  if {$base in {core_clk ring_clk}} { continue }
-  if {[lindex $indices 0] eq ""} {
-    puts $out "  wire ${base}_wire;"
-  } else {
-    puts $out "  wire \[[tcl::mathfunc::max {*}$indices]:0\] ${base}_wire;"
-  }
+puts $out "module fle_top_wrapper ([join [dict keys $buses] {, }]);"
+dict for {base direction} $buses {
+  set range [expr {[dict exists $widths $base] ? "\[[expr {[dict get $widths $base] - 1}]:0\] " : ""}]
+  puts $out "  $direction $range$base;"
 }
-puts $out "  fle_top u_top ([join [lmap {base net} $connections {string cat ".$base" "($net)"}] {, }]);"
-puts $out [join $cells "\n"]
+puts $out "  fle_top u_top ([join [lmap base [dict keys $buses] {string cat ".$base" "($base)"}] {, }]);"
 puts $out "endmodule"
 close $out
 
 read_verilog $wrapper_file
 link_design fle_top_wrapper
 foreach line $clock_lines { eval $line }
+
+# CHIP DERATES
+# The chip derates its own cells and nets as our constraints do. The models' arcs already
+# carry the top's derates, so the models' own cells are held at 1.0.
+foreach line $derate_lines { eval $line }
+foreach early_late {-early -late} {
+  set_timing_derate $early_late -cell_delay 1.0 [get_lib_cells */fle_top]
+}
 
 # REFERENCE ARRIVALS
 # The model session gives the late and early clock arrival at the register that the budgets
@@ -199,91 +173,56 @@ foreach clock {core_clk ring_clk} {
   if {![info exists reference] || ![dict exists $reference $clock]} { fail "no model reference for $clock" }
 }
 
-# LAUNCH AND CAPTURE TIMES
-# Ideal clocks, so that the model's port clock arrives at 0 and its arcs carry the tree.
-# Each launch register is clocked so that its output reaches the port at the reference
-# arrival plus the input budget (late) or at the reference arrival (early). Each capture
-# register is clocked so that it requires its data at the reference arrival less the
-# output budget (late) or at the reference arrival (early). The register's own clock to
-# output, setup and hold are measured in a first pass and taken out. Note that the timer
-# checks setup at a capture register with its -min latency and hold with its -max latency.
-proc budget_of {name} {
-  global groups
+# PORT BUDGETS
+# Ideal clocks, so that the model's clock pins see the edge at 0 and its arcs carry the tree.
+# An input arrives at the late reference arrival plus its budget and changes at the early
+# arrival. An output is required at the late arrival of the next edge less its budget and held
+# until the early arrival of the same edge, which is how the timer reads the reference pin in
+# the flat top. The ports carry no driving cell, because the input arcs already carry the
+# constraints' one, and the outputs carry the constraints' load.
+set timed {}
+dict for {name direction} $bits {
   dict for {group setting} $groups {
-    foreach pattern [lindex $setting 2] {
-      if {[string match $pattern $name]} { return [set ::[lindex $setting 1]] }
+    lassign $setting clock budget_name patterns
+    foreach pattern $patterns {
+      if {![string match $pattern $name]} { continue }
+      set budget [set $budget_name]
+      lassign [dict get $reference $clock] late early
+      set port [get_ports $name]
+      if {$direction eq "input"} {
+        set_input_delay -clock $clock -max [expr {$late + $budget}] $port
+        set_input_delay -clock $clock -min $early $port
+      } else {
+        set_output_delay -clock $clock -max [expr {$budget - $late}] $port
+        set_output_delay -clock $clock -min [expr {-$early}] $port
+        set_load $output_load $port
+      }
+      dict set timed $name $group
     }
   }
 }
 
-proc set_register_clocks {correction} {
-  global launch capture reference
-  dict for {name entry} $launch {
-    lassign $entry instance clock
-    lassign [dict get $reference $clock] late early
-    set_clock_latency -max [expr {$late + [budget_of $name] - [dict get $correction $instance max]}] [get_pins $instance/CLK]
-    set_clock_latency -min [expr {$early - [dict get $correction $instance min]}] [get_pins $instance/CLK]
-  }
-  dict for {name entry} $capture {
-    lassign $entry instance clock
-    lassign [dict get $reference $clock] late early
-    set_clock_latency -min [expr {$late - [budget_of $name] + [dict get $correction $instance max]}] [get_pins $instance/CLK]
-    set_clock_latency -max [expr {$early - [dict get $correction $instance min]}] [get_pins $instance/CLK]
-  }
-}
-
-set correction {}
-foreach instance [concat [lmap entry [dict values $launch] {lindex $entry 0}] [lmap entry [dict values $capture] {lindex $entry 0}]] {
-  dict set correction $instance {max 0 min 0}
-}
-set_register_clocks $correction
-
-# First pass: clock to output of each launch register at its port, setup and hold of each
-# capture register
-set unit [sta::time_ui_sta 1.0]
+# Ports that no arc of the model reaches are left out
 set untimed {}
-foreach {delay key} {max max min min} {
-  dict for {name entry} $launch {
-    lassign $entry instance clock
-    set path [lindex [find_timing_paths -to [get_pins u_top/$name] -path_delay $delay] 0]
-    if {$path eq ""} {
-      dict set untimed $name 1
-      continue
-    }
-    lassign [dict get $reference $clock] late early
-    set start [expr {$delay eq "max" ? $late + [budget_of $name] : $early}]
-    dict set correction $instance $key [expr {[$path data_arrival_time] / $unit - $start}]
-  }
-  dict for {name entry} $capture {
-    lassign $entry instance clock
-    set path [lindex [find_timing_paths -to [get_pins $instance/D] -path_delay $delay] 0]
-    if {$path eq ""} {
-      dict set untimed $name 1
-      continue
-    }
-    dict set correction $instance $key [expr {[$path margin] / $unit}]
-  }
+dict for {name group} $timed {
+  set direction [dict get $bits $name]
+  set paths [expr {$direction eq "input" ? [find_timing_paths -from [get_ports $name]] \
+                     : [find_timing_paths -to [get_ports $name]]}]
+  if {$paths eq ""} { lappend untimed $name }
 }
-dict for {name -} $untimed {
-  dict unset launch $name
-  dict unset capture $name
-}
-puts "ports without a timing arc in the model: [llength [dict keys $untimed]] ([join [lsort -dictionary [dict keys $untimed]] { }])"
-set_register_clocks $correction
+foreach name $untimed { dict unset timed $name }
+puts "ports without a timing arc in the model: [llength $untimed] ([join [lsort -dictionary $untimed] { }])"
 
 # SLACK
 dict for {group setting} $groups {
   set inputs {}
   set outputs {}
-  dict for {name direction} $bits {
-    foreach pattern [lindex $setting 2] {
-      if {![string match $pattern $name]} { continue }
-      if {[dict exists $launch $name]} { lappend inputs [get_pins u_top/$name] }
-      if {[dict exists $capture $name]} { lappend outputs [get_pins [lindex [dict get $capture $name] 0]/D] }
-    }
+  dict for {name port_group} $timed {
+    if {$port_group ne $group} { continue }
+    if {[dict get $bits $name] eq "input"} { lappend inputs [get_ports $name] } else { lappend outputs [get_ports $name] }
   }
   foreach {check delay} {setup max hold min} {
-    report_group $group inputs $check [worst [find_timing_paths -to $inputs -path_delay $delay \
+    report_group $group inputs $check [worst [find_timing_paths -from $inputs -path_delay $delay \
       -group_path_count 1000 -endpoint_path_count 1]]
     report_group $group outputs $check [worst [find_timing_paths -to $outputs -path_delay $delay \
       -group_path_count 1000 -endpoint_path_count 1]]
