@@ -226,8 +226,10 @@ check-top-abstract-bad: $(TOP_TECH_LEF)
 # Each corner's models in a wrapper whose ports carry the budgets, read as a chip reads them
 # (the max model for setup, the min model for hold), against the flat routed top with the
 # packet's netlist, SPEF and written constraints, derates included. The tolerance is derived
-# in the integration notes (Timing model). The bad input shifts the setup arc of the A0 slow
-# max model's worst AXI input by 50 ps.
+# in the integration notes (Timing model). The bad inputs are made from the A0 slow models:
+# the setup arc of the worst AXI input 50 ps later, the clock to output of the worst result
+# output in hold 50 ps earlier in the min model, the writer's own model without the derates
+# as the max model, and the max model read for hold too.
 TOP_MODEL_TOLERANCE = 5
 STA = sta -threads 4 -no_init -exit
 
@@ -272,10 +274,21 @@ A0_SLOW_MODEL = $(HANDOFF_WORK)/a0/fle_top/fle_top_slow
 top_model_compare_bad = tclsh scripts/compare_top_model.tcl $(TOP_CHECK_DIR)/flat_a0_slow.log \
   $(TOP_MODEL_BAD)/model_a0_slow_$(1).log $(TOP_MODEL_TOLERANCE)
 
-check-top-model-bad: $(TOP_CHECK_DIR)/flat_a0_slow.log $(TOP_CHECK_DIR)/model_a0_slow.log
+check-top-model-bad: $(TOP_CHECK_DIR)/flat_a0_slow.log $(TOP_CHECK_DIR)/model_a0_slow.log $(A0_SLOW_MODEL)_writer.lib
 	@mkdir -p $(TOP_MODEL_BAD)
 	tclsh tests/cases/top_model_arc_shifted.tcl $(A0_SLOW_MODEL)_max.lib \
 	  $(TOP_CHECK_DIR)/model_a0_slow.log 50 $(TOP_MODEL_BAD)/setup_arc_max.lib
 	$(call top_model_wrapper,a0,slow,$(TOP_MODEL_BAD)/setup_arc_max.lib,$(A0_SLOW_MODEL)_min.lib,\
 	  $(TOP_MODEL_BAD)/model_a0_slow_setup_arc.log) > $(TOP_MODEL_BAD)/model_a0_slow_setup_arc.log 2>&1
 	$(call expect_failure,$(TOP_MODEL_BAD)/compare_setup_arc.log,FAIL top model,$(call top_model_compare_bad,setup_arc))
+	tclsh tests/cases/top_model_hold_arc_shifted.tcl $(A0_SLOW_MODEL)_min.lib \
+	  $(TOP_CHECK_DIR)/model_a0_slow.log -50 $(TOP_MODEL_BAD)/hold_arc_min.lib
+	$(call top_model_wrapper,a0,slow,$(A0_SLOW_MODEL)_max.lib,$(TOP_MODEL_BAD)/hold_arc_min.lib,\
+	  $(TOP_MODEL_BAD)/model_a0_slow_hold_arc.log) > $(TOP_MODEL_BAD)/model_a0_slow_hold_arc.log 2>&1
+	$(call expect_failure,$(TOP_MODEL_BAD)/compare_hold_arc.log,FAIL top model,$(call top_model_compare_bad,hold_arc))
+	$(call top_model_wrapper,a0,slow,$(A0_SLOW_MODEL)_writer.lib,$(A0_SLOW_MODEL)_min.lib,\
+	  $(TOP_MODEL_BAD)/model_a0_slow_no_derates.log) > $(TOP_MODEL_BAD)/model_a0_slow_no_derates.log 2>&1
+	$(call expect_failure,$(TOP_MODEL_BAD)/compare_no_derates.log,FAIL top model,$(call top_model_compare_bad,no_derates))
+	$(call top_model_wrapper,a0,slow,$(A0_SLOW_MODEL)_max.lib,$(A0_SLOW_MODEL)_max.lib,\
+	  $(TOP_MODEL_BAD)/model_a0_slow_max_for_hold.log) > $(TOP_MODEL_BAD)/model_a0_slow_max_for_hold.log 2>&1
+	$(call expect_failure,$(TOP_MODEL_BAD)/compare_max_for_hold.log,FAIL top model,$(call top_model_compare_bad,max_for_hold))
