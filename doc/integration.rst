@@ -101,12 +101,17 @@ file                                        contents
 ``a0/fle_slice/fle_slice.lef``              the slice's abstract
 ``a0/fle_slice/fle_slice_CORNER.lib``       the slice's timing views
 ``a0/fle_top/fle_top.lef``                  the top's abstract (Abstract, below)
-``a0/fle_top/fle_top_CORNER.lib``           the top's timing model (Timing model, below)
+``a0/fle_top/fle_top_CORNER_max.lib``       the top's timing model for setup, from the
+                                            latest paths with the late derates (Timing
+                                            model, below)
+``a0/fle_top/fle_top_CORNER_min.lib``       the top's timing model for hold, from the
+                                            shortest paths with the early derates
 ``a0/port_references.txt``                  for each level, mode and corner, the register
                                             that the port budgets count from, and the mean
                                             clock arrival at the registers; for each corner
-                                            of the top's model, the arrival at that register
-                                            from the model's clock port
+                                            of the top's models, the late and early arrival
+                                            at that register from the models' clock port,
+                                            with the derates
 ``b0/...``                                  the same for B0, with constraints at 1.111 ns
 ``c0/...``                                  the same for C0, with constraints at 1.000 ns
 ``eco/eco.tcl``, ``eco/settings/eco.tcl``   the ECO round and its margins
@@ -463,153 +468,236 @@ the same derate added, and it does not repeat the slices' own exceptions.
 Timing model
 ------------
 
-``fle_top_CORNER.lib`` describes the top at its ports: a setup and a hold
-constraint of every input against its clock, a clock-to-output delay of
-every output by load, the capacitance of every pin and an area. It is
-written with OpenSTA's model writer from the routed top of the revision,
-its SPEF and the written functional constraints of the corner, with the
-clocks propagated and the slices by their own views of that corner and
-revision. Each corner has a session of its own, because with several
-corners loaded the fast model gets the slow clock-to-output. The
-constraints are read without their ``set_driving_cell`` lines, because the
-writer would count the clock port's driver into every arc.
+Each corner has two models of the top at its ports, one for setup and one
+for hold. A chip's timer reads both, for the one cell ``fle_top``:
 
-We change two things in what the writer gives, and the model differs from
-the flat top in several more points:
+============================ ========================================= ==============================
+file                         clock to output                           read for
+============================ ========================================= ==============================
+``fle_top_CORNER_max.lib``   the latest path, with the late derates    setup (``read_liberty -max``)
+``fle_top_CORNER_min.lib``   the shortest path, with the early         hold (``read_liberty -min``)
+                             derates
+============================ ========================================= ==============================
 
-* The clock tree is inside every arc, counted from the model's clock
-  port. The writer also adds clock tree path groups to each clock pin
-  (187 ps minimum and 203 ps maximum on ``core_clk`` at SS). A timer of the
+The two files have the same pins, capacitances, arcs, load axis and area.
+They differ in the clock-to-output tables and in the library name
+(``fle_top_CORNER_max``, ``fle_top_CORNER_min``). Each holds a setup and a
+hold constraint of every input against its clock. The setup arc is the
+latest data path with the late derates against the earliest clock with the
+early derates, and the hold arc the reverse. A timer takes the setup arcs
+from the max model and the hold arcs from the min model, so the copies in
+the other file are not used. In OpenSTA the models are read so:
+
+::
+
+    read_liberty -max fle_top_slow_max.lib
+    read_liberty -min fle_top_slow_min.lib
+    set_timing_derate -early -cell_delay 1.0 [get_lib_cells */fle_top]
+    set_timing_derate -late -cell_delay 1.0 [get_lib_cells */fle_top]
+
+The arcs carry the derates of our constraints: 5% early and late on cells
+and nets, and 10% on the staging memories, which have a typical view only.
+The chip's own derates must not reach the model's arcs a second time, which
+the last two lines ensure. A chip that also derates timing checks
+(``-cell_check``) must hold ``fle_top`` at 1.0 there too.
+
+Making the models
+~~~~~~~~~~~~~~~~~
+
+Both models of a corner are written in one OpenROAD session from the routed
+top of the revision, its SPEF and the written functional constraints of the
+corner, with the clocks propagated and the slices by their own views of
+that corner and revision. Each corner has a session of its own, because
+with several corners loaded the fast model gets the slow clock-to-output.
+
+OpenSTA's model writer cannot make them alone. It times every arc without
+the derates, whatever the constraints set, and it gives each output one
+arc, from its latest path. We keep its file as the frame (pins,
+capacitances, which arcs exist, the load axis) and time every value in it
+again in the same session, from the timer's own paths:
+
+* Each input is launched at 0 by an ideal edge of its own clock. Its setup
+  arc is the latest arrival at a capture pin less that pin's earliest clock
+  latency plus its setup time, and its hold arc the latest clock latency
+  less the earliest arrival plus the hold time, the worst over all capture
+  pins, for a rising and for a falling input.
+* Each output is timed at each of the seven loads of the axis (1.44 to
+  92.16 fF), set as the load on the port. The max model takes the latest
+  arrival and the larger slew at the port, the min model the earliest
+  arrival and the smaller slew. The parasitics are read again after each
+  change of load, because the timer otherwise keeps the delays of the
+  previous load.
+
+With the derates taken out, our input arcs equal the writer's to 0.001 ps
+(A0, SS), so both form them alike. The writer's clock-to-output tables came
+out about 10 to 12 ps later than the timer's own paths at the small loads.
+That was the term of about -15 ps at SS that the first derivation of the
+tolerance had not traced.
+
+We change a few more things in what the writer gives:
+
+* The clock tree is inside every arc, counted from the model's clock pin.
+  The writer also adds clock tree path groups to each clock pin (187 ps
+  minimum and 203 ps maximum on ``core_clk`` at SS in A0). A timer of the
   model takes these off every check and clock-to-output arc at that pin
   once more, so we take them out of the file.
 * The writer leaves the semicolon off the area line, and we add it. The
   area is the summed Liberty area of the top's cells, memories and slices
-  (60,890 um2 in A0 and 61,006 um2 in B0, with its hold buffers in the
-  slices), not its outline, which the LEF gives.
-* The writer ignores derates, so the arcs carry none of the 5% on cells and
-  nets or the 10% on the staging memories. A chip timed on the model must
-  allow for them itself (below).
-* Input constraints are single values, taken with an ideal edge at the
-  port. Output delays are tables over a load from 1.44 to 92.16 fF.
-* Each output has one clock-to-output arc, the latest path. The shortest
-  path to an output is not in the model, so output hold read from it is
-  optimistic (below).
-* It covers ``func`` only, with ``scan_en`` low. The 20 constant AXI
-  outputs (``axi_arburst``, ``axi_arcache``, ``axi_arlen``,
-  ``axi_arprot`` and ``axi_arsize``) have no arc.
+  (60,890 um2 in A0, 61,006 um2 in B0 and 61,022 um2 in C0), not its
+  outline, which the LEF gives.
+* The constraints' driving cell (``BUFx4_ASAP7_75t_L``) stays on the data
+  inputs, so that the input arcs carry the slew that the budgets assume. The
+  clock ports have none, because every arc counts from the clock as it
+  arrives at the model's pin.
+* Input constraints are single values. Output delays and slews are tables
+  over the load.
+* The models cover ``func`` only, with ``scan_en`` low. The 20 constant AXI
+  outputs (``axi_arburst``, ``axi_arcache``, ``axi_arlen``, ``axi_arprot``
+  and ``axi_arsize``) have no arc.
 
-The port budgets count from the reference register, which the model does
-not contain. ``port_references.txt`` gives its clock arrival from the
-model's clock port, without derates and without a port driver. An input
-with a budget of D must arrive at the pin within the late arrival plus D
-after the clock edge at ``core_clk``, and must not change before the
-early arrival. An output's budget ends at the late arrival of the next edge
-less the budget, and its hold at the early arrival of the same edge. The
-arrivals are the same in A0 and B0.
+The port budgets count from the reference register, which the models do not
+contain. ``port_references.txt`` gives its clock arrival from the models'
+clock port, the late one with the late derates and the early one with the
+early derates, without a port driver. An input with a budget of D must
+arrive at the pin within the late arrival plus D after the clock edge at
+``core_clk``, and must not change before the early arrival. An output's
+budget ends at the late arrival of the next edge less the budget, and its
+hold at the early arrival of the same edge. This is how the timer reads the
+reference pin in the flat top. A0 and B0 share the top's layout and have
+the same arrivals.
 
-========= ==================== ====================
-corner    ``core_clk`` late,   ``ring_clk`` late,
-          early (ps)           early (ps)
-========= ==================== ====================
-slow      437.55, 420.41       300.99, 288.43
-typical   332.42, 319.57       229.99, 221.18
-fast      271.68, 263.07       189.60, 182.93
-========= ==================== ====================
+========= ========== ==================== ====================
+revision  corner     ``core_clk`` late,   ``ring_clk`` late,
+                     early (ps)           early (ps)
+========= ========== ==================== ====================
+A0, B0    slow       459.42, 399.39       316.04, 274.01
+A0, B0    typical    349.04, 303.59       241.49, 210.12
+A0, B0    fast       285.26, 249.92       199.08, 173.78
+C0        slow       470.18, 407.10       327.90, 285.71
+C0        typical    353.73, 305.97       251.65, 220.48
+C0        fast       286.37, 250.05       208.95, 182.68
+========= ========== ==================== ====================
 
 Check against the flat top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-top-model`` times each model in a plain OpenSTA session, in a
-wrapper netlist with one ``DFFHQNx1_ASAP7_75t_L`` at every timed port. An
-input is driven by a register and an output is captured by one, on
-``core_clk`` or ``ring_clk`` as its budget says. The clocks are ideal, so
-the model's clock pin sees the edge at 0. Each register's clock latency is
-set so that its output reaches the port at the reference arrival plus the
-budget (late) or at the reference arrival (early), and so that a capture
-register requires its data at the reference arrival less the budget, with
-the register's own clock-to-output, setup and hold measured in a first
-pass and taken out. The clock periods, uncertainties and budgets are read
-from the written constraints of the corner.
+``make check-top-model`` reads each corner's two models in a plain OpenSTA
+session exactly as above, with the chip's derates set as in our
+constraints and ``fle_top`` held at 1.0. The wrapper netlist has the
+models' ports as its own. The clocks are ideal, so the models' clock pins
+see the edge at 0. Each timed input has an input delay of the late
+reference arrival plus its budget and of the early arrival. Each timed
+output has output delays that require it at the late arrival of the next
+edge less its budget and hold it until the early arrival, and the
+constraints' load of 4 fF. Periods, uncertainties, budgets, derates and
+load are read from the written constraints of the corner.
 
 On the other side, the packet's netlist, SPEF and ``fle_top.func.CORNER.sdc``
-are read in a plain OpenSTA session as sign-off reads them. Each port group
-is timed twice, with the constraints' derates and without them. The scan
-and reset ports are left out on both sides: in ``func`` the scan ports are
-held by case analysis, and the reset pins are bounded without clock
-latency, which a model cannot carry.
+are read in a plain OpenSTA session as sign-off reads them, derates
+included. The scan and reset ports are left out on both sides: in ``func``
+the scan ports are held by case analysis, and the reset pins are bounded
+without clock latency, which a model cannot carry. Every one of the 16
+groups per corner (four interfaces, inputs and outputs, setup and hold) is
+compared, and a group with no timed path on either side fails the check.
+
+The wrapper of releases 1.0.1 and 1.1 had a register at every port, with
+its clock latency set from the register's own clock-to-output, setup and
+hold times, measured once for each register. Those times differ between a rising and a
+falling bit, and on the new output hold groups this left up to 8.8 ps of
+error (ring outputs, A0, TT). Ports with the constraints' own delays and
+load need no such correction.
 
 The tolerance follows from what differs between the two sessions:
 
 ======================= ============================================= ========================
-difference              effect on the model's slack at SS             handling
+difference              effect on the model's slack                   handling
 ======================= ============================================= ========================
-derates                 +9 to +88 ps, since the model's arcs carry    compared with the flat
-                        none                                          top without derates
-clock tree path groups  -187 to -287 ps on every check and output     taken out of the model
-reference register      none, since the wrapper's registers are       exact
-                        clocked from its arrival in the model
-port driver             inputs: setup +2.0 to +5.4 ps, hold -2.0 to   in the tolerance, 6 ps
-                        -3.9 ps (an ideal edge in the model, a
-                        ``BUFx4_ASAP7_75t_L`` in the constraints)
-output load             outputs: +13.8 ps (a register's input of      in the tolerance, 14 ps
-                        about 0.6 fF against the constraints' 4 fF,
-                        measured with 3.4 fF added in the wrapper)
-table interpolation     under 1 ps below the first load point of      in the tolerance
-                        1.44 fF, where the tables are linear
-output arcs             output hold +11 to +86 ps, since each output  output hold not compared
-                        has one arc, the latest path
+derates                 none, since both sides carry them             exact
+clock tree path groups  -187 to -300 ps on every check and output at  taken out of the model
+                        SS
+reference register      none, since the wrapper's delays count from   exact
+                        its arrivals in the model session
+input driver            none, since the arcs are timed with the       exact
+                        constraints' driving cell
+clock port driver       inputs +0.9 to +2.9 ps, setup and hold alike  in the tolerance, 3 ps
+                        (below)
+output load             outputs -0.5 to +0.6 ps: the 4 fF lies        in the tolerance, 1 ps
+                        between the table points of 2.88 and 5.76 fF,
+                        where the delay is not quite linear
 ======================= ============================================= ========================
 
-That gives 6 ps and 14 ps, so the check allows 20 ps between the model's
-slack and the flat top's without derates, in each of 12 groups per corner
-(four interfaces, inputs and outputs, setup and hold, less output hold).
-The outputs' setup came out within 1.7 ps instead of the 14 ps of the load
-term alone. Another term of about -15 ps at SS, which we have not traced,
-offsets it, and the tolerance covers either.
+The constraints drive ``core_clk`` and ``ring_clk`` through a
+``BUFx4_ASAP7_75t_L`` (19.6 ps early and 22.8 ps late on ``core_clk`` at
+SS, A0), and the models count from a clock pin without a driver. An input's
+check in the flat top launches from the reference register on one of these
+delays and captures on the other, so it loses their 3 ps difference, while
+an output launches and captures on the same one. That gives 3 ps and 1 ps,
+so the check allows 5 ps between the models' slack and the flat top's, in
+each of the 16 groups of every corner.
 
-In the release run (release-1.0.1) every corner of both revisions passed.
-The largest difference of each kind:
+Every corner of the three revisions passed (run record top-model-01). The
+largest difference of each kind, model less flat top:
 
-========= ========= =============== =============== =============== ===================
-revision  corner    inputs, setup   inputs, hold    outputs, setup  outputs, hold (not
-                    (ps)            (ps)            (ps)            compared, ps)
-========= ========= =============== =============== =============== ===================
-A0        slow      +5.39           -3.92           -1.65           +86.15
-A0        typical   +3.55           -2.84           -1.16           +60.30
-A0        fast      +3.87           -2.16           -0.92           +45.62
-B0        slow      +5.39           -3.92           -1.65           +86.15
-B0        typical   +3.55           -2.84           -1.16           +60.30
-B0        fast      +3.87           -2.16           -0.92           +45.62
-========= ========= =============== =============== =============== ===================
+========= ========= =============== =============== =============== ===============
+revision  corner    inputs, setup   inputs, hold    outputs, setup  outputs, hold
+                    (ps)            (ps)            (ps)            (ps)
+========= ========= =============== =============== =============== ===============
+A0        slow      +2.88           +2.88           -0.53           +0.57
+A0        typical   +1.71           +1.71           -0.31           +0.47
+A0        fast      +1.01           +1.01           -0.23           +0.33
+B0        slow      +2.88           +2.88           -0.53           +0.57
+B0        typical   +1.71           +1.71           -0.30           +0.47
+B0        fast      +1.01           +1.01           -0.22           +0.34
+C0        slow      +2.83           +2.83           -0.32           +0.21
+C0        typical   +1.61           +1.60           -0.21           +0.16
+C0        fast      +0.96           +0.96           -0.16           +0.12
+========= ========= =============== =============== =============== ===============
 
-The worst slack of each group at SS in A0, from the flat top with the
-constraints' derates, without them, and from the model:
+The worst slack of each group at SS in A0, from the flat top and from the
+models:
 
-================= ============ ============= ============= =============
-group             check        flat (ps)     flat, no      model (ps)
-                                             derates (ps)
-================= ============ ============= ============= =============
-lookup inputs     setup        357.37        412.82        417.92
-lookup outputs    setup        466.43        475.60        473.95
-result inputs     setup        170.55        232.37        237.22
-result outputs    setup        244.37        261.36        259.75
-AXI inputs        setup        117.12        175.58        180.70
-AXI outputs       setup        241.39        253.01        251.42
-ring inputs       setup        3442.17       3530.41       3535.80
-ring outputs      setup        3949.04       3984.80       3983.15
-lookup inputs     hold         42.82         93.05         89.26
-result inputs     hold         41.95         93.80         90.14
-AXI inputs        hold         60.69         112.70        108.91
-ring inputs       hold         40.68         77.46         73.54
-================= ============ ============= ============= =============
+================= ============ ============= ============= ===============
+group             check        flat (ps)     model (ps)    model read
+================= ============ ============= ============= ===============
+lookup inputs     setup        357.37        360.25        max
+lookup outputs    setup        466.43        466.00        max
+result inputs     setup        170.55        173.43        max
+result outputs    setup        244.37        244.09        max
+AXI inputs        setup        117.12        120.00        max
+AXI outputs       setup        241.39        240.86        max
+ring inputs       setup        3442.17       3444.86       max
+ring outputs      setup        3949.04       3948.54       max
+lookup inputs     hold         42.82         45.70         min
+lookup outputs    hold         155.54        155.90        min
+result inputs     hold         41.95         44.83         min
+result outputs    hold         98.28         98.64         min
+AXI inputs        hold         60.69         63.57         min
+AXI outputs       hold         94.09         94.34         min
+ring inputs       hold         40.68         43.38         min
+ring outputs      hold         400.86        401.43        min
+================= ============ ============= ============= ===============
 
-The derates are worth up to 88 ps of an input's setup at SS. A chip timed
-on the model must derate the model's arcs itself, or keep that much margin
-on the top's ports.
+``make check-top-model-bad`` makes four bad inputs from the A0 slow models,
+and the check failed each of them:
 
-The bad input (``make check-top-model-bad``) takes the A0 slow model and
-makes the setup arc of the worst AXI input (``axi_arready``) 50 ps later.
-The check failed it, with that group 44.88 ps under the flat top.
+==================== ================================================ ==========================================
+bad input            made from                                        result
+==================== ================================================ ==========================================
+setup arc shifted    the max model, with the setup arc of the worst   AXI inputs, setup, 47.12 ps under the
+                     AXI input (``axi_arready``) 50 ps later           flat top
+hold arc shifted     the min model, with the clock to output of the   result outputs, hold, 49.64 ps under
+                     worst result output in hold (``rs0_handle[2]``)
+                     50 ps earlier
+no derates           the writer's own model as the max model          the 8 setup groups, 19.40 to 73.78 ps
+                                                                      over
+max model for hold   the max model read alone, for hold too           the 4 output hold groups, 73.11 to
+                                                                      142.70 ps over
+==================== ================================================ ==========================================
+
+The last two are the faults of the single model of releases 1.0.1 and 1.1,
+and the figures show what a chip timed on it would have missed. The output
+hold shift is made 50 ps earlier, not later, so that the shifted output
+stays the worst of its group.
 
 Scan
 ----
@@ -677,15 +765,14 @@ Not checked
 * The top's drop at the feed points uses TT power, the specification's SRAM
   figures and one supply node for each slice. Dynamic drop was not
   analysed, and the kit has no current limits.
-* The top's timing model has no path between two of its registers, and
-  none inside the slices. Its arcs carry no derate and no crosstalk, and
-  every arc through a staging memory rests on the typical-only view. Output
-  hold from the model is optimistic by up to 86 ps at SS, so a chip must
-  time its hold into our outputs with the netlist and SPEF. There is no
-  model of ``shift``.
-* The model was compared with the flat top only in OpenSTA, and at the
-  ports' own budgets. It was not read by a chip's timer with other clocks
-  or loads.
+* The top's timing models have no path between two of its registers, and
+  none inside the slices. Their arcs carry our derates but no crosstalk,
+  and every arc through a staging memory rests on the typical-only view.
+  The input arcs assume the slew of the constraints' driving cell, and the
+  output tables end at 92.16 fF. There is no model of ``shift``.
+* The models were compared with the flat top only in OpenSTA, and at the
+  ports' own budgets and load. They were not read by a chip's timer with
+  other clocks, loads or drivers, nor by any other timer.
 * The LEF was read by OpenROAD in our check and once by KLayout's LEF
   reader, which found the same pins and shapes. It was not tried in a
   chip's placement or routing, and it has no antenna figures.
