@@ -96,6 +96,8 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `release-1.1`_ top B0       release      +96.9      0          +10.3       --           0     SIGNOFF PASS, 31 checks
 `release-1.1`_ slice C0     release      +53.2      0          +10.6       --           0     SIGNOFF PASS, 29 checks
 `release-1.1`_ top C0       release      +84.8      0          +8.6        --           0     SIGNOFF PASS, 30 checks
+`top-model-01`_ A0, B0      hand-off     --         --         --          --           --    models within 2.88 ps, 16 groups
+`top-model-01`_ C0          hand-off     --         --         --          --           --    models within 2.83 ps, 16 groups
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -132,3 +134,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _c0-signoff-02: c0-signoff-02.rst
 .. _c0-ir-01: c0-ir-01.rst
 .. _release-1.1: release-1.1.rst
+.. _top-model-01: top-model-01.rst
