@@ -102,6 +102,8 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `c0-grid-01`_ slice C0      routed       +52.6      0          +10.9       1,205 edges  1     0.216 um straps, short at a memory corner
 `c0-grid-02`_ top C0        routed       +105.6     0          +8.8        38 edges     26    dense M6, M7: drop 1.77% / 1.41%
 `c0-grid-03`_ top C0        routed       +101.1     0          +7.2        10 edges     216   dense M6: drop 2.09% / 1.70%
+`top-model-01`_ A0, B0      hand-off     --         --         --          --           --    models within 2.88 ps, 16 groups
+`top-model-01`_ C0          hand-off     --         --         --          --           --    models within 2.83 ps, 16 groups
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -142,3 +144,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _c0-grid-01: c0-grid-01.rst
 .. _c0-grid-02: c0-grid-02.rst
 .. _c0-grid-03: c0-grid-03.rst
+.. _top-model-01: top-model-01.rst
