@@ -193,8 +193,9 @@ target                       checks                                    limit
 ============================ ========================================= ==============================
 ``check-top-abstract``       the top's LEF against its routed DEF      pins, outline, notch, blocked
                                                                        layers and feed points equal
-``check-top-model``          the top's timing model in a wrapper       20 ps from the flat top per
-                             against the flat top, per corner          port group
+``check-top-model``          the top's max and min models, read for    5 ps from the flat top with
+                             setup and hold, against the flat top,     its derates, per port group
+                             per corner
 ``top-ir-routed``,           the routed top's static drop, fed only    2.5% per rail
 ``top-ir-routed-b0``,        at the feed points, every instance at its
 ``top-ir-routed-c0``         sign-off power
@@ -206,8 +207,11 @@ target                       checks                                    limit
 
 ``make handoff`` ends with the first two. Their bad inputs are
 ``tests/cases/top_lef_pin_moved_notch_closed.patch`` (one pin moved and the notch closed)
-and ``tests/cases/top_model_arc_shifted.tcl`` (one AXI setup arc 50 ps later), and the
-tolerance is derived in the integration notes (Timing model). ``top-ir-routed-bad``
+and four made from the A0 slow models: one AXI setup arc 50 ps later
+(``tests/cases/top_model_arc_shifted.tcl``), one result output's shortest clock to output
+50 ps earlier (``tests/cases/top_model_hold_arc_shifted.tcl``), the model writer's own file
+without derates as the max model, and the max model read for hold too. The tolerance is
+derived in the integration notes (Timing model). ``top-ir-routed-bad``
 doubles the slice's power report and passes only when the check refuses a total that
 differs from sign-off's. The drop runs in the solver that sign-off runs, from the DEF,
 because the router's solver read about a third of sign-off's drop on the same grid (run

@@ -143,12 +143,12 @@ slice      B0        +104.11                 +13.52
 top        B0        +96.87                  +10.31
 ========== ========= ======================= =======================
 
-Release 1.0.1 adds the top's own LEF and timing model. ``make handoff``
+Release 1.0.1 added the top's own LEF and timing model, and release 1.1.1
+splits the model into a max and a min model per corner. ``make handoff``
 writes them from the same layouts and ends with two checks that fail the
 target: ``make check-top-abstract`` holds each LEF to its routed DEF, and
-``make check-top-model`` times each model against the flat top. Both passed
-in the release run, and each failed its bad input (run record
-release-1.0.1). Their figures are given below.
+``make check-top-model`` times the models against the flat top. Their
+figures are given below, with the runs that gave them.
 
 Abstract
 --------
