@@ -102,6 +102,12 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `c0-grid-01`_ slice C0      routed       +52.6      0          +10.9       1,205 edges  1     0.216 um straps, short at a memory corner
 `c0-grid-02`_ top C0        routed       +105.6     0          +8.8        38 edges     26    dense M6, M7: drop 1.77% / 1.41%
 `c0-grid-03`_ top C0        routed       +101.1     0          +7.2        10 edges     216   dense M6: drop 2.09% / 1.70%
+`release-1.1.1`_ slice A0   release      +149.3     0          +9.2        --           0     SIGNOFF PASS, 29 checks
+`release-1.1.1`_ top A0     release      +117.1     0          +10.3       --           0     SIGNOFF PASS, 30 checks
+`release-1.1.1`_ slice B0   release      +104.1     0          +13.5       --           0     SIGNOFF PASS, 30 checks
+`release-1.1.1`_ top B0     release      +96.9      0          +10.3       --           0     SIGNOFF PASS, 31 checks
+`release-1.1.1`_ slice C0   release      +53.2      0          +10.6       --           0     SIGNOFF PASS, 29 checks
+`release-1.1.1`_ top C0     release      +84.8      0          +8.6        --           0     SIGNOFF PASS, 30 checks
 `top-model-01`_ A0, B0      hand-off     --         --         --          --           --    models within 2.88 ps, 16 groups
 `top-model-01`_ C0          hand-off     --         --         --          --           --    models within 2.83 ps, 16 groups
 =========================== ============ ========== ========== =========== ============ ===== ==============================
@@ -144,4 +150,5 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _c0-grid-01: c0-grid-01.rst
 .. _c0-grid-02: c0-grid-02.rst
 .. _c0-grid-03: c0-grid-03.rst
+.. _release-1.1.1: release-1.1.1.rst
 .. _top-model-01: top-model-01.rst
