@@ -215,7 +215,7 @@ address name            mode description
 ...     ...             rw   MAINT_KEYn holds key bits 16n+15 to 16n
 0x12    MAINT_KEY6      rw   key bits 111 to 96
 0x13    MAINT_CMD       rw   write 1: invalidate MAINT_KEY; write 2: flush; read: status
-0x14    STRAY_COUNT     r    read data beats with no pending fetch, 16-bit wrapping
+0x14    STRAY_COUNT     r    read data beats with no pending fetch, 16 bits (below)
 0x15    CORE_STATUS     r    core state (below)
 ======= =============== ==== ===================================================
 
@@ -229,8 +229,8 @@ CORE_STATUS: bit 0 CONFIGURED (the core holds a copy of the set), bit 1
 ENABLED (the copy's ENABLE bit), bit 2 DRAINED (no lookup, miss, fetch or
 fill in flight anywhere). Core status reaches the ring within 32 ring cycles.
 
-Slice registers (hops 1 to 4), read only, 16-bit wrapping counters, copied
-from the core domain within 32 ring cycles:
+Slice registers (hops 1 to 4), read only, 16-bit counters, copied from the
+core domain within 32 ring cycles:
 
 ======= =============== ==================================================
 address name            counts
@@ -244,6 +244,20 @@ address name            counts
 0x06    VICTIM_DROPS    victims dropped because their alternate bucket was full
 0x07    UNRESOLVED      entries that ended NOT_FOUND or ERROR
 ======= =============== ==================================================
+
+STRAY_COUNT and VICTIM_DROPS count faults and lost records. In B1 both stop
+at 0xFFFF and hold it until their core domain is reset, so that firmware
+that reads them rarely never sees a wrapped count. In A0, B0 and C0 they
+wrap. Every other counter wraps in every revision, because firmware takes
+differences between reads of them:
+
+=============== ============= =============
+counter         A0, B0, C0    B1
+=============== ============= =============
+STRAY_COUNT     wraps         stops at 0xFFFF
+VICTIM_DROPS    wraps         stops at 0xFFFF
+the other seven wraps         wraps
+=============== ============= =============
 
 Configuration and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~

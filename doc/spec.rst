@@ -45,6 +45,9 @@ The RTL, synthesis, placement, clock tree and routing all target 1.111 ns.
 A0 signs off the same database at 1.156 ns, and B0 is a timing ECO on it.
 C0 is the same RTL synthesized and laid out again at 1.000 ns, inside the
 released outline and pins (``doc/c0.rst``).
+B1 is a functional ECO on the routed B0 databases at 1.111 ns, in which
+STRAY_COUNT and VICTIM_DROPS stop at 0xFFFF (interface, Ring). C0 keeps the
+frozen RTL, so its counters wrap.
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous active-low pins. Each
 passes a two-stage synchronizer in its own domain, and the logic behind it
@@ -366,8 +369,9 @@ Slice counters and drain
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice counts its lookups, hits, allocations, parked lookups, fetches,
-installs, victim drops and not-found or error outcomes in 16-bit wrapping
-counters, and its ring node reads a copy that is refreshed through a
+installs, victim drops and not-found or error outcomes in 16-bit counters,
+which wrap except VICTIM_DROPS in B1 (interface, Ring), and its
+ring node reads a copy that is refreshed through a
 handshake with the core domain. The slice's idle output is a register. It is high when the FIFO,
 pipeline, miss-status table, fetch register, install unit, line buffer and
 result queues are all empty, and low during reset and the flush that
