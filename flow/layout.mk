@@ -380,3 +380,6 @@ top-ir-flat-bad:
 
 # C0
 include flow/c0.mk
+
+# B1
+include flow/b1.mk

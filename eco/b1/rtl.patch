@@ -1,6 +1,5 @@
-diff -ru a/rtl/fle_slice_status.sv b/rtl/fle_slice_status.sv
---- a/rtl/fle_slice_status.sv	2026-12-21 04:14:39.394916302 +0000
-+++ b/rtl/fle_slice_status.sv	2026-12-21 04:14:39.847736735 +0000
+--- a/rtl/fle_slice_status.sv
++++ b/rtl/fle_slice_status.sv
 @@ -39,6 +39,9 @@
    assign events = {unresolved_event, victim_drop_event, install_event, fetch_event,
                     park_event, miss_event, hit_event, lookup_event};
@@ -20,9 +19,8 @@ diff -ru a/rtl/fle_slice_status.sv b/rtl/fle_slice_status.sv
            count[i] <= count[i] + 1'b1;
          end
        end
-diff -ru a/rtl/fle_top_fetch.sv b/rtl/fle_top_fetch.sv
---- a/rtl/fle_top_fetch.sv	2026-12-21 04:14:39.394821795 +0000
-+++ b/rtl/fle_top_fetch.sv	2026-12-21 04:14:39.847184752 +0000
+--- a/rtl/fle_top_fetch.sv
++++ b/rtl/fle_top_fetch.sv
 @@ -157,7 +157,7 @@
        stray_count <= '0;
      end else begin
