@@ -27,3 +27,71 @@ b1-sources-bad:
 	sed '0,/^ .*assign events/s//  assign events_changed/' eco/b1/rtl.patch > $(B1_DIR)/stale.patch
 	$(call expect_failure,$(B1_DIR)/sources_bad.log,FAILED,\
 	  $(MAKE) --no-print-directory b1-apply APPLY_DIR=$(B1_DIR)/bad APPLY_PATCHES=$(B1_DIR)/stale.patch)
+
+# PATCHED BENCH
+# The bench is built as the sign-off command builds it, in Verilator at -O1, once for each
+# RTL folder, and run from the project root with one test. b1-bench runs the patched bench
+# on the patched RTL. b1-bench-bad runs it on the frozen RTL, whose STRAY_COUNT and
+# VICTIM_DROPS wrap, and passes only on the saturation check's own error line.
+TEST           ?= saturate
+B1_BENCH_DIR    = $(B1_DIR)/bench
+B1_BAD_DIR      = $(B1_DIR)/bench_bad
+B1_BENCH_PERIOD = 1.111
+
+# $(1) build folder, $(2) RTL folder, $(3) testbench folder
+# The bench's main process comes out as one C++ file of about 37 MB, which takes more than
+# half an hour at -O1. It is moved to the classes built without optimization, as the sign-off
+# command does.
+define b1_bench_build
+	rm -rf $(1)/obj && mkdir -p $(1)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --top-module fle_tb -o bench \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	  --Mdir $(1)/obj models/*.v tb/cells/ICGx2_ASAP7_75t_L.v \
+	  $(2)/*.sv $(patsubst tb/%,$(3)/%,$(shell cat tb/fle_tb.f)) > $(1)/build.log 2>&1 \
+	  || (tail -20 $(1)/build.log; false)
+	for file in $$(find $(1)/obj -name '*.cpp' -size +8M); do \
+	  class=$$(basename $$file .cpp); \
+	  sed -i "/^  $$class \\\\$$/d" $(1)/obj/Vfle_tb_classes.mk; \
+	  echo "VM_CLASSES_SLOW += $$class" >> $(1)/obj/Vfle_tb_classes.mk; \
+	done
+	$(MAKE) --no-print-directory -s -C $(1)/obj -f Vfle_tb.mk -j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	  > $(1)/compile.log 2>&1 || (tail -20 $(1)/compile.log; false)
+endef
+
+# $(1) build folder, $(2) test
+define b1_bench_run
+	@mkdir -p $(1)/runs
+	@start=$$(date +%s.%N); \
+	$(1)/obj/bench +verilator+seed+1 +test=$(2) +period_ns=$(B1_BENCH_PERIOD) > $(1)/runs/$(2).log 2>&1; \
+	echo "test $(2): $$(echo "$$(date +%s.%N) - $$start" | bc | xargs printf "%.1f") s wall, $$(grep -h '^FIGURE cycles' $(1)/runs/$(2).log)"
+	@grep -m 5 "^ERROR\|%Error\|^BENCH FAIL" $(1)/runs/$(2).log; test $$? -eq 1
+	@grep "^BENCH" $(1)/runs/$(2).log | tail -1 | grep "^BENCH PASS"
+endef
+
+.PHONY: b1-bench b1-bench-runs b1-bench-bad b1-bench-bad-run
+$(B1_BENCH_DIR)/obj/bench: $(B1_SRC)/ready models/*.v
+	$(call b1_bench_build,$(B1_BENCH_DIR),$(B1_SRC)/rtl,$(B1_SRC)/tb)
+
+$(B1_BAD_DIR)/obj/bench: $(B1_SRC)/ready models/*.v $(wildcard rtl/*.sv)
+	$(call b1_bench_build,$(B1_BAD_DIR),rtl,$(B1_SRC)/tb)
+
+b1-bench: $(B1_BENCH_DIR)/obj/bench
+	$(call b1_bench_run,$(B1_BENCH_DIR),$(TEST))
+
+# The twelve runs of the sign-off bench and saturate
+B1_RUNS = workload latency buckets park mshr_full maint config core_reset ring_reset backpressure \
+          hot_slice random saturate
+
+b1-bench-runs: $(B1_BENCH_DIR)/obj/bench
+	@failed=0; \
+	for run in $(B1_RUNS); do $(MAKE) --no-print-directory b1-bench TEST=$$run || failed=$$((failed + 1)); done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL B1 bench: $$failed of $(words $(B1_RUNS)) runs"; false; \
+	else echo "PASS B1 bench: $(words $(B1_RUNS)) runs"; fi
+
+b1-bench-bad: $(B1_BAD_DIR)/obj/bench
+	$(call expect_failure,$(B1_BAD_DIR)/bad.log,saturation .*: \(STRAY_COUNT\|slice 1 VICTIM_DROPS\) reads,\
+	  $(MAKE) --no-print-directory b1-bench-bad-run)
+
+b1-bench-bad-run:
+	$(call b1_bench_run,$(B1_BAD_DIR),saturate)
