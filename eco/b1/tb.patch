@@ -1,18 +1,20 @@
 --- a/tb/fle_tb.sv
 +++ b/tb/fle_tb.sv
-@@ -2806,6 +2806,207 @@
+@@ -2806,6 +2806,209 @@
      end
    endtask
  
 +  // COUNTER SATURATION
 +  // Slice 1 looks up flows that all share one bucket pair. Once the pair's four slots are
-+  // full, every install drops exactly one victim, so each lookup past the fourth is one
++  // full, every install drops exactly one victim, so every install past the fourth is one
 +  // VICTIM_DROPS event. Stray beats go out under the IDs of slice 3, which gets no lookup.
 +  localparam int     SATURATE_SLICE   = 1;
 +  localparam int     SATURATE_FLOWS   = 40;
 +  localparam int     SATURATE_WINDOW  = 12;       // lookups in flight per port
 +  localparam int     SATURATE_STRAYS  = 8;        // stray beats queued at the memory
 +  localparam longint COUNTER_TOP      = 64'hFFFF;
++  localparam string  COUNTER_NAMES [8] = '{"LOOKUPS", "HITS", "MISSES", "PARKED", "FETCHES", "INSTALLS",
++                                           "VICTIM_DROPS", "UNRESOLVED"};
 +
 +  key_t       saturate_flows[$];
 +  longint     saturate_lookups = 0;
@@ -21,13 +23,13 @@
 +  bit [511:0] stray_line;
 +
 +  // Bench totals at the last core reset, from which the counters start again
-+  longint     beats_at_reset   = 0;
++  longint     beats_at_reset = 0;
 +  longint     slice_lookups_at_reset [4];
 +  longint     slice_codes_at_reset [4][4];
 +  longint     slice_fetches_at_reset [4];
 +
 +  function automatic void saturate_restart();
-+    beats_at_reset   = u_memory.stray_beats_sent;
++    beats_at_reset = u_memory.stray_beats_sent;
 +    for (int slice = 0; slice < 4; slice++) begin
 +      slice_lookups_at_reset[slice] = model.slice_lookups[slice];
 +      slice_fetches_at_reset[slice] = u_memory.slice_fetches[slice];
@@ -144,8 +146,8 @@
 +      expected[REG_UNRESOLVED]   = 16'd0;
 +      for (int register = 0; register < 8; register++)
 +        if (values[slice][register] != expected[register])
-+          report_error($sformatf("saturation %s: slice %0d register %0d reads %h, expected %h", when, slice, register,
-+                                 values[slice][register], expected[register]));
++          report_error($sformatf("saturation %s: slice %0d %s reads %h, expected %h", when, slice,
++                                 COUNTER_NAMES[register], values[slice][register], expected[register]));
 +    end
 +  endtask
 +
@@ -208,7 +210,7 @@
    // MAIN SEQUENCE
    initial begin
      bit [15:0] status;
-@@ -2862,6 +3063,7 @@
+@@ -2862,6 +3065,7 @@
        "backpressure": test_backpressure();
        "hot_slice":    test_hot_slice();
        "random":       test_random();
