@@ -451,6 +451,142 @@ and ``u_slice0.u_results1``, while the sign-off bench passed all 12 runs on
 it. Sign-off does not run this check, so it is one of our own checks
 (``make checks``, ``make checks-bad``), and CI does not start it.
 
+B1 counters
+-----------
+
+B1 stops STRAY_COUNT and VICTIM_DROPS at 0xFFFF until the core domain is
+reset, and the other seven counters keep wrapping (interface, Ring). The
+testbench is locked, so the B1 run is a patch, ``eco/b1/tb.patch``, which
+``make b1-sources`` applies after the RTL patch to a copy in
+``build/b1/src``. It adds the run ``saturate`` to ``tb/fle_tb.sv`` and
+changes no other run. The test was written from the specification and the
+interface document, without the RTL patch.
+
+Every event in the run is a real one, caused at the ports:
+
+* Victim drops in slice 1. Forty flows share one bucket pair, each placed
+  in its first DRAM bucket. Once the pair's four slots are full, every
+  install has a victim whose alternate bucket is the other half of the same
+  full pair, so every install after the fourth drops exactly one victim.
+  Both ports look the flows up in turn, with at most 12 lookups in flight
+  per port, and a flow is looked up again only after its last result has
+  come back, so no lookup parks. The memory answers at once
+  (``memory_latency(0, 0)``), the shortest latency that the memory model
+  allows.
+* Stray beats. Lines under IDs 0x30 to 0x3F (slice 3, which gets no lookup)
+  are offered alongside the slice 1 fills, with 8 beats queued at a time.
+  Their records name slice 1 flows with inverted handles, so a stray taken
+  as a fill would give a wrong result.
+
+At each step the testbench reads all eight counters of every slice and
+STRAY_COUNT, 40 ring cycles after the traffic has stopped, and predicts each
+from the events that it caused since the last core reset:
+
+=============================== ===================================================
+counter                         predicted value
+=============================== ===================================================
+STRAY_COUNT                     stray beats sent, held at 0xFFFF
+VICTIM_DROPS, slice 1           FILLED results of slice 1 less four, held at 0xFFFF
+VICTIM_DROPS, other slices      zero
+LOOKUPS                         lookups accepted for the slice, modulo 2^16
+HITS                            HIT results, modulo 2^16
+MISSES, INSTALLS                FILLED results, modulo 2^16
+FETCHES                         reads taken by the memory for the slice, modulo 2^16
+PARKED, UNRESOLVED              zero
+=============================== ===================================================
+
+A lookup may still hit, because the victim pointer decides which four flows
+stay in the pair. Lookups therefore go on until the FILLED results reach the
+step's target, and never past it. The steps are chosen so that the reads
+fall where a wrapping and a saturating counter differ. Stray beats come in
+pairs, so STRAY_COUNT passes from 0xFFFE to its stop one beat past 0xFFFF.
+
+==================== =========== ============ ============= ============== ===============
+step                 stray beats victim drops STRAY_COUNT   VICTIM_DROPS   slice 1 LOOKUPS
+==================== =========== ============ ============= ============== ===============
+below the top        65,520      65,520       0xFFF0        0xFFF0         0xFFF4
+at the top           65,536      65,535       0xFFFF        0xFFFF         0x0003
+past the top         65,600      65,599       0xFFFF        0xFFFF         0x0043
+after a core reset   0           0            0x0000        0x0000         0x0000
+counting again       6           3            0x0006        0x0003         0x0007
+==================== =========== ============ ============= ============== ===============
+
+LOOKUPS, MISSES, FETCHES and INSTALLS of slice 1 wrap between the first
+two steps. Seeds 1, 2 and 3 give the same reads, and no lookup hit in any of them.
+
+The run takes 795,750 core cycles at 1.111 ns (884 us), of which the first
+step takes 786,366. It ran in 22.7 to 29.8 s on the RTL in Verilator at
+-O1, 26,700 to 35,000 cycles per second on a shared machine. The rates of
+the two events were measured alone in a scratch copy of the run:
+
+============================================== ==================
+events                                         core cycles each
+============================================== ==================
+16,000 stray beats, nothing else               1.00
+8,000 victim drops, memory latency 0           12.0
+4,000 victim drops, memory latency 20 to 60    12.0
+============================================== ==================
+
+Strays thus run at the full rate of the read data channel, and a victim
+drop takes 12 cycles whatever the latency, because 24 lookups in flight
+cover it and the slice's install path sets the pace. The drops set the
+run's length, and the strays run alongside them at no cost.
+
+``make b1-bench TEST=NAME`` builds the patched bench on the B1 RTL as the
+sign-off command does (Verilator, -O1, with the bench's 37 MB main file
+built without optimization) and runs one run from the project root at
+1.111 ns. It passes only on ``BENCH PASS`` with no error line. ``make
+b1-bench-runs`` runs the twelve runs of ``design.json`` and ``saturate``.
+``make b1-bench-bad`` runs ``saturate`` on the frozen RTL, whose counters
+wrap, and passes only when it fails on a STRAY_COUNT or VICTIM_DROPS line of
+the saturation check. It fails with exactly three errors (the other counters
+agree): STRAY_COUNT reads 0x0000 at the top and 0x0040 past it, and
+VICTIM_DROPS 0x003F past it.
+
+None of the twelve locked runs reads either counter near 0xFFFF. Both reset
+with the core, and the longest run (``maint``) takes 51,475 cycles, fewer
+than the 65,535 events that the top needs at one event per cycle at most.
+
+Sign-off allows twelve runs, and ``design.json`` has twelve, so ``saturate``
+cannot join the sign-off bench of B1 as a thirteenth. As an extra bench it
+would count for coverage and mutants on the RTL, but the netlists would not
+run it, and at 23 to 30 s it would add up to that much to each mutant that
+survives the other runs. Together with the twelve runs (6.9 s at 1.111 ns)
+it stays within the bench's 40 s, with little margin on a loaded machine.
+
+The netlists of B1 do not exist yet, so the run has not been simulated on
+gates. In the top's gate simulation of release 1.1 the 48 runs on each
+netlist took 100 s (synthesized) and 204 s (final) for 1,032 us at
+1.156 ns, or 8,900 and 4,400 cycles per second. At those rates ``saturate``
+would take about 90 s and 180 s per start, and about 1,080 s for the four starts
+on both netlists, against 570 s for the whole present gate simulation of
+the top, builds included. That is too long for a run that sign-off repeats
+eight times. The shortest honest alternative that we propose for the
+netlists keeps real events and leaves out the victim drops to the top:
+
+* STRAY_COUNT driven to 0xFFF0, 0xFFFF and 64 beats past it with real
+  stray beats at one per cycle, released by a core reset and counting
+  again, as in ``saturate``.
+* At the same time, hits of one slice from both ports, about 66,000 of
+  them, so that LOOKUPS and HITS of that slice wrap on gates. Hits use no
+  read data, so they do not slow the strays.
+* A few hundred real victim drops in one slice, read exactly.
+
+It would take about 70,000 cycles, or about 8 s and 16 s per start. It
+exercises the saturating STRAY_COUNT, its release and two wrapping
+counters on gates, and VICTIM_DROPS below its top. It does not exercise
+VICTIM_DROPS at 0xFFFF on gates. That rests on ``saturate`` on the RTL and
+on the equivalence proof of each B1 netlist against the B1 RTL, which
+covers every input sequence.
+
+Not checked:
+
+* A ring reset while a count is held at 0xFFFF. The interface names only
+  the core reset as the release.
+* VICTIM_DROPS at its top in slices 0, 2 and 3, which are the same RTL as
+  slice 1 and read zero in this run.
+* ``saturate`` on gates and in the four-state simulator.
+
 What is not checked
 -------------------
 
