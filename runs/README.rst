@@ -104,6 +104,7 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `c0-grid-03`_ top C0        routed       +101.1     0          +7.2        10 edges     216   dense M6: drop 2.09% / 1.70%
 `top-model-01`_ A0, B0      hand-off     --         --         --          --           --    models within 2.88 ps, 16 groups
 `top-model-01`_ C0          hand-off     --         --         --          --           --    models within 2.83 ps, 16 groups
+`b1-bench-01`_              B1 RTL bench --         --         --          --           --    13 runs pass, saturate 795,750 cycles
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -145,3 +146,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _c0-grid-02: c0-grid-02.rst
 .. _c0-grid-03: c0-grid-03.rst
 .. _top-model-01: top-model-01.rst
+.. _b1-bench-01: b1-bench-01.rst
