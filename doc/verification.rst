@@ -554,6 +554,18 @@ run it, and at 23 to 30 s it would add up to that much to each mutant that
 survives the other runs. Together with the twelve runs (6.9 s at 1.111 ns)
 it stays within the bench's 40 s, with little margin on a loaded machine.
 
+``designs/fle_top_b1.json`` is the proposed B1 design description. It is
+``design.json`` with the RTL and the bench taken from ``build/b1/src``, so
+``make b1-sources`` must run first. Under a scratch configuration with the
+top's limits, the sign-off command passed its design and bench checks on it
+(the twelve runs at 1.156 ns, 158 s with the build). Its coverage check,
+with ``saturate`` as an extra bench, passed in 314 s. ``saturate`` took
+48.4 s with coverage, and lines and branches stayed at 99.2% and 98.6%
+(1,030 of 1,038 and 482 of 489), which the twelve runs reach alone. The
+seven items left are those of release 1.1. Line and branch coverage thus
+do not tell a saturating counter from a wrapping one, and only the run's
+reads do.
+
 The netlists of B1 do not exist yet, so the run has not been simulated on
 gates. In the top's gate simulation of release 1.1 the 48 runs on each
 netlist took 100 s (synthesized) and 204 s (final) for 1,032 us at

@@ -54,6 +54,24 @@ Seeds 2 and 3 (``+seed=2``, ``+seed=3``) gave the same five reads, in
 795,759 and 795,750 cycles, 29.8 s and 27.1 s. No lookup hit in any of the
 three seeds.
 
+Under the sign-off command
+--------------------------
+
+The proposed ``designs/fle_top_b1.json`` was run under a scratch
+configuration that includes the top's limits and common settings, with
+``--only`` and our own ``--out``::
+
+  PASS  design       14 of 14 items passed, 7 s
+  PASS  bench        16 of 16 items passed, 158 s
+  PASS  coverage     3 of 3 items passed, 314 s
+        note: lines: 99.2% by the design's own bench alone, which is what binds at a release
+        note: branches: 98.6% by the design's own bench alone, which is what binds at a release
+
+The bench check ran the twelve runs at 1.156 ns, all BENCH PASS. The
+coverage check had ``saturate`` as an extra bench (48.4 s with coverage,
+BENCH PASS) and reached 1,030 of 1,038 lines and 482 of 489 branches, the
+same seven items uncovered as in release 1.1.
+
 Two faults of the first drafts
 ------------------------------
 
@@ -97,8 +115,7 @@ Not run
   both, against 570 s for the present gate simulation of the top. The
   shorter run that we propose for the netlists is in the verification
   notes.
-* The sign-off command. The bench allows twelve runs, which ``design.json``
-  already has, so ``saturate`` can only be an extra bench of a B1
-  configuration, which does not exist yet. Coverage and mutants with it
-  were not run.
+* A sign-off configuration for B1, which is not ours to write, and so the
+  mutants check. The bench allows twelve runs, which ``design.json``
+  already has, so ``saturate`` can only be an extra bench there.
 * The four-state simulator, and seeds other than those above.
