@@ -515,8 +515,8 @@ LOOKUPS, MISSES, FETCHES and INSTALLS of slice 1 wrap between the first
 two steps. Seeds 1, 2 and 3 give the same reads, and no lookup hit in any of them.
 
 The run takes 795,750 core cycles at 1.111 ns (884 us), of which the first
-step takes 786,366. It ran in 22.7 to 29.8 s on the RTL in Verilator at
--O1, 26,700 to 35,000 cycles per second on a shared machine. The rates of
+step takes 786,366. It ran in 22.7 to 34.1 s on the RTL in Verilator at
+-O1, 23,300 to 35,000 cycles per second on a shared machine. The rates of
 the two events were measured alone in a scratch copy of the run:
 
 ============================================== ==================
@@ -550,9 +550,9 @@ than the 65,535 events that the top needs at one event per cycle at most.
 Sign-off allows twelve runs, and ``design.json`` has twelve, so ``saturate``
 cannot join the sign-off bench of B1 as a thirteenth. As an extra bench it
 would count for coverage and mutants on the RTL, but the netlists would not
-run it, and at 23 to 30 s it would add up to that much to each mutant that
+run it, and at 23 to 34 s it would add up to that much to each mutant that
 survives the other runs. Together with the twelve runs (6.9 s at 1.111 ns)
-it stays within the bench's 40 s, with little margin on a loaded machine.
+it takes 30 to 41 s, at or over the bench's 40 s on a loaded machine.
 
 ``designs/fle_top_b1.json`` is the proposed B1 design description. It is
 ``design.json`` with the RTL and the bench taken from ``build/b1/src``, so

@@ -52,7 +52,9 @@ wrapping counter differs, and every other counter agrees::
 
 Seeds 2 and 3 (``+seed=2``, ``+seed=3``) gave the same five reads, in
 795,759 and 795,750 cycles, 29.8 s and 27.1 s. No lookup hit in any of the
-three seeds.
+three seeds. From a fresh clone of this branch, ``make b1-bench TEST=park`` built the
+bench in 2 min 24 s, and ``saturate`` then passed in 34.1 s, the slowest of
+our runs on the shared machine.
 
 Under the sign-off command
 --------------------------
