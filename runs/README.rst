@@ -110,6 +110,7 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `release-1.1.1`_ top C0     release      +84.8      0          +8.6        --           0     SIGNOFF PASS, 30 checks
 `top-model-01`_ A0, B0      hand-off     --         --         --          --           --    models within 2.88 ps, 16 groups
 `top-model-01`_ C0          hand-off     --         --         --          --           --    models within 2.83 ps, 16 groups
+`b1-bench-01`_              B1 RTL bench --         --         --          --           --    13 runs pass, saturate 795,750 cycles
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -152,3 +153,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _c0-grid-03: c0-grid-03.rst
 .. _release-1.1.1: release-1.1.1.rst
 .. _top-model-01: top-model-01.rst
+.. _b1-bench-01: b1-bench-01.rst
