@@ -1,8 +1,8 @@
 #!/bin/bash
 # Landing checks: the sign-off function checks with coverage and mutants on the top's
 # configuration, which holds the whole testbench, the slice's design check, the slice flow
-# through global placement, its equivalence proof, the early sign-off runs and the floorplan
-# check. Every step runs; the summary line counts them.
+# through global placement, its equivalence proof, the early sign-off runs, the floorplan
+# check and the B1 patches. Every step runs; the summary line counts them.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -44,6 +44,8 @@ step "floorplan check fails on a bad floorplan" make check-floorplan-bad
 step "early sign-off, slice" signoff_step ci_slice_early signoff/fle_slice.toml --early build/layout/fle_slice/3_place.def
 step "synthesis of the top" make synth-top
 step "early sign-off, top" signoff_step ci_top_early signoff/fle_top.toml --early build/synth/fle_top.v
+step "B1 patches apply to a copy" make b1-sources
+step "B1 patch check fails on a stale patch" make b1-sources-bad
 
 echo
 for name in "${failures[@]}"; do
