@@ -148,3 +148,27 @@ On the earlier outline a single round touched no cell at either level
 cells and 10% of the top's, so the margins stay those of the A0 repairs.
 The flow's own extraction puts about 9% more wire capacitance on the slice
 than the sign-off extraction, so a round judges on the pessimistic side.
+
+B1 functional ECO
+-----------------
+
+B1 changes two counters of B0 after netlist freeze: STRAY_COUNT and
+VICTIM_DROPS stop at 0xFFFF until their core domain is reset, and the other
+seven counters keep wrapping (interface, Ring). It is made as an ECO on the
+routed B0 databases of both levels at 1.111 ns, the slice first and then
+the top with the B1 slice's views, so the frozen RTL, testbench and scripts
+still rebuild A0, B0 and C0.
+
+* The RTL and testbench changes are patches in ``eco/b1/``, applied by
+  ``make b1-sources`` to a copy in ``build/b1/src``. A patch that does not
+  apply exactly stops the target, and CI runs it.
+* ``eco/b1/tb.patch`` adds the run ``saturate`` (verification notes, B1
+  counters, and run record b1-bench-01). It passes on the patched RTL and
+  fails on the frozen RTL, whose counters wrap.
+* The bases hold no spare cells, so B1 is an all-layer ECO: new cells go
+  into free sites next to the logic that they serve, and the floorplan,
+  pins, macros, power grid and clock tree stay as in B0. Each level may add,
+  resize or move at most 3% of its standard cells, as in B0.
+
+The ECO scripts, the B1 sign-off configurations, the proofs of each B1
+netlist against its B0 netlist and the B1 hand-off are not written yet.
