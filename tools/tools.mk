@@ -149,3 +149,50 @@ equiv-b0-bad: $(SLICE_DIR)/final.v
 	  then echo "the proof passed a changed netlist"; false; \
 	  else test $$? -eq 1 || (tail -5 check.log; echo "the proof ended without a verdict"; false); fi
 	@echo "the proof failed the changed netlist, as it must"
+
+# B1 AGAINST B0
+# Each B1 netlist against its B0 netlist, register by register. The strict proof must fail
+# with a witness at each changed counter's next state and nowhere else, and a sweep of all
+# compare points must leave none undecided. The bad target holds B0 against itself, and B1
+# with one AND gate of the base turned into an OR, to the same points. Both must fail.
+B1_UNEQUAL_DIR = eco/b1/unequal
+
+# $(1) level, $(2) B0 netlist, $(3) B1 netlist, $(4) folder, $(5) further libraries
+define b1_against_b0
+	rm -rf $(4) && mkdir -p $(4)/in
+	cp $(2) $(4)/in/b0.v
+	cp $(3) $(4)/in/b1.v
+	sed -e "s|@LIBS@|$(subst ' ','$(comma) ',$(foreach lib,$(B0_EQUIV_LIBS) $(5),'$(abspath $(lib))'))|" \
+	    -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	    -e 's|@REPORT@|strict.json|' tools/eqcheck/b1_against_b0.yaml > $(4)/strict.yaml
+	sed -e 's|strict.json|sweep.json|' $(4)/strict.yaml > $(4)/sweep.yaml
+	echo "search: points" >> $(4)/sweep.yaml
+	cd -P $(4) && { $(EQUIVALENCE) --config strict.yaml > strict.log 2>&1; test $$? -eq 1; } \
+	  || (tail -5 $(4)/strict.log; echo "strict proof: no difference found, or no verdict"; false)
+	cd -P $(4) && { $(EQUIVALENCE) --config sweep.yaml > sweep.log 2>&1; test $$? -eq 2; } \
+	  || (tail -5 $(4)/sweep.log; echo "sweep: no list of points left"; false)
+	@grep -h "Verdict" $(4)/strict.log $(4)/sweep.log
+	python3 tools/eqcheck/unequal_points.py $(B1_UNEQUAL_DIR)/$(1).txt $(4)/strict.json $(4)/sweep.json \
+	  > $(4)/points.txt || (cat $(4)/points.txt; false)
+	@tail -1 $(4)/points.txt
+endef
+
+.PHONY: equiv-b1 equiv-b1-slice equiv-b1-top equiv-b1-bad
+equiv-b1: equiv-b1-slice equiv-b1-top
+
+B1_SLICE_PROOF_NETLIST ?= $(B1_SLICE_DIR)/final.v
+
+equiv-b1-slice:
+	$(call b1_against_b0,fle_slice,$(B0_SLICE_DIR)/final.v,$(B1_SLICE_PROOF_NETLIST),$(EQUIV_DIR)/b1_fle_slice)
+
+equiv-b1-top:
+	$(call b1_against_b0,fle_top,$(B0_TOP_DIR)/final.v,$(B1_TOP_DIR)/final.v,$(EQUIV_DIR)/b1_fle_top,$(B1_SLICE_DIR)/fle_slice_slow.lib)
+
+equiv-b1-bad:
+	$(call expect_failure,$(EQUIV_DIR)/b1_bad.log,strict proof: no difference found,\
+	  $(MAKE) --no-print-directory equiv-b1-slice B1_SLICE_PROOF_NETLIST=$(B0_SLICE_DIR)/final.v EQUIV_DIR=$(EQUIV_DIR)/b1_bad)
+	@mkdir -p $(EQUIV_DIR)/b1_bad_gate
+	awk '!done && /^ *AND2x2_ASAP7_75t_L /{sub(/AND2x2_ASAP7_75t_L/, "OR2x2_ASAP7_75t_L"); done=1} {print}' \
+	  $(B1_SLICE_DIR)/final.v > $(EQUIV_DIR)/b1_bad_gate/fle_slice.v
+	$(call expect_failure,$(EQUIV_DIR)/b1_bad_gate.log,FAIL unequal points,\
+	  $(MAKE) --no-print-directory equiv-b1-slice B1_SLICE_PROOF_NETLIST=$(EQUIV_DIR)/b1_bad_gate/fle_slice.v EQUIV_DIR=$(EQUIV_DIR)/b1_bad_gate)
