@@ -95,3 +95,77 @@ b1-bench-bad: $(B1_BAD_DIR)/obj/bench
 
 b1-bench-bad-run:
 	$(call b1_bench_run,$(B1_BAD_DIR),saturate)
+
+# RESYNTHESIS
+# The patched RTL is synthesized as A0's was, at the B1 period. Its netlists are what the
+# sign-off's equivalence holds the B1 layouts to, so the top reads the B0 slice's slow view
+# only for its timing.
+B1_SYNTH_DIR  = $(B1_DIR)/synth
+B1_RTL_FILES  = $(patsubst rtl/%,$(B1_SRC)/rtl/%,$(RTL_FILES))
+B1_SLICE_RTL  = $(patsubst rtl/%,$(B1_SRC)/rtl/%,$(SLICE_RTL_FILES))
+
+.PHONY: b1-synth
+b1-synth: $(B1_SYNTH_DIR)/fle_slice.v $(B1_SYNTH_DIR)/fle_top.v
+
+$(B1_SYNTH_DIR)/fle_slice.v: $(B1_SRC)/ready constraints/fle_slice.func.sdc $(SYNTH_SCRIPT)
+	$(call synthesize,fle_slice,$(B1_SYNTH_DIR)/fle_slice,constraints/fle_slice.func.sdc,,,$(B1_SLICE_RTL))
+
+$(B1_SYNTH_DIR)/fle_top.v: $(B1_SRC)/ready constraints/fle_top.func.sdc $(SYNTH_SCRIPT) $(B0_SLICE_DIR)/fle_slice_slow.lib
+	$(call synthesize,fle_top,$(B1_SYNTH_DIR)/fle_top,constraints/fle_top.func.sdc,fle_slice,$(B0_SLICE_DIR)/fle_slice_slow.lib,$(B1_RTL_FILES))
+
+# ECO ON THE ROUTED B0 LEVELS
+# The first round patches the counters on a copy of B0's routed database and repairs what the
+# patch put below the B0 margins. Further rounds, if any, are B0's timing rounds on the round
+# before. The top's rounds read the B1 slice's views. See doc/eco.rst.
+B1_LAYOUT_DIR = build/layout_b1
+B1_SLICE_DIR  = $(B1_LAYOUT_DIR)/fle_slice
+B1_TOP_DIR    = $(B1_LAYOUT_DIR)/fle_top
+B1_SLICE_LEF  = $(B1_SLICE_DIR)/fle_slice.lef
+B1_SLICE_VIEWS = $(foreach corner,slow typical fast,$(B1_SLICE_DIR)/fle_slice_$(corner).lib)
+B1_ECO        = flow/eco_b1.tcl flow/settings/eco_b1.tcl flow/eco.tcl flow/settings/eco.tcl
+
+# $(1) B0 folder, $(2) B1 folder, $(3) netlist, $(4) SDC, $(5) further settings
+define b1_rounds
+	@rm -rf $(2)/round* $(2)/rounds.txt $(addprefix $(2)/,$(B0_FINAL)) && mkdir -p $(2)
+	@start=$(1); round=1; script=flow/eco_b1.tcl; \
+	while :; do \
+	  folder=$(2)/round$$round; mkdir -p $$folder; \
+	  RESULTS_DIR=$$folder ECO_BASE_DIR=$$start NETLIST=$(3) SDC=$(4) LEVEL=$(notdir $(2)) \
+	  CORE_PERIOD=$(B0_PERIOD) $(5) \
+	  $(ROUTER) $$script > $$folder/eco.log 2>&1 \
+	    || { tail -20 $$folder/eco.log; exit 1; }; \
+	  echo $$folder >> $(2)/rounds.txt; \
+	  echo "$(notdir $(2)) round $$round from $$start:"; grep -h "^eco " $$folder/eco.log; \
+	  if grep -q "^margins_met 1" $$folder/reports/eco_round.txt; then break; fi; \
+	  if [ $$round -gt 1 ] && grep -q "^touched 0$$" $$folder/reports/eco_round.txt; then \
+	    echo "$(notdir $(2)): round $$round changed no cell, so a further round would repeat it"; break; fi; \
+	  if [ $$round -ge $(B0_ROUNDS) ]; then \
+	    echo "$(notdir $(2)): endpoints below the margins after $(B0_ROUNDS) rounds"; break; fi; \
+	  start=$$folder; round=$$((round + 1)); script=flow/eco.tcl; \
+	done; \
+	for file in $(B0_FINAL); do cp $$folder/$$file $(2)/$$file; done
+	cp $(1)/../../layout/$(notdir $(2))/scan_chains.txt $(2)/scan_chains.txt
+endef
+
+.PHONY: eco-b1 eco-b1-slice eco-b1-top
+eco-b1: eco-b1-slice eco-b1-top
+eco-b1-slice: $(B1_SLICE_DIR)/final.gds $(B1_SLICE_VIEWS)
+eco-b1-top: $(B1_TOP_DIR)/final.gds
+
+$(addprefix $(B1_SLICE_DIR)/,$(B0_FINAL) rounds.txt) &: $(B0_SLICE_DIR)/6_final.odb $(B1_ECO)
+	$(call b1_rounds,$(B0_SLICE_DIR),$(B1_SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(B1_SLICE_DIR)/final.gds: $(B1_SLICE_DIR)/final.def flow/stream.py
+	$(call stream,$(B1_SLICE_DIR),$(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x28,$(KIT_DIR)/lef/$(macro).lef),)
+
+$(B1_SLICE_DIR)/fle_slice_%.lib: $(B1_SLICE_DIR)/6_final.odb flow/slice/abstract.tcl
+	$(call layout_stage,$(B1_SLICE_DIR),flow/slice/abstract.tcl,$(SLICE_NETLIST),$(SLICE_SDC),abstract_$*,VIEW_CORNER=$* CORE_PERIOD=$(B0_PERIOD))
+
+$(B1_SLICE_LEF): $(B1_SLICE_DIR)/fle_slice_slow.lib
+
+$(addprefix $(B1_TOP_DIR)/,$(B0_FINAL) rounds.txt) &: $(B0_TOP_DIR)/6_final.odb $(B1_SLICE_VIEWS) $(B1_ECO)
+	$(call b1_rounds,$(B0_TOP_DIR),$(B1_TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),SLICE_LEF=$(B1_SLICE_LEF) \
+	  SLICE_LIB=$(B1_SLICE_DIR)/fle_slice_slow.lib SLICE_LIB_FAST=$(B1_SLICE_DIR)/fle_slice_fast.lib)
+
+$(B1_TOP_DIR)/final.gds: $(B1_TOP_DIR)/final.def $(B1_SLICE_DIR)/final.gds flow/stream.py
+	$(call stream,$(B1_TOP_DIR),$(KIT_DIR)/lef/fakeram7_64x256.lef $(B1_SLICE_LEF),$(B1_SLICE_DIR)/final.gds)
