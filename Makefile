@@ -51,10 +51,12 @@ ci:
 # SIGN-OFF
 # Rebuilds both levels to GDS, runs the B0 round on them, runs the sign-off command on the
 # slice and then the top for A0 and for B0, proves each B0 netlist equal to its A0 netlist,
-# and runs the project's own checks, the routed top's drop among them. C0 follows with its
-# own layouts, sign-off runs and checks. Every step runs; the last line says which failed.
+# and runs the project's own checks, the routed top's drop among them. B1 follows with its
+# patch on the B0 databases, its sign-off runs, proofs against B0, checks and saturation
+# runs, and C0 with its own layouts, sign-off runs and checks. Every step runs; the last line
+# says which failed.
 .PHONY: signoff
-signoff: layout eco-b0
+signoff: layout eco-b0 eco-b1 b1-synth
 	@failed=""; \
 	signoff run signoff/fle_slice.toml --record || failed="$$failed fle_slice"; \
 	signoff run signoff/fle_top.toml --record || failed="$$failed fle_top"; \
@@ -66,6 +68,12 @@ signoff: layout eco-b0
 	$(MAKE) check-utilization LAYOUT_DIR=$(B0_DIR) || failed="$$failed check-utilization-b0"; \
 	$(MAKE) -k top-ir-routed top-ir-routed-b0 top-ir-routed-bad || failed="$$failed top-ir-routed"; \
 	$(MAKE) -k top-ir-flat top-ir-flat-b0 top-ir-flat-bad || failed="$$failed top-ir-flat"; \
+	signoff run signoff/fle_slice_b1.toml --record || failed="$$failed fle_slice-b1"; \
+	signoff run signoff/fle_top_b1.toml --record || failed="$$failed fle_top-b1"; \
+	$(MAKE) -k equiv-b1 equiv-b1-bad || failed="$$failed equiv-b1"; \
+	$(MAKE) -k checks-b1 checks-b1-bad || failed="$$failed checks-b1"; \
+	$(MAKE) -k b1-bench b1-bench-bad b1-gate-saturate b1-gate-saturate-bad || failed="$$failed b1-saturate"; \
+	$(MAKE) -k top-ir-routed-b1 top-ir-flat-b1 || failed="$$failed top-ir-b1"; \
 	$(MAKE) layout-c0 || failed="$$failed layout-c0"; \
 	signoff run signoff/fle_slice_c0.toml --record || failed="$$failed fle_slice-c0"; \
 	signoff run signoff/fle_top_c0.toml --record || failed="$$failed fle_top-c0"; \
@@ -75,11 +83,11 @@ signoff: layout eco-b0
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; false; else echo "signoff: every level and check passed"; fi
 
 # HAND-OFF
-# A0, B0 and C0, each with both levels, for chip integration, packed as the layouts stand.
+# A0, B0, B1 and C0, each with both levels, for chip integration, packed as the layouts stand.
 # A missing view stops the target, which never starts a layout run. See doc/integration.rst.
 HANDOFF_DIR       = build/handoff
 HANDOFF_WORK      = build/handoff_work
-HANDOFF_REVISIONS = a0 b0 c0
+HANDOFF_REVISIONS = a0 b0 b1 c0
 HANDOFF_LEVELS    = fle_slice fle_top
 HANDOFF_MODES     = func shift
 HANDOFF_CORNERS   = slow typical fast
@@ -87,6 +95,8 @@ handoff_layout_a0 = $(LAYOUT_DIR)
 handoff_layout_b0 = $(B0_DIR)
 handoff_period_a0 = 1156
 handoff_period_b0 = 1111
+handoff_layout_b1 = $(B1_LAYOUT_DIR)
+handoff_period_b1 = $(B0_PERIOD)
 handoff_layout_c0 = $(C0_DIR)
 handoff_period_c0 = $(C0_PERIOD)
 
@@ -95,13 +105,14 @@ HANDOFF_INPUTS = $(foreach revision,$(HANDOFF_REVISIONS),\
                      $(addprefix $(handoff_layout_$(revision))/$(level)/,final.def final.v final.gds)) \
                    $(addprefix $(handoff_layout_$(revision))/fle_slice/,fle_slice.lef \
                      $(foreach corner,$(HANDOFF_CORNERS),fle_slice_$(corner).lib))) \
-                 flow/eco.tcl flow/settings/eco.tcl doc/integration.rst doc/interface.rst
+                 flow/eco.tcl flow/settings/eco.tcl flow/eco_b1.tcl flow/settings/eco_b1.tcl $(B1_PATCHES) \
+                 doc/integration.rst doc/interface.rst
 
 .PHONY: handoff handoff-packet
 handoff:
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
 	  if [ ! -s $$file ]; then echo "handoff: missing $$file"; missing=1; fi; done; \
-	  if [ $$missing = 1 ]; then echo "handoff: build the layouts first (make layout eco-b0 layout-c0)"; false; fi
+	  if [ $$missing = 1 ]; then echo "handoff: build the layouts first (make layout eco-b0 eco-b1 layout-c0)"; false; fi
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(MAKE) handoff-packet
 
@@ -163,7 +174,7 @@ HANDOFF_SDC = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_
 # differs between corners. The SPEF is copied under each corner's name.
 handoff-packet: $(HANDOFF_SDC) $(HANDOFF_TOP)
 	set -e; for revision in $(HANDOFF_REVISIONS); do \
-	  case $$revision in a0) from=$(handoff_layout_a0);; b0) from=$(handoff_layout_b0);; c0) from=$(handoff_layout_c0);; esac; \
+	  case $$revision in a0) from=$(handoff_layout_a0);; b0) from=$(handoff_layout_b0);; b1) from=$(handoff_layout_b1);; c0) from=$(handoff_layout_c0);; esac; \
 	  for level in $(HANDOFF_LEVELS); do \
 	    work=$(HANDOFF_WORK)/$$revision/$$level; to=$(HANDOFF_DIR)/$$revision/$$level; \
 	    mkdir -p $$to; \
@@ -187,6 +198,9 @@ handoff-packet: $(HANDOFF_SDC) $(HANDOFF_TOP)
 	mkdir -p $(HANDOFF_DIR)/eco/settings $(HANDOFF_DIR)/doc
 	cp flow/eco.tcl $(HANDOFF_DIR)/eco/
 	cp flow/settings/eco.tcl $(HANDOFF_DIR)/eco/settings/
+	mkdir -p $(HANDOFF_DIR)/eco/b1/settings
+	cp flow/eco_b1.tcl $(B1_PATCHES) $(HANDOFF_DIR)/eco/b1/
+	cp flow/settings/eco_b1.tcl $(HANDOFF_DIR)/eco/b1/settings/
 	cp doc/integration.rst doc/interface.rst $(HANDOFF_DIR)/doc/
 	@find $(HANDOFF_DIR) -type f | sort
 	$(MAKE) check-top-abstract check-top-model
@@ -213,7 +227,7 @@ top_abstract_check = LEF=$(1) DEF=$(2)/fle_top/final.def TECH_LEF=$(TOP_TECH_LEF
 .PHONY: check-top-abstract check-top-abstract-bad check-top-model check-top-model-bad
 check-top-abstract: $(TOP_TECH_LEF)
 	@for revision in $(HANDOFF_REVISIONS); do \
-	  case $$revision in a0) from=$(handoff_layout_a0);; b0) from=$(handoff_layout_b0);; c0) from=$(handoff_layout_c0);; esac; \
+	  case $$revision in a0) from=$(handoff_layout_a0);; b0) from=$(handoff_layout_b0);; b1) from=$(handoff_layout_b1);; c0) from=$(handoff_layout_c0);; esac; \
 	  log=$(TOP_CHECK_DIR)/abstract_$$revision.log; \
 	  $(call top_abstract_check,$(HANDOFF_DIR)/$$revision/fle_top/fle_top.lef,$$from) > $$log 2>&1; \
 	  grep -h "^fault\|^top abstract\|^FAIL\|^PASS" $$log; \

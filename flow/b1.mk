@@ -169,3 +169,76 @@ $(addprefix $(B1_TOP_DIR)/,$(B0_FINAL) rounds.txt) &: $(B0_TOP_DIR)/6_final.odb 
 
 $(B1_TOP_DIR)/final.gds: $(B1_TOP_DIR)/final.def $(B1_SLICE_DIR)/final.gds flow/stream.py
 	$(call stream,$(B1_TOP_DIR),$(KIT_DIR)/lef/fakeram7_64x256.lef $(B1_SLICE_LEF),$(B1_SLICE_DIR)/final.gds)
+
+# B1 CHECKS
+# The project's checks on the B1 layouts, in a make of their own with B1's folders. The reset
+# simulation of the RTL runs on the patched RTL. The ECO counts hold the B1 rounds to the B0
+# database of each level, within 3% of its standard cells, and give the SLVT share after each.
+B1_CHECKS_DIR = build/checks_b1
+B1_CHECKS     = check-reset check-reset-netlist check-scan check-slvt check-utilization check-clocks check-flat
+B1_CHECKS_BAD = check-scan-bad check-slvt-bad check-utilization-bad check-clocks-bad check-flat-bad
+B1_MAKE       = $(MAKE) --no-print-directory LAYOUT_DIR=$(B1_LAYOUT_DIR) CHECKS_DIR=$(B1_CHECKS_DIR) \
+                RTL_DIR=$(B1_SRC)/rtl FLAT_MODES="func:$(B0_PERIOD) shift:10000"
+
+.PHONY: checks-b1 checks-b1-bad check-eco-b1
+checks-b1: $(B1_SRC)/ready
+	@failed=""; \
+	$(B1_MAKE) -k $(B1_CHECKS) || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory check-eco-b1 || failed="$$failed check-eco-b1"; \
+	if [ -n "$$failed" ]; then echo "FAIL B1 checks:$$failed"; false; else echo "PASS B1 checks"; fi
+
+checks-b1-bad:
+	$(B1_MAKE) -k $(B1_CHECKS_BAD)
+
+check-eco-b1:
+	$(MAKE) --no-print-directory check-eco LAYOUT_DIR=$(B0_DIR) B0_LAYOUT_DIR=$(B1_LAYOUT_DIR) CHECKS_DIR=$(B1_CHECKS_DIR)
+
+# DROP
+# B1 keeps B0's grid. The routed top's drop at the feed points and the flat drop read B1's
+# own sign-off power reports.
+.PHONY: top-ir-routed-b1 top-ir-flat-b1
+top-ir-routed-b1:
+	$(call routed_drop,$(B1_LAYOUT_DIR),-b1,$(DROP_DIR)/b1)
+
+top-ir-flat-b1:
+	$(call flat_drop,$(or $(FLAT_DROP_LAYOUT),$(B1_LAYOUT_DIR)),-b1,$(or $(FLAT_DROP_RESULTS),$(FLAT_DROP_DIR)/b1))
+
+# GATE-LEVEL SATURATE
+# The patched bench runs saturate on the netlists of both levels in the simulator of the netlist
+# checks, from X with the kit's cell models and without their timing. B1_GATE_SLICE and
+# B1_GATE_TOP name other netlists, such as the resynthesized ones. b1-gate-saturate-bad runs
+# B0's final netlists, whose counters wrap, and passes only on the saturation check's own line.
+# Verilator is not used here, because it needed more than 55 minutes to build the bench with
+# the netlists, which the simulator runs whole in 2 to 16 minutes.
+B1_GATE_DIR    = $(B1_DIR)/gate
+B1_GATE_SLICE ?= $(B1_LAYOUT_DIR)/fle_slice/final.v
+B1_GATE_TOP   ?= $(B1_LAYOUT_DIR)/fle_top/final.v
+B1_BENCH_FILES = $(patsubst tb/%,$(B1_SRC)/tb/%,$(shell cat tb/fle_tb.f))
+
+# The netlists are tested here rather than named as prerequisites, because their rules would
+# start the layout of B0 or B1. The cell models are made by a make of their own, because the
+# checks include that names them is read after this file.
+# $(1) folder, $(2) slice netlist, $(3) top netlist
+define b1_gate_run
+	@for netlist in $(2) $(3); do test -s $$netlist || { echo "no netlist $$netlist"; exit 1; }; done
+	@$(MAKE) --no-print-directory -s $(CELL_MODEL_DIR)/SEQ_L.v
+	@mkdir -p $(1)
+	@printf '%s\n' $(cell_models) $(wildcard models/*.v) $(2) $(3) $(B1_BENCH_FILES) > $(1)/files.f
+	@start=$$(date +%s.%N); \
+	timeout $(CHECK_TIMEOUT) $(call check_simulate,$(1)/files.f,fle_tb) $(CHECK_NETLIST_OPTIONS) \
+	  +test=saturate +period_ns=$(B1_BENCH_PERIOD) > $(1)/saturate.log 2>&1; \
+	echo "saturate on $(2) and $(3): $$(echo "$$(date +%s.%N) - $$start" | bc | xargs printf "%.1f") s wall, $$(grep -h '^FIGURE cycles' $(1)/saturate.log)"
+	@grep -m 5 "^ERROR\|%Error\|^BENCH FAIL" $(1)/saturate.log; test $$? -eq 1
+	@grep "^BENCH" $(1)/saturate.log | tail -1 | grep "^BENCH PASS" || (tail -10 $(1)/saturate.log; false)
+endef
+
+.PHONY: b1-gate-saturate b1-gate-saturate-bad b1-gate-saturate-bad-run
+b1-gate-saturate: $(B1_SRC)/ready
+	$(call b1_gate_run,$(B1_GATE_DIR)/b1,$(B1_GATE_SLICE),$(B1_GATE_TOP))
+
+b1-gate-saturate-bad: $(B1_SRC)/ready
+	$(call expect_failure,$(B1_GATE_DIR)/b0.log,saturation .*: \(STRAY_COUNT\|slice 1 VICTIM_DROPS\) reads,\
+	  $(MAKE) --no-print-directory b1-gate-saturate-bad-run)
+
+b1-gate-saturate-bad-run:
+	$(call b1_gate_run,$(B1_GATE_DIR)/b0,$(B0_SLICE_DIR)/final.v,$(B0_TOP_DIR)/final.v)

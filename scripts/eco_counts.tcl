@@ -146,7 +146,7 @@ foreach round_def $round_defs {
 
 # TOTAL
 set against_base [compare $base $start]
-puts "$level final against A0: [count_line $against_base $base_cells]"
+puts "$level final against the base: [count_line $against_base $base_cells]"
 set share [expr {100.0 * [dict size $touched] / $base_cells}]
 set rounds [expr {$round == 1 ? "1 round" : "$round rounds"}]
 puts [format "%s, %s: %d of %d standard cells touched, %.2f%% (limit %.1f%%)" \
