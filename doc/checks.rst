@@ -250,3 +250,35 @@ files in ``build/checks_c0/``. ``make checks-c0-bad`` runs the same checks on th
 inputs, with the C0 layouts where a bad input is built from a layout. The RTL reset run and
 the entry clock check do not depend on the layout and are A0's, and the B0 counts do not
 apply, because C0 has no ECO round.
+
+B1
+--
+
+``make checks-b1`` runs the reset simulation of the patched RTL and of the B1 netlists, the
+scan shift, the SLVT share, utilization, the clocks at the port registers and flat timing on
+the B1 layouts in ``build/layout_b1``, with flat timing at 1111 ps and in shift mode, and
+puts its scratch files in ``build/checks_b1/``. ``make check-eco-b1`` counts the cells of the
+B1 rounds against the B0 database of each level, with pins and outline, and the SLVT share
+after each round. ``make checks-b1-bad`` runs the scan and clock checks on bad inputs built
+from the B1 layouts. The other bad inputs do not depend on a layout and run in ``checks-bad``. The entry clock check is not repeated, because the patch leaves every clock gate
+of the RTL as it is.
+
+Three B1 targets stand beside them (ECO notes, B1 functional ECO):
+
+========================== ========================================== ==============================
+target                     checks                                     must
+========================== ========================================== ==============================
+``equiv-b1``               each B1 netlist against its B0 netlist     differ at the points in
+                                                                      ``eco/b1/unequal`` and at no
+                                                                      other; none undecided
+``b1-gate-saturate``       ``saturate`` on the B1 final netlists      ``BENCH PASS``
+``b1-gate-saturate-bad``   ``saturate`` on the B0 final netlists      fail on the saturation check
+``equiv-b1-bad``           B0 against itself, and B1 with one         fail
+                           changed gate
+========================== ========================================== ==============================
+
+On the B1 layouts of run record b1-eco-01 every check passed: reset simulation of the RTL
+and netlists (8,258 core and 918 ring cycles), scan shift through 2 and 10 chains, SLVT
+share 0.00% at both levels, slice utilization 53.4%, clocks at the port registers, and flat
+timing at 1111 ps (setup +82.5 ps, and hold +4.3 ps at the fast corner, as in the A0 run of the same build) and in shift
+mode.

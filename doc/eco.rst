@@ -161,14 +161,92 @@ still rebuild A0, B0 and C0.
 
 * The RTL and testbench changes are patches in ``eco/b1/``, applied by
   ``make b1-sources`` to a copy in ``build/b1/src``. A patch that does not
-  apply exactly stops the target, and CI runs it.
+  apply exactly stops the target, and CI applies them on every push.
 * ``eco/b1/tb.patch`` adds the run ``saturate`` (verification notes, B1
   counters, and run record b1-bench-01). It passes on the patched RTL and
   fails on the frozen RTL, whose counters wrap.
+* ``make b1-synth`` synthesizes the patched RTL as A0 was synthesized, at
+  1.111 ns, into ``build/b1/synth``. These netlists are what the B1 sign-off
+  holds the B1 layouts to.
 * The bases hold no spare cells, so B1 is an all-layer ECO: new cells go
   into free sites next to the logic that they serve, and the floorplan,
   pins, macros, power grid and clock tree stay as in B0. Each level may add,
   resize or move at most 3% of its standard cells, as in B0.
 
-The ECO scripts, the B1 sign-off configurations, the proofs of each B1
-netlist against its B0 netlist and the B1 hand-off are not written yet.
+Patch
+~~~~~
+
+``make eco-b1`` runs ``flow/eco_b1.tcl`` on a copy of each level's routed
+B0 database, with the counters named in ``flow/settings/eco_b1.tcl``. In
+the B0 netlist each counter bit is a scan flop with only a QN output, whose
+D pin takes the next state (0 while the synchronous reset is asserted, else
+the bit plus the carry). The patch leaves that logic as it is and adds a
+hold term in front of each D pin:
+
+============================ ======================= ==========================================
+cell                         count per counter       function
+============================ ======================= ==========================================
+``OR4x1``                    4, then 1               some bit of four is 0, then some bit is 0
+``INVx1``                    1                       reset asserted, from the nearest net of
+                                                     the reset register's buffer tree
+``NOR2x2``                   1                       hold: every bit is 1 and reset released
+``OR2x2``                    16                      next state of the bit, or 1 while held
+============================ ======================= ==========================================
+
+So each B1 bit's next state is the B0 next state, except that it stays 1
+when all sixteen bits are 1 and the reset is released. Reset still clears
+the counter, since the hold term is 0 while it is asserted. The new cells
+are placed beside the flops that they serve, and every B0 cell is locked,
+so legalisation moves only the new ones.
+
+The round then goes on as a B0 round: the nets of the new cells and of the
+flops whose D pin changed net lose their wires and are routed again, the
+level is extracted, and a check below its margin is repaired (hold first).
+Further rounds, if needed, are B0 rounds (``flow/eco.tcl``) on the round
+before, up to three in all. Each round writes to
+``build/layout_b1/<level>/round<N>`` and the last is copied up, as in B0.
+
+Proofs and checks
+~~~~~~~~~~~~~~~~~
+
+The B1 sign-off configurations (``signoff/fle_slice_b1.toml`` and
+``signoff/fle_top_b1.toml``) take the locked limits and B0's tables, with
+the patched design and bench, the resynthesized netlists, the B1 layouts at
+1.111 ns and a ``[frozen]`` table against B0's final DEF. The table keeps
+ports, clock tree, placement (no B0 cell moved or removed), pins, pin
+order and outline. Logic and netlist are left out, because the patch
+changes the counters' next state.
+
+=================================== =================================================
+check                               command
+=================================== =================================================
+B1 netlist against its B0 netlist,  ``make equiv-b1``: a strict proof must fail at
+unequal exactly at the changed      each point in ``eco/b1/unequal/<level>.txt`` and
+counter's next state                at no other, and a sweep of all compare points
+                                    must leave none undecided
+the proof fails on B0 against       ``make equiv-b1-bad``
+itself and on a changed gate
+cells touched, 3% at most, pins and ``make check-eco-b1``
+outline unchanged, SLVT share
+reset, scan, SLVT, utilization,     ``make checks-b1`` (``checks-b1-bad`` for the bad
+clocks, flat timing on B1           inputs)
+saturate on the RTL, on the B1      ``make b1-bench``, ``b1-gate-saturate``, and
+netlists, failing on B0's           ``b1-bench-bad``, ``b1-gate-saturate-bad``
+drop at the feed points             ``make top-ir-routed-b1``
+=================================== =================================================
+
+Result
+~~~~~~
+
+One round sufficed at each level (run record b1-eco-01):
+
+============ ====================== ====================== ========= ======== ==========
+level        setup before, after    hold before, after     added     share    rounds
+============ ====================== ====================== ========= ======== ==========
+slice        +82.5, +82.5 ps        +13.7, +13.7 ps        23        0.08%    1
+top          +95.2, +95.2 ps        +10.3, +10.3 ps        23        0.05%    1
+============ ====================== ====================== ========= ======== ==========
+
+No B0 cell was moved, resized or removed, and the SLVT share stayed at
+0.00%. The proofs found exactly the sixteen expected points unequal at each
+level and proved every other point equal.

@@ -29,10 +29,21 @@ A0        1.156 ns   the routed database, built for 1.111 ns   SIGNOFF PASS, bot
           (865 MHz)                                            (signoff-03, release-1.1)
 B0        1.111 ns   timing ECO rounds on the A0 database,     SIGNOFF PASS, both levels
           (900 MHz)  at most 3% of each level's cells          (signoff-03, release-1.1)
+B1        1.111 ns   a functional ECO on the B0 database:      see below
+          (900 MHz)  STRAY_COUNT and VICTIM_DROPS saturate
 C0        1.000 ns   the frozen RTL synthesized and laid out   SIGNOFF PASS, both levels
           (1 GHz)    again, on the released outline and pins   (c0-signoff-02,
                                                                release-1.1)
 ========= ========== ========================================= ============================
+
+B1 is the B0 database of each level with the counter patch of the ECO
+notes (B1 functional ECO). The bases hold no spare cells, so B1 is an
+all-layer ECO and not a metal-only one: 23 new cells at each level sit in
+free sites beside the counters, and every layer may carry new wires. No B0
+cell moved, and the outline, pins, macros, power grid and clock tree are
+B0's, so a B1 level replaces a B0 level in place. The B1 slice's views
+differ from B0's only in the slice's area and by rounding, and go with the
+B1 top.
 
 C0 has its own netlists and layouts at both levels. The top's outline,
 notch, pins and feed points are those of A0 and B0, and the slice keeps its
@@ -84,7 +95,7 @@ Hand-off packet
 ``make handoff`` builds the packet in ``build/handoff/`` from the routed
 layouts of both revisions. It stops with the names of the views that are
 missing and never starts a layout run, so the layouts and the B0 round must
-be built first (``make layout eco-b0``). ``LEVEL`` below is ``fle_slice`` or
+be built first (``make layout eco-b0 eco-b1 layout-c0``). ``LEVEL`` below is ``fle_slice`` or
 ``fle_top``, ``MODE`` is ``func`` or ``shift`` and ``CORNER`` is ``slow``,
 ``typical`` or ``fast``.
 
@@ -113,8 +124,11 @@ file                                        contents
                                             at that register from the models' clock port,
                                             with the derates
 ``b0/...``                                  the same for B0, with constraints at 1.111 ns
+``b1/...``                                  the same for B1, with constraints at 1.111 ns
 ``c0/...``                                  the same for C0, with constraints at 1.000 ns
 ``eco/eco.tcl``, ``eco/settings/eco.tcl``   the ECO round and its margins
+``eco/b1/``                                 the B1 patch script and its settings, and the
+                                            RTL and testbench patches
 ``doc/integration.rst``                     these notes
 ``doc/interface.rst``                       ports, ring register map, results and the
                                             outcomes where requests meet

@@ -554,9 +554,10 @@ run it, and at 23 to 34 s it would add up to that much to each mutant that
 survives the other runs. Together with the twelve runs (6.9 s at 1.111 ns)
 it takes 30 to 41 s, at or over the bench's 40 s on a loaded machine.
 
-``designs/fle_top_b1.json`` is the proposed B1 design description. It is
-``design.json`` with the RTL and the bench taken from ``build/b1/src``, so
-``make b1-sources`` must run first. Under a scratch configuration with the
+``designs/fle_top_b1.json`` and ``designs/fle_slice_b1.json`` are the B1
+design descriptions of the B1 sign-off configurations. They are
+``design.json`` and ``designs/fle_slice.json`` with the RTL and the bench
+taken from ``build/b1/src``, so ``make b1-sources`` must run first. Under a scratch configuration with the
 top's limits, the sign-off command passed its design and bench checks on it
 (the twelve runs at 1.156 ns, 158 s with the build). Its coverage check,
 with ``saturate`` as an extra bench, passed in 314 s. ``saturate`` took
@@ -566,30 +567,31 @@ seven items left are those of release 1.1. Line and branch coverage thus
 do not tell a saturating counter from a wrapping one, and only the run's
 reads do.
 
-The netlists of B1 do not exist yet, so the run has not been simulated on
-gates. In the top's gate simulation of release 1.1 the 48 runs on each
-netlist took 100 s (synthesized) and 204 s (final) for 1,032 us at
-1.156 ns, or 8,900 and 4,400 cycles per second. At those rates ``saturate``
-would take about 90 s and 180 s per start, and about 1,080 s for the four starts
-on both netlists, against 570 s for the whole present gate simulation of
-the top, builds included. That is too long for a run that sign-off repeats
-eight times. The shortest honest alternative that we propose for the
-netlists keeps real events and leaves out the victim drops to the top:
+The netlists do not run ``saturate`` in the sign-off command's gate
+simulation, whose 48 runs per netlist it would more than double. ``make
+b1-gate-saturate`` runs it instead on the final B1 netlists of both levels,
+in the four-state simulator of our netlist checks, from X, with the kit's
+cell models without their timing and the memories' models. ``make
+b1-gate-saturate-bad`` runs it on B0's final netlists and passes only when
+the saturation check fails. Verilator is not used for these runs: it had not
+finished building the bench with the netlists after 55 minutes.
 
-* STRAY_COUNT driven to 0xFFF0, 0xFFFF and 64 beats past it with real
-  stray beats at one per cycle, released by a core reset and counting
-  again, as in ``saturate``.
-* At the same time, hits of one slice from both ports, about 66,000 of
-  them, so that LOOKUPS and HITS of that slice wrap on gates. Hits use no
-  read data, so they do not slow the strays.
-* A few hundred real victim drops in one slice, read exactly.
+================================ ============ ============ ===============================
+netlists                         cycles       wall         result
+================================ ============ ============ ===============================
+B1, resynthesized (no scan)      795,750      180 s        ``BENCH PASS``
+B1, final of both levels         795,750      410 to 974 s ``BENCH PASS``
+B0, final of both levels         795,750      823 s        the three errors of the frozen
+                                                           RTL, so the bad target passes
+================================ ============ ============ ===============================
 
-It would take about 70,000 cycles, or about 8 s and 16 s per start. It
-exercises the saturating STRAY_COUNT, its release and two wrapping
-counters on gates, and VICTIM_DROPS below its top. It does not exercise
-VICTIM_DROPS at 0xFFFF on gates. That rests on ``saturate`` on the RTL and
-on the equivalence proof of each B1 netlist against the B1 RTL, which
-covers every input sequence.
+The wall times are from a machine running sign-off beside them (load 4 to
+20). On B1 every read matches the RTL run, for example ``saturate at the
+top: STRAY_COUNT ffff after 65536 stray beats, slice 1 VICTIM_DROPS ffff
+after 65535 drops, LOOKUPS 0003``. On B0 the errors are those of ``make
+b1-bench-bad``: STRAY_COUNT reads 0x0000 at the top and 0x0040 past it, and
+VICTIM_DROPS 0x003F past it. The shorter gate-level variant proposed in run
+record b1-bench-01 was therefore not needed and was not built.
 
 Not checked:
 
@@ -597,7 +599,7 @@ Not checked:
   the core reset as the release.
 * VICTIM_DROPS at its top in slices 0, 2 and 3, which are the same RTL as
   slice 1 and read zero in this run.
-* ``saturate`` on gates and in the four-state simulator.
+* ``saturate`` from more than one seed on gates, or with cell delays.
 
 What is not checked
 -------------------

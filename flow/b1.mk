@@ -176,7 +176,7 @@ $(B1_TOP_DIR)/final.gds: $(B1_TOP_DIR)/final.def $(B1_SLICE_DIR)/final.gds flow/
 # database of each level, within 3% of its standard cells, and give the SLVT share after each.
 B1_CHECKS_DIR = build/checks_b1
 B1_CHECKS     = check-reset check-reset-netlist check-scan check-slvt check-utilization check-clocks check-flat
-B1_CHECKS_BAD = check-scan-bad check-slvt-bad check-utilization-bad check-clocks-bad check-flat-bad
+B1_CHECKS_BAD = check-scan-bad check-clocks-bad
 B1_MAKE       = $(MAKE) --no-print-directory LAYOUT_DIR=$(B1_LAYOUT_DIR) CHECKS_DIR=$(B1_CHECKS_DIR) \
                 RTL_DIR=$(B1_SRC)/rtl FLAT_MODES="func:$(B0_PERIOD) shift:10000"
 
