@@ -600,6 +600,11 @@ Not checked:
 * VICTIM_DROPS at its top in slices 0, 2 and 3, which are the same RTL as
   slice 1 and read zero in this run.
 * ``saturate`` from more than one seed on gates, or with cell delays.
+* Mutants of the saturation logic in the sign-off command's draw. The
+  twelve locked runs never bring a changed counter near 0xFFFF, so a mutant
+  there would survive the sign-off bench. Only the ``saturate`` runs catch
+  one, and they are seen to fail on the frozen RTL and B0's netlists, which
+  lack the condition. No mutant of B1's draws fell there.
 
 What is not checked
 -------------------

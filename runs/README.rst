@@ -10,7 +10,7 @@ is an estimate. Overflow counts global-route gcell edges over the capacity
 that the router keeps after its reserve. From slice-place-04 on, the reserve is
 30% of M2, 25% of M3 and 10% above, and every edge counted still had free
 tracks. Sign-off figures come from the sign-off command, at 1.156 ns for A0 and
-1.111 ns for B0; the rows before signoff-01 ran its slack and electrical checks
+1.111 ns for B0 and B1; the rows before signoff-01 ran its slack and electrical checks
 only. The rows from c0-timing-01 on are C0's, at 1.000 ns, unless they name A0 or B0. RTL freeze and the outline are recorded in `rtl-freeze`_.
 
 =========================== ============ ========== ========== =========== ============ ===== ==============================
@@ -111,6 +111,10 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `top-model-01`_ A0, B0      hand-off     --         --         --          --           --    models within 2.88 ps, 16 groups
 `top-model-01`_ C0          hand-off     --         --         --          --           --    models within 2.83 ps, 16 groups
 `b1-bench-01`_              B1 RTL bench --         --         --          --           --    13 runs pass, saturate 795,750 cycles
+`b1-eco-01`_ slice          routed, B1   +82.5      0          +13.7       --           0     23 cells added, 0.08%
+`b1-eco-01`_ top            routed, B1   +95.2      0          +10.3       --           0     23 cells added, 0.05%
+`b1-eco-01`_ slice B1       sign-off     +104.1     0          +13.5       --           0     SIGNOFF PASS, 29 checks
+`b1-eco-01`_ top B1         sign-off     +97.2      0          +10.3       --           0     SIGNOFF PASS, 31 checks
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -154,3 +158,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _release-1.1.1: release-1.1.1.rst
 .. _top-model-01: top-model-01.rst
 .. _b1-bench-01: b1-bench-01.rst
+.. _b1-eco-01: b1-eco-01.rst

@@ -43,6 +43,28 @@ fle_slice-b0,setup_slack_ns,0.10411
 fle_slice-b0,synth_cells,24902
 fle_slice-b0,timed_endpoints,37144
 fle_slice-b0,wire_length_um,366806
+fle_slice-b1,bench_cycles,7512
+fle_slice-b1,bench_hit_latency_cycles,10
+fle_slice-b1,bench_hot_slice_lookups_per_cycle,1
+fle_slice-b1,bench_lookups_per_cycle,1.9972
+fle_slice-b1,bench_miss_entries_in_flight,16
+fle_slice-b1,bench_other_direction_rate_rs0_held,1
+fle_slice-b1,bench_other_direction_rate_rs1_held,1
+fle_slice-b1,bench_steady_end_ns,8573.5
+fle_slice-b1,bench_steady_start_ns,3949.5
+fle_slice-b1,cell_area_um2,5550.65
+fle_slice-b1,core_area_um2,21232.7
+fle_slice-b1,die_area_um2,21548.6
+fle_slice-b1,excepted_endpoints,520
+fle_slice-b1,exceptions,10
+fle_slice-b1,hold_slack_ns,0.013515
+fle_slice-b1,max_delays_ns,11.111
+fle_slice-b1,period_ns,1.111
+fle_slice-b1,power_mw,75.6464
+fle_slice-b1,setup_slack_ns,0.10411
+fle_slice-b1,synth_cells,25119
+fle_slice-b1,timed_endpoints,37144
+fle_slice-b1,wire_length_um,366878
 fle_slice-c0,bench_cycles,7512
 fle_slice-c0,bench_hit_latency_cycles,10
 fle_slice-c0,bench_hot_slice_lookups_per_cycle,1
@@ -109,6 +131,28 @@ fle_top-b0,setup_slack_ns,0.096868
 fle_top-b0,synth_cells,32595
 fle_top-b0,timed_endpoints,51658
 fle_top-b0,wire_length_um,695782
+fle_top-b1,bench_cycles,7512
+fle_top-b1,bench_hit_latency_cycles,10
+fle_top-b1,bench_hot_slice_lookups_per_cycle,1
+fle_top-b1,bench_lookups_per_cycle,1.9972
+fle_top-b1,bench_miss_entries_in_flight,16
+fle_top-b1,bench_other_direction_rate_rs0_held,1
+fle_top-b1,bench_other_direction_rate_rs1_held,1
+fle_top-b1,bench_steady_end_ns,8573.5
+fle_top-b1,bench_steady_start_ns,3949.5
+fle_top-b1,cell_area_um2,7962.6
+fle_top-b1,core_area_um2,148548
+fle_top-b1,die_area_um2,150258
+fle_top-b1,excepted_endpoints,1149
+fle_top-b1,exceptions,15
+fle_top-b1,hold_slack_ns,0.010309
+fle_top-b1,max_delays_ns,11.111
+fle_top-b1,period_ns,1.111
+fle_top-b1,power_mw,334.131
+fle_top-b1,setup_slack_ns,0.09721
+fle_top-b1,synth_cells,32669
+fle_top-b1,timed_endpoints,51658
+fle_top-b1,wire_length_um,695841
 fle_top-c0,bench_cycles,7512
 fle_top-c0,bench_hit_latency_cycles,10
 fle_top-c0,bench_hot_slice_lookups_per_cycle,1
