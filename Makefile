@@ -49,38 +49,17 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Rebuilds both levels to GDS, runs the B0 round on them, runs the sign-off command on the
-# slice and then the top for A0 and for B0, proves each B0 netlist equal to its A0 netlist,
-# and runs the project's own checks, the routed top's drop among them. B1 follows with its
-# patch on the B0 databases, its sign-off runs, proofs against B0, checks and saturation
-# runs, and C0 with its own layouts, sign-off runs and checks. Every step runs; the last line
-# says which failed.
+# Rebuilds both levels of A0 to GDS, the B0 round and the B1 patch on them, the B1 netlists and
+# the C0 layouts, then runs the sign-off command on the slice and the top of A0, B0, B1 and
+# C0 in turn. Beside those runs go the B0 and B1 proofs, the project's own checks, the B1
+# saturate runs and, once a revision's top has run, its drop runs (scripts/signoff_all.sh).
+# SIGNOFF_OPTIONS=--release gives every configuration its release run in place of the
+# recorded one, which compares its figures with the committed record.
+SIGNOFF_OPTIONS ?= --record
+
 .PHONY: signoff
-signoff: layout eco-b0 eco-b1 b1-synth
-	@failed=""; \
-	signoff run signoff/fle_slice.toml --record || failed="$$failed fle_slice"; \
-	signoff run signoff/fle_top.toml --record || failed="$$failed fle_top"; \
-	signoff run signoff/fle_slice_b0.toml --record || failed="$$failed fle_slice-b0"; \
-	signoff run signoff/fle_top_b0.toml --record || failed="$$failed fle_top-b0"; \
-	$(MAKE) -k equiv-b0 equiv-b0-bad || failed="$$failed equiv-b0"; \
-	$(MAKE) -k checks || failed="$$failed checks"; \
-	$(MAKE) -k checks-bad || failed="$$failed checks-bad"; \
-	$(MAKE) check-utilization LAYOUT_DIR=$(B0_DIR) || failed="$$failed check-utilization-b0"; \
-	$(MAKE) -k top-ir-routed top-ir-routed-b0 top-ir-routed-bad || failed="$$failed top-ir-routed"; \
-	$(MAKE) -k top-ir-flat top-ir-flat-b0 top-ir-flat-bad || failed="$$failed top-ir-flat"; \
-	signoff run signoff/fle_slice_b1.toml --record || failed="$$failed fle_slice-b1"; \
-	signoff run signoff/fle_top_b1.toml --record || failed="$$failed fle_top-b1"; \
-	$(MAKE) -k equiv-b1 equiv-b1-bad || failed="$$failed equiv-b1"; \
-	$(MAKE) -k checks-b1 checks-b1-bad || failed="$$failed checks-b1"; \
-	$(MAKE) -k b1-bench b1-bench-bad b1-gate-saturate b1-gate-saturate-bad || failed="$$failed b1-saturate"; \
-	$(MAKE) -k top-ir-routed-b1 top-ir-flat-b1 || failed="$$failed top-ir-b1"; \
-	$(MAKE) layout-c0 || failed="$$failed layout-c0"; \
-	signoff run signoff/fle_slice_c0.toml --record || failed="$$failed fle_slice-c0"; \
-	signoff run signoff/fle_top_c0.toml --record || failed="$$failed fle_top-c0"; \
-	$(MAKE) -k checks-c0 || failed="$$failed checks-c0"; \
-	$(MAKE) -k checks-c0-bad || failed="$$failed checks-c0-bad"; \
-	$(MAKE) -k top-ir-routed-c0 top-ir-flat-c0 || failed="$$failed top-ir-c0"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; false; else echo "signoff: every level and check passed"; fi
+signoff: layout eco-b0 eco-b1 b1-synth layout-c0
+	MAKE="$(MAKE) --no-print-directory" SIGNOFF_OPTIONS="$(SIGNOFF_OPTIONS)" scripts/signoff_all.sh
 
 # HAND-OFF
 # A0, B0, B1 and C0, each with both levels, for chip integration, packed as the layouts stand.
