@@ -59,7 +59,7 @@ SIGNOFF_OPTIONS ?= --record
 
 .PHONY: signoff
 signoff: layout eco-b0 eco-b1 b1-synth layout-c0
-	MAKE="$(MAKE) --no-print-directory" SIGNOFF_OPTIONS="$(SIGNOFF_OPTIONS)" scripts/signoff_all.sh
+	SIGNOFF_MAKE="$(MAKE) --no-print-directory" SIGNOFF_OPTIONS="$(SIGNOFF_OPTIONS)" scripts/signoff_all.sh
 
 # HAND-OFF
 # A0, B0, B1 and C0, each with both levels, for chip integration, packed as the layouts stand.

@@ -3,7 +3,10 @@
 # beside it and each revision's drop runs once its top has run. Every step runs, and the
 # last line says which failed.
 set -u
-make_command=${MAKE:-make}
+
+# The make command comes in SIGNOFF_MAKE, not MAKE, because Verilator runs whatever MAKE names
+# to build its model.
+make_command=${SIGNOFF_MAKE:-make}
 options=${SIGNOFF_OPTIONS:---record}
 log_dir=${SIGNOFF_LOG_DIR:-build/signoff_logs}
 rm -rf "$log_dir"
