@@ -29,8 +29,8 @@ A0        1.156 ns   the routed database, built for 1.111 ns   SIGNOFF PASS, bot
           (865 MHz)                                            (signoff-03, release-1.1)
 B0        1.111 ns   timing ECO rounds on the A0 database,     SIGNOFF PASS, both levels
           (900 MHz)  at most 3% of each level's cells          (signoff-03, release-1.1)
-B1        1.111 ns   a functional ECO on the B0 database:      see below
-          (900 MHz)  STRAY_COUNT and VICTIM_DROPS saturate
+B1        1.111 ns   a functional ECO on the B0 database:      SIGNOFF PASS, both levels
+          (900 MHz)  STRAY_COUNT and VICTIM_DROPS saturate     (b1-eco-01)
 C0        1.000 ns   the frozen RTL synthesized and laid out   SIGNOFF PASS, both levels
           (1 GHz)    again, on the released outline and pins   (c0-signoff-02,
                                                                release-1.1)
@@ -75,9 +75,11 @@ router's DRC markers            0              0
 =============================== ============== ==============
 
 The top's power includes its four slices. The slice has 29,755 routed cells
-in A0, 30,152 in B0 and 29,240 in C0, and the top 49,674 of its own in A0 and
-B0 and 50,676 in C0. The release run of 1.1 recorded these figures again
-unchanged (release-1.1).
+in A0, 30,152 in B0, 30,175 in B1 and 29,240 in C0, and the top 49,674 of its
+own in A0 and B0, 49,697 in B1 and 50,676 in C0. The release run of 1.1
+recorded these figures again unchanged (release-1.1). B1's sign-off figures
+are B0's but for the cell counts, 2.1 um2 more cell area and 0.02% more wire
+at each level, and the top's setup slack, 0.3 ps better (b1-eco-01).
 
 Sign-off runs the flow's KLayout deck on a draw of the die's 10 um windows
 (45 of the slice's 225 and 314 of the top's 1,568) and judges no marker in
@@ -93,7 +95,7 @@ Hand-off packet
 ---------------
 
 ``make handoff`` builds the packet in ``build/handoff/`` from the routed
-layouts of both revisions. It stops with the names of the views that are
+layouts of every revision. It stops with the names of the views that are
 missing and never starts a layout run, so the layouts and the B0 round must
 be built first (``make layout eco-b0 eco-b1 layout-c0``). ``LEVEL`` below is ``fle_slice`` or
 ``fle_top``, ``MODE`` is ``func`` or ``shift`` and ``CORNER`` is ``slow``,
