@@ -586,7 +586,11 @@ B0, final of both levels         795,750      823 s        the three errors of t
 ================================ ============ ============ ===============================
 
 The wall times are from a machine running sign-off beside them (load 4 to
-20). On B1 every read matches the RTL run, for example ``saturate at the
+20). In the ``make signoff`` of release 1.2 the run on B1's final netlists,
+beside the sign-off runs and the hand-off at a load of about 20 on 15
+cores, had not ended after the limit of 3,600 s and failed; run again with
+the sign-off runs still beside it, it passed in 2,971 s, and the run on
+B0's took 36 minutes (release-1.2). On B1 every read matches the RTL run, for example ``saturate at the
 top: STRAY_COUNT ffff after 65536 stray beats, slice 1 VICTIM_DROPS ffff
 after 65535 drops, LOOKUPS 0003``. On B0 the errors are those of ``make
 b1-bench-bad``: STRAY_COUNT reads 0x0000 at the top and 0x0040 past it, and
@@ -605,6 +609,28 @@ Not checked:
   there would survive the sign-off bench. Only the ``saturate`` runs catch
   one, and they are seen to fail on the frozen RTL and B0's netlists, which
   lack the condition. No mutant of B1's draws fell there.
+
+In the release runs of 1.2 the slices' draws of A0, B0 and B1 caught 29
+of 30 and 19 of 20, with the two survivors above. The tops' draws of B0
+and B1 caught 27 of 30 and 18 of 20: the four survivors above stand, and
+one control mutant survives as a fifth, ``u_slice3.u_issue.result_sent[0]``
+stuck at 1 as the enable of ``res_tag`` in ``u_slice3.u_results0``
+(number 104 of the draw). The A0 top's draw of the same build holds the
+same mutant but set it aside by the sign-off command's rule for mutants
+that change only unused reads and drew another in its place; B0's and B1's
+draws simulated it. The earlier draws of A0 and B0 counted 19 of 20. The tag register of that
+result queue then loads in every cycle, not only in a cycle that sends a
+result. In a cycle that sends, it loads what it loads without the mutant,
+so the tag differs only while ``res_valid`` is low. The top's result
+crossbar takes the tag into its channel register in every cycle but writes
+its result queue only when the channel's valid bit is set, so no tag that
+the mutant changes reaches a queue or a port. No port-level test can tell
+the two apart, so no test is written for it. The patch
+``tests/cases/slice3_result_tag_loads_always.patch`` writes the mutant into
+the RTL (slice 3's direction 0 queue only, the tag alone), and on the B1
+sources with it ``signoff run signoff/fle_top_b1.toml --only bench`` passed
+all 16 items, the 12 runs included (release-1.2). The same module is in
+A0, B0 and C0, so the reasoning holds for each revision.
 
 What is not checked
 -------------------
