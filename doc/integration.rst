@@ -26,14 +26,16 @@ eco-b0-02).
 revision  period     how it is reached                         sign-off (run record)
 ========= ========== ========================================= ============================
 A0        1.156 ns   the routed database, built for 1.111 ns   SIGNOFF PASS, both levels
-          (865 MHz)                                            (signoff-03, release-1.1)
+          (865 MHz)                                            (signoff-03, release-1.1,
+                                                               release-1.2)
 B0        1.111 ns   timing ECO rounds on the A0 database,     SIGNOFF PASS, both levels
-          (900 MHz)  at most 3% of each level's cells          (signoff-03, release-1.1)
+          (900 MHz)  at most 3% of each level's cells          (signoff-03, release-1.1,
+                                                               release-1.2)
 B1        1.111 ns   a functional ECO on the B0 database:      SIGNOFF PASS, both levels
-          (900 MHz)  STRAY_COUNT and VICTIM_DROPS saturate     (b1-eco-01)
+          (900 MHz)  STRAY_COUNT and VICTIM_DROPS saturate     (b1-eco-01, release-1.2)
 C0        1.000 ns   the frozen RTL synthesized and laid out   SIGNOFF PASS, both levels
           (1 GHz)    again, on the released outline and pins   (c0-signoff-02,
-                                                               release-1.1)
+                                                               release-1.1, release-1.2)
 ========= ========== ========================================= ============================
 
 B1 is the B0 database of each level with the counter patch of the ECO
@@ -76,8 +78,9 @@ router's DRC markers            0              0
 
 The top's power includes its four slices. The slice has 29,755 routed cells
 in A0, 30,152 in B0, 30,175 in B1 and 29,240 in C0, and the top 49,674 of its
-own in A0 and B0, 49,697 in B1 and 50,676 in C0. The release run of 1.1
-recorded these figures again unchanged (release-1.1). B1's sign-off figures
+own in A0 and B0, 49,697 in B1 and 50,676 in C0. The release runs of 1.1
+and 1.2 recorded these figures again unchanged (release-1.1,
+release-1.2). B1's sign-off figures
 are B0's but for the cell counts, 2.1 um2 more cell area and 0.02% more wire
 at each level, and the top's setup slack, 0.3 ps better (b1-eco-01).
 

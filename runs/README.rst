@@ -115,6 +115,14 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `b1-eco-01`_ top            routed, B1   +95.2      0          +10.3       --           0     23 cells added, 0.05%
 `b1-eco-01`_ slice B1       sign-off     +104.1     0          +13.5       --           0     SIGNOFF PASS, 29 checks
 `b1-eco-01`_ top B1         sign-off     +97.2      0          +10.3       --           0     SIGNOFF PASS, 31 checks
+`release-1.2`_ slice A0     release      +149.3     0          +9.2        --           0     SIGNOFF PASS, 29 checks
+`release-1.2`_ top A0       release      +117.1     0          +10.3       --           0     SIGNOFF PASS, 30 checks
+`release-1.2`_ slice B0     release      +104.1     0          +13.5       --           0     SIGNOFF PASS, 30 checks
+`release-1.2`_ top B0       release      +96.9      0          +10.3       --           0     SIGNOFF PASS, 31 checks
+`release-1.2`_ slice B1     release      +104.1     0          +13.5       --           0     SIGNOFF PASS, 30 checks
+`release-1.2`_ top B1       release      +97.2      0          +10.3       --           0     SIGNOFF PASS, 31 checks
+`release-1.2`_ slice C0     release      +53.2      0          +10.6       --           0     SIGNOFF PASS, 29 checks
+`release-1.2`_ top C0       release      +84.8      0          +8.6        --           0     SIGNOFF PASS, 30 checks
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -159,3 +167,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _top-model-01: top-model-01.rst
 .. _b1-bench-01: b1-bench-01.rst
 .. _b1-eco-01: b1-eco-01.rst
+.. _release-1.2: release-1.2.rst
