@@ -173,23 +173,24 @@ Each revision's drop runs followed its top's release run::
     B0 flat: 1.79% / 1.62%, pins 1.37% / 1.29%, inside a slice up to 0.59% / 0.58%; exit 2 after 1351 s
     B1 routed: drop VDD 2.47%, VSS 2.50%; exit 0 after 397 s
     B1 flat: 1.79% / 1.62%, pins 1.37% / 1.29%, inside a slice up to 0.59% / 0.58%; exit 2 after 1161 s
-    C0 routed: drop ; no exit
-    C0 flat: no log
+    C0 routed: drop VDD 2.59%, VSS 2.61%; exit 2 after 378 s
+    C0 flat: not ended when this record was written
 
 The routed drops of A0, B0 and B1 are within the top's share, and A0's run
 also failed its bad input, as it must. Every flat run so far fails on the
 memories inside the slices (``top_drop_flat``), with the figures of
 drop-flat-01; A0's run also failed both of its bad inputs, as it must.
 
-C0's drop runs start after its top's release run, which ended at 19:22.
-This record was written before they ended, so their figures are not here;
-release-1.1.1 read 2.59% and 2.61% at the feed points (``top_drop_c0``)
-and 1.89% and 1.72% flat, with 0.63% and 0.61% inside a slice, from the
-same C0 layout. For the same reason the last line of ``make signoff`` is
-not here. Of its steps, ``b1-gate-saturate`` and the three flat runs above
-had ended with a non-zero exit, so the recipe ends with exit 1 whatever
-C0's runs give; the flat runs are the pending row ``top_drop_flat``, and
-the saturate run passed when run again (above).
+C0's routed drop, 2.59% and 2.61% at slice 3, is above the top's share,
+as release-1.1.1 read it (``top_drop_c0``), and the step ended with exit
+2. C0's flat run starts after it; this record was written before it ended,
+so its figures are not here. Release-1.1.1 read 1.89% and 1.72% flat, with
+0.63% and 0.61% inside a slice, from the same C0 layout. For the same
+reason the last line of ``make signoff`` is not here. Of its steps,
+``b1-gate-saturate``, the three flat runs above and C0's routed drop had
+ended with a non-zero exit, so the recipe ends with exit 1 whatever C0's
+flat run gives. The drop runs are the two pending rows, and the saturate
+run passed when run again (above).
 
 Hand-off
 --------
