@@ -3,7 +3,6 @@ module fle_cdc_snapshot #(
   parameter int WIDTH = 16
 ) (
   input  logic             src_clk,
-  input  logic             src_rst_n,
   input  logic [WIDTH-1:0] src_data,
   input  logic             dst_clk,
   input  logic             dst_rst_n,
@@ -19,7 +18,11 @@ module fle_cdc_snapshot #(
   // SOURCE SIDE
   // The hold register loads only while the acknowledge is seen high. The
   // destination never captures then, so a reset of either side alone can
-  // never change the word under a capture.
+  // never change the word under a capture. A reset of the source does not
+  // stop the handshake: the copy follows the source's word through the reset,
+  // and the first word after the release is one loaded after the reset. The
+  // request takes a defined level from the destination's reset, which holds
+  // the acknowledge high.
   fle_sync u_acknowledge_sync (
     .clk (src_clk),
     .d   (acknowledge),
@@ -27,11 +30,7 @@ module fle_cdc_snapshot #(
   );
 
   always_ff @(posedge src_clk) begin
-    if (!src_rst_n) begin
-      request <= 1'b0;
-    end else begin
-      request <= !acknowledge_sync;
-    end
+    request <= !acknowledge_sync;
   end
 
   always_ff @(posedge src_clk) begin

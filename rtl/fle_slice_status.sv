@@ -67,7 +67,6 @@ module fle_slice_status (
     .WIDTH (128)
   ) u_snapshot (
     .src_clk   (core_clk),
-    .src_rst_n (core_rst_n),
     .src_data  (core_counters),
     .dst_clk   (ring_clk),
     .dst_rst_n (ring_rst_n),

@@ -142,26 +142,33 @@ module fle_top_config (
   logic [141:0] commit_hold;          // secret, table base, enable
   logic [141:0] committed_set;        // the set of the last commit that the core accepted
   logic         commit_ack_sync;
-  logic         refused_sync;
   logic         load_request_sync;
   logic         commit_ack;
   logic         refused;
   logic         load_request;
+  logic         commit_ack_seen;      // the ring has seen the acknowledge for one cycle
 
   fle_sync #(
-    .WIDTH (3)
+    .WIDTH (2)
   ) u_commit_ring_sync (
     .clk (ring_clk),
-    .d   ({commit_ack, refused, load_request}),
-    .q   ({commit_ack_sync, refused_sync, load_request_sync})
+    .d   ({commit_ack, load_request}),
+    .q   ({commit_ack_sync, load_request_sync})
   );
 
   assign commit_busy = commit_request || commit_ack_sync;
 
+  // The core's refused level is held data, not a handshake level: it is set
+  // one core cycle before the acknowledge rises and holds until the next
+  // decision, which waits for a new request. The ring takes it in the first
+  // cycle in which it sees the synchronized acknowledge, two ring edges after
+  // the acknowledge reached the first synchronizer stage, and ends the
+  // transfer, with the committed set, in the cycle after.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       commit_request  <= 1'b0;
       commit_by_write <= 1'b0;
+      commit_ack_seen <= 1'b0;
       refused_reg     <= 1'b0;
     end else if (!commit_busy) begin
       if (commit_write || load_request_sync) begin
@@ -169,9 +176,11 @@ module fle_top_config (
         commit_by_write <= commit_write;
       end
     end else if (commit_request && commit_ack_sync) begin
-      commit_request <= 1'b0;
-      if (commit_by_write) begin
-        refused_reg <= refused_sync;
+      commit_ack_seen <= !commit_ack_seen;
+      if (commit_ack_seen) begin
+        commit_request <= 1'b0;
+      end else if (commit_by_write) begin
+        refused_reg <= refused;
       end
     end
   end
@@ -188,7 +197,7 @@ module fle_top_config (
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       committed_set <= '0;
-    end else if (commit_request && commit_ack_sync && commit_by_write && !refused_sync) begin
+    end else if (commit_request && commit_ack_seen && commit_by_write && !refused_reg) begin
       committed_set <= commit_hold;
     end
   end
@@ -197,7 +206,7 @@ module fle_top_config (
   // A load after a core reset uses the same transfer and is never refused.
   // The compare of the set is registered at the start and decided one cycle
   // later, and the acknowledge follows the decision by one more cycle, so
-  // the ring sees the final refused level when it sees the acknowledge.
+  // the refused level is settled a core cycle before the acknowledge rises.
   logic         commit_request_sync;
   logic         commit_taken;
   logic         commit_start;
@@ -351,7 +360,6 @@ module fle_top_config (
     .WIDTH (19)
   ) u_status (
     .src_clk   (core_clk),
-    .src_rst_n (core_rst_n),
     .src_data  ({drained, enabled, configured, stray_count}),
     .dst_clk   (ring_clk),
     .dst_rst_n (ring_rst_n),

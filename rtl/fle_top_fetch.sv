@@ -145,8 +145,12 @@ module fle_top_fetch (
     end
   end
 
-  // A beat is stored only for a fetch still waiting for its line. Everything
-  // else is dropped and counted.
+  // A beat is stored only for a fetch whose read address was taken at an
+  // earlier edge than the beat and whose line is not yet complete. Everything
+  // else is dropped and counted. A beat is judged in the cycle after the edge
+  // that took it, and an address handshake sets its pending bit one edge
+  // after the handshake, so the pending and complete bits seen then are
+  // those of the edge that took the beat.
   assign beat_accept = beat_valid && pending[beat_id] && !complete[beat_id];
 
   logic stray_beat;
@@ -247,15 +251,32 @@ module fle_top_fetch (
   assign selected_id = {selected_slice, selected_entry};
 
   // FETCH STATE PER ID
+  // An ID is pending from the edge after its address handshake until its
+  // fill starts, and complete once its last beat has been stored.
+  logic       address_taken;
+  logic [5:0] address_taken_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_taken <= 1'b0;
+    end else begin
+      address_taken <= axi_arvalid && axi_arready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (axi_arvalid && axi_arready) begin
+      address_taken_id <= axi_arid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending  <= '0;
       complete <= '0;
     end else begin
-      for (int s = 0; s < 4; s++) begin
-        if (taking[s]) begin
-          pending[{2'(s), fetch_entry[s]}] <= 1'b1;
-        end
+      if (address_taken) begin
+        pending[address_taken_id] <= 1'b1;
       end
       if (beat_accept && beat_last) begin
         complete[beat_id] <= 1'b1;
@@ -348,7 +369,7 @@ module fle_top_fetch (
     end
   end
 
-  assign busy = held_valid || axi_arvalid || (pending != '0) || beat_valid || stray_beat
+  assign busy = held_valid || axi_arvalid || address_taken || (pending != '0) || beat_valid || stray_beat
              || step1 || step2 || step3 || step4 || (fill_valid != '0);
 
   // CHECKS
@@ -368,6 +389,7 @@ module fle_top_fetch (
       for (int s = 0; s < 4; s++) begin
         assert (!(taking[s] && pending[{2'(s), fetch_entry[s]}]));
       end
+      assert (!(address_taken && pending[address_taken_id]));
       assert (!(capture && held_valid));
       assert (!(read_strobe && beat_accept));
       assert (!(beat_accept && beat_last && !pending[beat_id]));

@@ -44,14 +44,20 @@ reason = "asynchronous reset pin, synchronized in the ring domain and used as a 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.commit_request", "u_config.commit_ack", "u_config.load_request", "u_config.refused", "u_config.maint_ring_request", "u_config.maint_ack", "u_config.u_status.request", "u_config.u_status.acknowledge"]
+from = ["u_config.commit_request", "u_config.commit_ack", "u_config.load_request", "u_config.maint_ring_request", "u_config.maint_ack", "u_config.u_status.request", "u_config.u_status.acknowledge"]
 reason = "request and acknowledge levels of the four-phase commit, load, maintenance and status handshakes"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.commit_hold"]
 to = ["u_config.changes", "u_config.enabled", "u_config.secret", "u_config.table_base"]
-reason = "the configuration set is held from before the commit request rises until the acknowledge falls, and the core loads it only on the synchronized request"
+reason = "the configuration set is held from before the commit request rises until the acknowledge falls; the change flag samples it in every core cycle, and the decision uses only the sample taken at the edge that ends the first cycle of the synchronized request, two core edges after the request reached the first stage; the working copy loads the set only at the decision, one core cycle later"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.refused"]
+to = ["u_config.refused_reg"]
+reason = "the refused level is set one core cycle before the commit acknowledge rises and holds until the next decision, which waits for a new request; the ring takes it only in the first cycle in which it sees the synchronized acknowledge, two ring edges after the acknowledge reached the first stage"
 
 [[crossing]]
 scheme = "qualified"

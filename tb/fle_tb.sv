@@ -1207,6 +1207,57 @@ module fle_tb;
     u_memory.gap_percent = 0;
     moved_between_fetches(1'b0);
     moved_between_fetches(1'b1);
+    stray_against_address();
+  endtask
+
+  // Read data under an ID whose read address is offered and not yet taken belongs to no fetch,
+  // because an AXI4 read's data follows its address handshake. It is counted as stray, and the
+  // fetch is answered from its own line. The stray line holds the key with a wrong handle.
+  task automatic stray_against_address();
+    bit [15:0]  stray_before;
+    bit [15:0]  stray_after;
+    bit [511:0] line;
+    longint     sent_before;
+    bit [5:0]   id;
+
+    drain();
+    ring_cycles(40);
+    u_ring.read(0, REG_STRAY_COUNT, stray_before);
+    sent_before = u_memory.stray_beats_sent;
+    for (int i = 0; i < 8; i++) begin
+      key_t      key;
+      bit [1:0]  code;
+      bit [23:0] handle;
+      bit [5:0]  flags;
+      key = pick_key(i % 4, 1'b1);
+      place_flow(key, 0, i % 3);
+      model.dram.outcome(key, code, handle, flags);
+      line = '0;
+      for (int slot = 0; slot < 3; slot++)
+        line[160 * slot +: 160] = make_record(key, handle ^ 24'h5A5A5A, ~flags, 1'b1);
+      u_memory.arready_percent = 0;
+      if (i % 2 == 0)
+        u_lookup0.push(key, CODE_FILLED);
+      else
+        u_lookup1.push(key, CODE_FILLED);
+      for (int waited = 0; waited < 500 && axi_arvalid !== 1'b1; waited++)
+        cycles(1);
+      if (axi_arvalid !== 1'b1)
+        report_error($sformatf("stray case %0d: no read address for the miss", i));
+      id = axi_arid;
+      u_memory.inject_stray(id, line, i % 4 == 3 ? 2'b10 : 2'b00, 1'b0);
+      for (int waited = 0; waited < 500 && u_memory.stray_beats_sent - sent_before < 2 * (i + 1); waited++)
+        cycles(1);
+      if (axi_arvalid !== 1'b1 || axi_arid !== id)
+        report_error($sformatf("stray case %0d: the read address of ID %h was not held while the stray beats went", i, id));
+      u_memory.arready_percent = 100;
+      drain();
+      lookup_wait(i % 2, key, CODE_HIT);
+    end
+    ring_cycles(40);
+    u_ring.read(0, REG_STRAY_COUNT, stray_after);
+    if (stray_after != 16'(stray_before + 16))
+      report_error($sformatf("STRAY_COUNT went from %0d to %0d for 16 stray beats", stray_before, stray_after));
   endtask
 
   // A record written between the two fetches of one miss. The flow lies in its second
@@ -2307,7 +2358,38 @@ module fle_tb;
     for (int cut = 0; cut < 3; cut++)
       command_cut_by_core_reset(1'b1, 10 + 60 * cut, installed);
 
+    status_during_core_reset();
     uncommitted_then_core_reset(installed);
+  endtask
+
+  // While the core is held in reset it holds no copy of the set and its counters are clear,
+  // and core status and counters reach the ring within 32 ring cycles.
+  task automatic status_during_core_reset();
+    bit [15:0] status;
+    bit [15:0] stray;
+    bit [15:0] row [8];
+
+    drain();
+    #0.1;
+    core_rst_n = 1'b0;
+    ring_cycles(40);
+    u_ring.read(0, REG_CORE_STATUS, status);
+    u_ring.read(0, REG_STRAY_COUNT, stray);
+    if (status[1:0] != 2'b00)
+      report_error($sformatf("CORE_STATUS reads %b 40 ring cycles into a core reset, CONFIGURED and ENABLED must be clear",
+                             status[2:0]));
+    if (stray != 16'd0)
+      report_error($sformatf("STRAY_COUNT reads %0d 40 ring cycles into a core reset", stray));
+    for (int slice = 0; slice < 4; slice++) begin
+      u_ring.read_counters(slice, row);
+      for (int i = 0; i < 8; i++)
+        if (row[i] != 16'd0)
+          report_error($sformatf("slice %0d counter %0d reads %0d 40 ring cycles into a core reset", slice, i, row[i]));
+    end
+    #0.1;
+    core_rst_n = 1'b1;
+    wait_commit(status);
+    wait_ready();
   endtask
 
   // RING RESET ALONE

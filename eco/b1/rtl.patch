@@ -21,7 +21,7 @@
        end
 --- a/rtl/fle_top_fetch.sv
 +++ b/rtl/fle_top_fetch.sv
-@@ -157,7 +157,7 @@
+@@ -161,7 +161,7 @@
        stray_count <= '0;
      end else begin
        stray_beat <= beat_valid && !beat_accept;

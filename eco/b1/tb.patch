@@ -1,6 +1,6 @@
 --- a/tb/fle_tb.sv
 +++ b/tb/fle_tb.sv
-@@ -2806,6 +2806,209 @@
+@@ -2888,6 +2888,209 @@
      end
    endtask
  
@@ -210,7 +210,7 @@
    // MAIN SEQUENCE
    initial begin
      bit [15:0] status;
-@@ -2862,6 +3065,7 @@
+@@ -2944,6 +3147,7 @@
        "backpressure": test_backpressure();
        "hot_slice":    test_hot_slice();
        "random":       test_random();
