@@ -187,6 +187,7 @@ define eco_rounds
 	  start=$$folder; round=$$((round + 1)); \
 	done; \
 	for file in $(B0_FINAL); do cp $$folder/$$file $(2)/$$file; done
+	cp $(1)/scan_chains.txt $(2)/scan_chains.txt
 endef
 
 # The sign-off's [frozen] table for the outcome. Where the rounds left the A0 netlist as it

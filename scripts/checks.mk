@@ -219,7 +219,8 @@ check-clocks-bad:
 # Final netlists with each copy's parasitics, one session per mode. check-flat-placed runs the
 # same script on the placed netlists without parasitics, which tests its plumbing and nothing
 # more.
-FLAT_MODES = func:1111 func:1156 shift:10000
+# A0 at its sign-off period; B0, B1 and C0 set their own.
+FLAT_MODES = func:1156 shift:10000
 
 # $(1) slice netlist, $(2) top netlist, $(3) spef or none, $(4) slice SPEF, $(5) top SPEF, $(6) log folder
 define flat_run
@@ -245,6 +246,23 @@ check-flat-bad:
 	  SLICE_NETLIST=$(LAYOUT_DIR)/fle_slice/3_place.v TOP_NETLIST=$(LAYOUT_DIR)/fle_top/3_place.v PARASITICS=spef \
 	  SLICE_SPEF=tests/cases/flat_one_net.spef TOP_SPEF=tests/cases/flat_one_net.spef \
 	  timeout $(CHECK_TIMEOUT) $(CHECK_ROUTER) scripts/flat_timing.tcl)
+
+# B0 CHECKS
+# The project's checks on B0's own layouts, in a make of their own with B0's folders and
+# period. The RTL is A0's, so the reset simulation of the RTL and the entry clock check run
+# once, in checks, as do the ECO counts. The other bad inputs do not read a layout.
+B0_CHECKS_DIR = build/checks_b0
+B0_CHECKS     = check-reset-netlist check-scan check-slvt check-utilization check-clocks check-flat
+B0_CHECKS_BAD = check-scan-bad check-clocks-bad
+B0_MAKE       = $(MAKE) --no-print-directory LAYOUT_DIR=$(B0_LAYOUT_DIR) CHECKS_DIR=$(B0_CHECKS_DIR) \
+                FLAT_MODES="func:1111 shift:10000"
+
+.PHONY: checks-b0 checks-b0-bad
+checks-b0:
+	$(B0_MAKE) -k $(B0_CHECKS)
+
+checks-b0-bad:
+	$(B0_MAKE) -k $(B0_CHECKS_BAD)
 
 # B0 ECO
 # Cells that the B0 rounds added, resized, moved or removed, each round against its own start

@@ -29,7 +29,7 @@ step() {
   step equiv-b0 $make_command -k equiv-b0 equiv-b0-bad
   step checks $make_command -k checks
   step checks-bad $make_command -k checks-bad
-  step check-utilization-b0 $make_command check-utilization LAYOUT_DIR=build/layout_b0
+  step checks-b0 $make_command -k checks-b0 checks-b0-bad
   step equiv-b1 $make_command -k equiv-b1 equiv-b1-bad
   step checks-b1 $make_command -k checks-b1 checks-b1-bad
   step b1-bench $make_command -k b1-bench b1-bench-bad
