@@ -449,12 +449,16 @@ check.
 * ``core_rst_n`` is also the reset of the AXI port, so the memory fabric's
   side of that port must be reset with it.
 
-A core reset drops all traffic in flight. While it is low, and until the
-core has loaded its configuration, ``lk0_ready``, ``lk1_ready``,
-``rs0_valid``, ``rs1_valid``, ``axi_arvalid`` and ``axi_rready`` are low. A
-ring reset returns the ring registers to their defaults, and ring flits are
-taken from the third rising edge of ``ring_clk`` after ``ring_rst_n``
-rises. The specification (Clocks and resets) gives the rest.
+A core reset drops all traffic in flight. Within five ``core_clk`` cycles
+after ``core_rst_n`` falls, and until the core has loaded its
+configuration, ``lk0_ready``, ``lk1_ready``, ``rs0_valid``, ``rs1_valid``,
+``axi_arvalid`` and ``axi_rready`` are low. A lookup or read beat taken
+before they fall is dropped with the rest of the traffic. A ring reset
+clears the writable ring registers, REFUSED and the committed set, and
+``ring_out_valid`` is low from four ``ring_clk`` cycles after
+``ring_rst_n`` falls. Ring flits are taken from the third rising edge of
+``ring_clk`` after ``ring_rst_n`` rises. The specification (Clocks and
+resets) and the interface document (Ring) give the rest.
 
 Port budgets
 ------------
@@ -782,13 +786,13 @@ delays the ring by one ``ring_clk`` cycle, so a flit passes the engine in
 five cycles.
 
 A node executes a transaction whose hop field is 0 and counts the field
-down by one otherwise. The field has three bits, so a ring master reaches
-at most seven nodes beyond the first. Where the nodes ahead of the engine
-count the field as ours do, the engine's first node must be no more than
-three hops from the master, or its last slice is out of reach. Transactions
-for nodes beyond the engine pass it with the field reduced by five. The
-header, the registers of each node and the commit rules are in the
-interface document (Ring).
+down by one while it is above zero. The field has three bits, so a ring
+master reaches at most seven nodes beyond the first. Where the nodes ahead
+of the engine count the field as ours do, the engine's first node must be
+no more than three hops from the master, or its last slice is out of
+reach. Transactions for nodes beyond the engine pass it with the field
+reduced by five. The header, the registers of each node and the commit
+rules are in the interface document (Ring).
 
 Not checked
 -----------

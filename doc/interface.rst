@@ -163,9 +163,9 @@ engine accepts two lookups per cycle on average. ``lk*_ready`` drops when a
 request queue of the port's direction is within two entries of full, so a
 port can stall behind a key for a busy slice. ``rs0_ready`` held low does
 not stop direction-1 hits. A direction-1 lookup that waits behind a
-direction-0 lookup of the same key, or that needs a miss-status entry or
-park row while stalled direction-0 misses hold all of them, waits for
-direction 0.
+direction-0 lookup of the same key, or that reaches a slice while stalled
+direction-0 misses hold all of its miss-status entries or park rows, waits
+for direction 0, even if it would hit.
 
 Flow control on AXI: at most one fetch is outstanding per miss-status entry,
 so at most 64 in all. The engine takes read data of any ID in any order of
@@ -188,6 +188,7 @@ bits  field       description
 15    response    set by the node that executed the transaction
 14    write       1 write, 0 read
 13:11 hop         node number, decreased by one at every node it passes
+                  while it is above zero
 10:8  zero
 7:0   address     register address within the node
 ===== =========== =======================================================
@@ -198,26 +199,32 @@ the data flit by the register's value on a read. Other transactions pass
 unchanged apart from the hop count. A transaction whose hop was above 4
 comes back with the response bit clear. Writes to read-only or unused
 addresses are answered and have no effect, and reads of unused addresses
-return zero.
+return zero. Bits that a register does not define read zero.
 
-Top registers (hop 0), all reset to zero by a ring reset:
+Top registers (hop 0). A ring reset clears the writable registers, REFUSED
+and the committed set. The BUSY bits show a load or command that the core
+still runs, so MAINT_CMD can read BUSY after a ring reset until a command
+that the reset cut has finished. STRAY_COUNT, CORE_STATUS and the slice
+counters show the core's values again within 32 ring cycles.
 
-======= =============== ==== ===================================================
+======= =============== ==== ========================================================
 address name            mode description
-======= =============== ==== ===================================================
+======= =============== ==== ========================================================
 0x00    SECRET0         rw   secret bits 15 to 0
 ...     ...             rw   SECRETn holds secret bits 16n+15 to 16n
-0x08    SECRET8         rw   bit 0: secret bit 128; other bits read zero
+0x08    SECRET8         rw   bit 0: secret bit 128
 0x09    TABLE_BASE      rw   bits 11:0: DRAM address bits 39 to 28
 0x0A    CONTROL         rw   bit 0: ENABLE
-0x0B    COMMIT          rw   write with bit 0 set: commit the set; read: status
+0x0B    COMMIT          rw   write with bit 0 set: commit the set, other values have
+                             no effect; read: status
 0x0C    MAINT_KEY0      rw   key bits 15 to 0
 ...     ...             rw   MAINT_KEYn holds key bits 16n+15 to 16n
 0x12    MAINT_KEY6      rw   key bits 111 to 96
-0x13    MAINT_CMD       rw   write 1: invalidate MAINT_KEY; write 2: flush; read: status
+0x13    MAINT_CMD       rw   write 1: invalidate MAINT_KEY; write 2: flush; other
+                             values have no effect; read: status
 0x14    STRAY_COUNT     r    read data beats with no pending fetch, 16 bits (below)
 0x15    CORE_STATUS     r    core state (below)
-======= =============== ==== ===================================================
+======= =============== ==== ========================================================
 
 COMMIT read value: bit 0 BUSY (a commit or a load is in progress), bit 1
 REFUSED (the last commit was refused). MAINT_CMD read value: bit 0 BUSY (a
@@ -226,24 +233,27 @@ is set is ignored, and so is a write of SECRET, TABLE_BASE or CONTROL while
 COMMIT BUSY is set.
 
 CORE_STATUS: bit 0 CONFIGURED (the core holds a copy of the set), bit 1
-ENABLED (the copy's ENABLE bit), bit 2 DRAINED (no lookup, miss, fetch or
-fill in flight anywhere). Core status reaches the ring within 32 ring cycles.
+ENABLED (the copy's ENABLE bit), bit 2 DRAINED (no lookup, miss, fetch, fill
+or read data beat in flight anywhere, and no core reset or the flush that
+follows it; while a maintenance command runs its value is free). Core status
+reaches the ring within 32 ring cycles.
 
 Slice registers (hops 1 to 4), read only, 16-bit counters, copied from the
 core domain within 32 ring cycles:
 
-======= =============== ==================================================
+======= =============== =======================================================
 address name            counts
-======= =============== ==================================================
+======= =============== =======================================================
 0x00    LOOKUPS         lookups taken by the slice
 0x01    HITS            lookups answered HIT
 0x02    MISSES          miss-status entries allocated
 0x03    PARKED          lookups parked behind an entry
 0x04    FETCHES         bucket fetches, second buckets included
-0x05    INSTALLS        records written into the table
+0x05    INSTALLS        fetched records written into the table, a victim's
+                        move is not counted
 0x06    VICTIM_DROPS    victims dropped because their alternate bucket was full
 0x07    UNRESOLVED      entries that ended NOT_FOUND or ERROR
-======= =============== ==================================================
+======= =============== =======================================================
 
 STRAY_COUNT and VICTIM_DROPS count faults and lost records. In B1 both stop
 at 0xFFFF and hold it until their core domain is reset, so that firmware
@@ -251,41 +261,42 @@ that reads them rarely never sees a wrapped count. In A0, B0 and C0 they
 wrap. Every other counter wraps in every revision, because firmware takes
 differences between reads of them:
 
-=============== ============= =============
+=============== ============= ===============
 counter         A0, B0, C0    B1
-=============== ============= =============
+=============== ============= ===============
 STRAY_COUNT     wraps         stops at 0xFFFF
 VICTIM_DROPS    wraps         stops at 0xFFFF
 the other seven wraps         wraps
-=============== ============= =============
+=============== ============= ===============
 
 Configuration and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring registers are a staging set. Writing COMMIT copies SECRET,
-TABLE_BASE and ENABLE into the core's working copy, whole, unless the commit
-is refused. A commit is refused when it changes the secret or the table base
-while the working copy's ENABLE is set or the engine is not drained.
-Changing the hash thus takes three commits: disable, change while drained,
-enable, with a flush before the last. ``lk*_ready`` is low while ENABLE is
-clear in the working copy.
+The ring registers are a staging set. Writing COMMIT with bit 0 set copies
+SECRET, TABLE_BASE and ENABLE into the core's working copy, whole, unless the
+commit is refused. A commit is refused when it changes the secret or the
+table base while the working copy's ENABLE is set or the engine is not
+drained. Changing the hash thus takes three commits: disable, change while
+drained, enable, with a flush before the last. ``lk*_ready`` is low while
+ENABLE is clear in the working copy.
 
 The set that a commit copies is also kept on the ring side as the committed
 set. After a core reset the core loads the committed set, never values that
 were written and not committed. A ring reset clears the committed set with
-the registers, so a core reset after it leaves the engine disabled until
-the next commit.
+the writable registers, so a core reset after it leaves the engine disabled
+until the next commit.
 
 Maintenance
 ~~~~~~~~~~~
 
 MAINT_CMD 1 removes the key in MAINT_KEY from the on-chip table. MAINT_CMD 2
-removes every key. A fetch in flight for a removed key still answers its
-waiting lookups, but its record is not installed. BUSY clears when the
-command has finished in every slice that it reaches, including the
-retirement of every miss that it marked. Lookups accepted after
-BUSY has been seen clear observe the command's effect. Lookups accepted while
-it is busy may observe the table before or after it.
+removes every key. A command uses MAINT_KEY as it was when MAINT_CMD was
+written. A fetch in flight for a removed key still answers its waiting
+lookups, but its record is not installed. BUSY clears when the command has
+finished in every slice that it reaches, including the retirement of every
+miss that it marked. Lookups accepted after BUSY has been seen clear
+observe the command's effect. Lookups accepted while it is busy may observe
+the table before or after it.
 
 Outcomes where requests meet
 ----------------------------

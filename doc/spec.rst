@@ -72,18 +72,25 @@ Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * A core reset drops every lookup, miss, fetch and fill in flight and
-  clears the on-chip table's valid bits lazily (see Flush below). The core's
-  working copy of the configuration is cleared, and the core loads the
-  last committed set from the ring again when it leaves reset. ``core_rst_n`` is also the reset
-  of the AXI port, so the fabric's side of the port resets with it. While in
-  reset and until the copy has arrived, ``lk0_ready``, ``lk1_ready``,
-  ``rs0_valid``, ``rs1_valid``, ``axi_arvalid`` and ``axi_rready`` are low.
-* A ring reset returns the ring registers to their defaults and leaves the
-  core's working copy as it was, so traffic continues. A commit or
-  maintenance command whose handshake is cut by a ring reset is either
-  applied whole or not at all. Ring flits are accepted from the third
-  rising edge of ``ring_clk`` after ``ring_rst_n`` rises. Flits before that
-  are discarded, and ``ring_out_valid`` is low.
+  clears the on-chip table's valid bits lazily (see Flush below). It clears
+  STRAY_COUNT and the slice counters, and over the ring these and
+  CORE_STATUS read zero within 32 ring cycles until the core has loaded its
+  set and counts again. The core's working copy of the configuration is
+  cleared, and the core loads the last committed set from the ring again
+  when it leaves reset. ``core_rst_n`` is also the reset of the AXI port,
+  so the fabric's side of the port resets with it. Within five ``core_clk``
+  cycles after ``core_rst_n`` falls, and until the copy has arrived,
+  ``lk0_ready``, ``lk1_ready``, ``rs0_valid``, ``rs1_valid``,
+  ``axi_arvalid`` and ``axi_rready`` are low. A lookup or read beat taken
+  before they fall is dropped with the rest of the traffic.
+* A ring reset clears the writable ring registers, REFUSED and the
+  committed set, and leaves the core's working copy as it was, so traffic
+  continues. The BUSY bits and the copies of core state follow the core
+  (interface, Ring). A commit or maintenance command whose handshake is
+  cut by a ring reset is either applied whole or not at all. Ring flits are
+  accepted from the third rising edge of ``ring_clk`` after ``ring_rst_n``
+  rises. Flits before that are discarded, and ``ring_out_valid`` is low
+  from four ``ring_clk`` cycles after ``ring_rst_n`` falls until then.
 
 Data path and hit timing
 ------------------------
@@ -321,9 +328,11 @@ maintenance command at a time:
    An install probe reads both buckets. A slot that already holds the key
    is overwritten first. Otherwise a free slot is taken in the order
    way 0 slot 0, way 0 slot 1, way 1 slot 0, way 1 slot 1. With none free,
-   one victim is chosen by a rotating pointer over the four slots and held
-   in its way's victim register, and a victim probe reads the victim's
-   alternate bucket in the other way. If
+   one victim is chosen by a rotating pointer over the four slots, which
+   starts at way 0 slot 0 after a core reset and moves to the next slot in
+   the order above each time it chooses a victim. The victim is held in its
+   way's victim register, and a victim probe reads its alternate bucket in
+   the other way. If
    that has a free slot, the record overwrites the victim and the victim is
    written to the free slot in the same cycle. Otherwise the victim is
    dropped. The record then stays in DRAM, and a later lookup fetches it
@@ -429,9 +438,9 @@ same handshake, never for the writable registers, so settings that were
 written but not committed never reach the core. The core raises
 ``lk*_ready`` only once it has a copy and the engine is enabled. Each slice
 flushes the table after the reset before it takes its first lookup. A
-ring reset clears the committed copy with the other ring registers, so a core reset that
-follows it loads a disabled set, and the engine stays idle until the next
-commit.
+ring reset clears the committed copy with the writable ring registers, so a
+core reset that follows it loads a disabled set, and the engine stays idle
+until the next commit.
 
 Maintenance commands cross by a second handshake of the same kind. A
 command that a core reset cuts off either ends with the reset or is taken

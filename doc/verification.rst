@@ -227,11 +227,11 @@ result.
      - R3, R4
    * - ``ring_reset``
      - Ring reset in mid-traffic, with both ports at 0.9 lookups per cycle
-       or more. Registers back at zero while the core keeps its copy. Flits
-       in the first two ring cycles after the reset are discarded and the
-       third is taken. An invalidate and a commit cut by a ring reset. A
-       core reset after a ring reset, after which ``lk*_ready`` must stay
-       low until the next commit.
+       or more. Registers 0x00 to 0x13 back at zero while the core keeps
+       its copy. Flits in the first two ring cycles after the reset are
+       discarded and the third is taken. An invalidate and a commit cut by
+       a ring reset. A core reset after a ring reset, after which
+       ``lk*_ready`` must stay low until the next commit.
      - R4
    * - ``backpressure``
      - ``rs0_ready`` low for 2,300 cycles while direction 1 keeps 0.9
@@ -304,14 +304,6 @@ Where the documents leave a choice, the testbench takes the reading below.
   crossing and two polls of a few ring cycles each come on top. The runs
   at 1.156 ns read BUSY clear 20 ring cycles after the release, and the
   limit is 60.
-* Whether a core reset clears STRAY_COUNT is not stated. After the reset we
-  accept either count, and while idle we require the exact increase.
-* The slice counters are taken to read zero after a core reset, before any
-  lookup. Later checks use differences.
-* The hop field of an answered header is not checked, since the documents
-  do not say whether the executing node decrements it.
-* Upper bits of TABLE_BASE and CONTROL are not checked on read-back, since
-  only SECRET8 states that its other bits read zero.
 * The throughput figure is left to the goal and does not fail a run. The
   latency limit of 12 cycles does fail it, because the interface states it.
 
@@ -397,12 +389,8 @@ changes the idle register only in single cycles. At the start of a flush,
 after a reset or by command, the other three slices flush too and DRAINED
 stays low. In an invalidate that runs alone in slice 2, the cycles in which
 the probe and the clearing write are issued make DRAINED read high 2 and 5
-cycles after the invalidate starts. The frozen RTL raises DRAINED for one
-cycle too, in the first cycle of every invalidate and flush that enters an
-idle engine, because the slice's idle register runs a cycle behind the
-top's own busy terms when the command passes from the top's channel stage
-into the slice. The ports cannot tell the two apart. The interface counts
-no maintenance command in DRAINED, and a commit of a new base or secret is
+cycles after the invalidate starts. The interface leaves DRAINED free while
+a maintenance command runs, and a commit of a new base or secret is
 refused while the engine is enabled, whatever DRAINED reads. With the engine
 disabled, a commit and a command come from ring writes at least two ring
 cycles apart. In a scratch run the commit was decided 10 core cycles after
@@ -641,4 +629,9 @@ What is not checked
   counters.
 * The exact cycle at which ``lk*_ready`` rises after a core reset, beyond
   the first eight edges.
+* That a core reset in mid-traffic clears STRAY_COUNT. The run
+  ``core_reset`` accepts a count from the value before the reset or from
+  zero, and while idle it requires the exact increase.
+* The hop field of an answered header.
+* Undefined bits of TABLE_BASE and CONTROL on read-back.
 * Scan shift. It has its own simulation through every chain.
