@@ -148,7 +148,7 @@ copy with ``-path``, at the slow and fast corners, and fails when a driver with 
 left without parasitics. Drivers of unused outputs have no wire in the SPEF and are left out.
 The copies are linked with their hierarchy kept, because the router reads nets that leave
 an instance by a port only then. Each mode runs in a session of its own with the top's SDC: ``func`` at
-1.111 ns and at 1.156 ns, and ``shift`` at 10 ns. The slices' memories get the same 10%
+the revision's period (1.156 ns for A0), and ``shift`` at 10 ns. The slices' memories get the same 10%
 derate as in the slice's SDC. The clock gate is timed from a copy of the kit's Liberty
 without the condition on its falling arc, as sign-off times it. With ``scan_en`` held high
 that condition disables the gate's plain arc, and the registers behind every gate would go
@@ -239,6 +239,16 @@ before the solver runs. A run on a revision takes about 9 minutes and 5 GB with 
 ``make hold-buffers`` is an analysis, not a check: it counts the top's hold buffers by
 stage and by the paths they pad (run record top-hold-01), and fails only when an input is
 missing or a line cannot be read.
+
+B0
+--
+
+``make checks-b0`` runs the reset simulation of the netlists, the scan shift, the SLVT
+share, utilization, the clocks at the port registers and flat timing on B0's own layouts in
+``build/layout_b0``, with flat timing at 1111 ps and in shift mode, and puts its scratch
+files in ``build/checks_b0/``. ``make checks-b0-bad`` runs the scan and clock checks on bad
+inputs built from the B0 layouts. B0's RTL is A0's, so the RTL reset run and the entry
+clock check are A0's, and ``check-eco`` in ``make checks`` counts the B0 rounds.
 
 C0
 --

@@ -51,7 +51,9 @@ that is still open.
      - ``core_rst_n`` is also the AXI port's reset. Read data whose ID has
        no pending fetch is accepted, dropped and counted.
      - Bench run ``core_reset``: reset in mid-traffic with the memory reset
-       alongside, stray IDs after it, STRAY_COUNT.
+       alongside, stray IDs after it, STRAY_COUNT. Bench run ``buckets``,
+       last step: stray data under the ID of a read address that waits for
+       ARREADY.
    * - R4
      - A reset of one domain alone leaves the ring and the core with
        different configurations, and a hash rewrite during traffic moves
@@ -62,7 +64,8 @@ that is still open.
        rises. Hash or base changes only while disabled and drained, then a
        flush.
      - Bench runs ``core_reset`` and ``ring_reset`` (each reset alone in
-       mid-traffic, an access in the first cycle after it) and ``config``
+       mid-traffic, an access in the first cycle after it, core status and
+       counters while a core reset is held) and ``config``
        (commit refused while enabled, hash change, a new base or secret
        committed while a miss ends, refused until its last result); the
        four-state reset simulation of RTL and netlists.

@@ -401,7 +401,8 @@ Fetch unit
 
 A round-robin 4:1 arbiter takes the slices' fetch requests onto the AR
 channel. ARLEN is 1, ARSIZE 5 (32 bytes), ARBURST INCR, ARCACHE 0010 and
-ARPROT 000. A pending vector holds one bit per ID. Read data with a pending
+ARPROT 000. A pending vector holds one bit per ID, set at the edge after
+the ID's read address handshake. Read data with a pending
 ID is written to the staging store: a beat with ``RLAST`` low to the first
 64x256 macro and the beat with ``RLAST`` high to the second, both at address
 ARID. An ``RRESP`` other than OKAY on either beat marks the line as an error.
@@ -417,8 +418,10 @@ complete line, lowest entry first, at most one line every 3 cycles. Each
 read beat is first held in a register and written to its macro in the next
 cycle, so ``axi_rready`` is low in the two cycles before a staging read,
 and low until the core is configured. A beat is stored only if its ID is
-pending and its line is not complete yet. Any other beat is counted as
-stray.
+pending and its line is not complete yet, both as they stood at the edge
+that took the beat. Any other beat is counted as stray, including a beat
+taken at or before the edge of its ID's address handshake, since AXI4 sends
+a read's data after its address.
 
 Ring and configuration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -446,7 +449,12 @@ Maintenance commands cross by a second handshake of the same kind. A
 command that a core reset cuts off either ends with the reset or is taken
 again once the core has its copy. Either way the flush that follows the
 reset leaves no entry that the command should have cleared. Status from
-the core domain reaches the ring through a continuously repeated snapshot handshake.
+the core domain reaches the ring through a continuously repeated snapshot
+handshake, which runs on through a core reset, so that the ring reads the
+reset values. The core's refused flag is held from the decision until the
+next commit, and it rises or falls a core cycle before the acknowledge. The
+ring samples it without a synchronizer, in the first cycle in which it sees
+the synchronized acknowledge, and ends the transfer in the next.
 
 Scan and clock gates
 --------------------

@@ -170,6 +170,10 @@ result.
        with the second read of a flow held, an unrelated record written to
        its first bucket (FILLED), and the flow moved into its first bucket
        against the rule for software (NOT_FOUND, status 2, handle 0).
+       Then, for eight misses, ARREADY is held low while two beats under
+       the waiting read address's ID bring the key with another handle
+       (SLVERR on two of them). Each beat must be counted in STRAY_COUNT,
+       and each lookup answered FILLED from the real line, then HIT.
      - R1, R6
    * - ``park``
      - 120 lookups of one flow from both ports behind one held fetch, until
@@ -224,6 +228,9 @@ result.
        deleted in DRAM, so no lookup after the reset may hit. Last, a new
        base and secret written without a commit, then a core reset, after
        which every read address and hash must follow the committed set.
+       Then a core reset held for 40 ring cycles while idle, in which
+       CONFIGURED, ENABLED, STRAY_COUNT and every slice counter must read
+       zero.
      - R3, R4
    * - ``ring_reset``
      - Ring reset in mid-traffic, with both ports at 0.9 lookups per cycle
