@@ -45,12 +45,15 @@ Every step ends with exit 0 but ``b1-gate-saturate`` (below). Figures:
   ring cycles in three phases; scan shift through 2 chains (8,917 shift
   cycles) and 10 chains (11,201); SLVT share 0.00% at both levels (one SLVT
   cell each); slice utilization 53.1% (A0), the top 25.9%; flat timing of
-  A0 at 1,156 ps (slow setup +127.7 ps, fast hold +4.3 ps) and of B0 at
-  1,111 ps (+82.7 ps, +4.3 ps), and in shift mode; clocks at the port
+  A0's layouts at 1,156 ps (slow setup +127.7 ps, fast hold +4.3 ps), at
+  1,111 ps (+82.7 ps, +4.3 ps) and in shift mode; clocks at the port
   registers and queue entry clocks pass. ``checks-bad`` saw each check fail
-  its bad input.
+  its bad input. All of these read A0's layouts only. The 1,111 ps run is
+  A0's database at B0's period, not B0's layout.
 * ``check-utilization-b0``: 53.4% of the slice's rows (30,152 cells,
-  5,548.6 um2 on 10,396.1 um2).
+  5,548.6 um2 on 10,396.1 um2). This was the only project check that read
+  B0's own layouts in this release: scan shift, the netlist reset run,
+  clocks at the port registers and flat timing were not run on them.
 * ``equiv-b0``: the B0 proofs against A0 pass, and the proof fails the
   changed netlist.
 * ``equiv-b1``: at each level the strict proof ends not equivalent and the
