@@ -55,11 +55,19 @@ ci:
 # saturate runs and, once a revision's top has run, its drop runs (scripts/signoff_all.sh).
 # SIGNOFF_OPTIONS=--release gives every configuration its release run in place of the
 # recorded one, which compares its figures with the committed record.
-SIGNOFF_OPTIONS ?= --record
+# SIGNOFF_REVISIONS names a subset, whose layouts alone are built; the recipe then ends with
+# exit 1 and names the revisions it left out.
+SIGNOFF_OPTIONS   ?= --record
+SIGNOFF_REVISIONS ?= a0 b0 b1 c0
+signoff_layouts_a0 = layout
+signoff_layouts_b0 = layout eco-b0
+signoff_layouts_b1 = layout eco-b0 eco-b1 b1-synth
+signoff_layouts_c0 = layout-c0
 
 .PHONY: signoff
-signoff: layout eco-b0 eco-b1 b1-synth layout-c0
-	SIGNOFF_MAKE="$(MAKE) --no-print-directory" SIGNOFF_OPTIONS="$(SIGNOFF_OPTIONS)" scripts/signoff_all.sh
+signoff: $(sort $(foreach revision,$(SIGNOFF_REVISIONS),$(signoff_layouts_$(revision))))
+	SIGNOFF_MAKE="$(MAKE) --no-print-directory" SIGNOFF_OPTIONS="$(SIGNOFF_OPTIONS)" \
+	  SIGNOFF_REVISIONS="$(SIGNOFF_REVISIONS)" scripts/signoff_all.sh
 
 # HAND-OFF
 # A0, B0, B1 and C0, each with both levels, for chip integration, packed as the layouts stand.
