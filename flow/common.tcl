@@ -175,6 +175,51 @@ proc interface_insts {patterns other_patterns {max_pins 16}} {
   return $found
 }
 
+# Cells of a group that lie nearer to the group's macros of one master than to those of
+# another, counted in cells along nets of a few pins. A tie goes to the other master.
+proc nearer_insts {insts master other_master {max_pins 16}} {
+  set members {}
+  foreach inst $insts {
+    if {![[$inst getMaster] isBlock]} { dict set members [$inst getName] 1 }
+  }
+  foreach side {near far} master_name [list $master $other_master] {
+    set depth($side) {}
+    set frontier {}
+    foreach inst $insts {
+      if {[[$inst getMaster] getName] eq $master_name} { lappend frontier $inst }
+    }
+    set level 0
+    while {[llength $frontier]} {
+      incr level
+      set next {}
+      foreach inst $frontier {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+          set pins [$net getITerms]
+          if {[llength $pins] > $max_pins} { continue }
+          foreach pin $pins {
+            set name [[$pin getInst] getName]
+            if {![dict exists $members $name] || [dict exists $depth($side) $name]} { continue }
+            dict set depth($side) $name $level
+            lappend next [$pin getInst]
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  set found {}
+  foreach inst $insts {
+    set name [$inst getName]
+    if {![dict exists $depth(near) $name]} { continue }
+    if {![dict exists $depth(far) $name] || [dict get $depth(near) $name] < [dict get $depth(far) $name]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
 proc inst_box {name} {
   set block [ord::get_db_block]
   set box [[$block findInst $name] getBBox]

@@ -26,3 +26,4 @@ set interface_reach 18.0               ;# um above and below the channel for int
 set way_cells(0) {{^u_probe\.u_way0\.}}
 set way_cells(1) {{^u_probe\.u_way1\.}}
 set band_cells {{^(?!u_probe\.u_way[01]\.)}}
+set split_ways 0                       ;# 1: handle logic below the channel, the rest in the lane

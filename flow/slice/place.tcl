@@ -44,21 +44,49 @@ set low [expr {$handle_uy - $reach}]
 set high [expr {$key_ly + $reach}]
 guide_insts band_interface [list [list $core_lx $low $key0_lx $high]] \
   [interface_insts $band_cells [concat $way_cells(0) $way_cells(1)]]
-guide_insts way0_interface [list [list $key0_ux $key_ly $key1_lx $high] \
-                                 [list $handle0_ux $low $handle1_lx $key_ly]] \
+
+# Each way's lane above the channel and the lane's continuation between its handle macros
+set lane(0) [list $key0_ux $key1_lx]
+set lane(1) [list $key2_ux $key3_lx]
+set continuation(0) [list $handle0_ux $handle1_lx]
+set continuation(1) [list $handle2_ux $handle3_lx]
+
+# With split_ways set, the cells nearer to a way's handle macros than to its key macros stay in
+# the continuation, and the rest of the way stays in its lane. Otherwise either part may take
+# either side of the channel, and every net between them crosses into the lane at its mouth.
+foreach way {0 1} other {1 0} {
+  lassign $lane($way) lane_lx lane_ux
+  lassign $continuation($way) below_lx below_ux
+  set interface_boxes($way) [list [list $lane_lx $key_ly $lane_ux $high]]
+  set way_boxes($way) [list [list $lane_lx $key_ly $lane_ux $core_uy]]
+  if {!$split_ways} {
+    lappend interface_boxes($way) [list $below_lx $low $below_ux $key_ly]
+    lappend way_boxes($way) [list $below_lx $core_ly $below_ux $key_ly]
+    continue
+  }
+  set handle_side [nearer_insts [insts_matching $way_cells($way)] $slice_handle_master $slice_key_master]
+  set crossing {}
+  foreach inst [interface_insts $way_cells($way) [concat $band_cells $way_cells($other)]] {
+    dict set crossing [$inst getName] 1
+  }
+  set handle_interface {}
+  foreach inst $handle_side {
+    if {[dict exists $crossing [$inst getName]]} { lappend handle_interface $inst }
+  }
+  guide_insts way${way}_handle_interface [list [list $below_lx $low $below_ux $key_ly]] $handle_interface
+  guide_insts way${way}_handle [list [list $below_lx $core_ly $below_ux $key_ly]] $handle_side
+}
+guide_insts way0_interface $interface_boxes(0) \
   [interface_insts $way_cells(0) [concat $band_cells $way_cells(1)]]
-guide_insts way1_interface [list [list $key2_ux $key_ly $key3_lx $high] \
-                                 [list $handle2_ux $low $handle3_lx $key_ly]] \
+guide_insts way1_interface $interface_boxes(1) \
   [interface_insts $way_cells(1) [concat $band_cells $way_cells(0)]]
 
-# The rest of each way in its lane and the lane's continuation between the handle macros,
+# The rest of each way in its lane, and in the lane's continuation unless the ways are split,
 # the band units in the band and under the first key macro, west of its handle macro
 guide_cells band [list [list $core_lx $core_ly $key0_lx $core_uy] \
                        [list $key0_lx $core_ly $handle0_lx $key_ly]] $band_cells
-guide_cells way0 [list [list $key0_ux $key_ly $key1_lx $core_uy] \
-                       [list $handle0_ux $core_ly $handle1_lx $key_ly]] $way_cells(0)
-guide_cells way1 [list [list $key2_ux $key_ly $key3_lx $core_uy] \
-                       [list $handle2_ux $core_ly $handle3_lx $key_ly]] $way_cells(1)
+guide_cells way0 $way_boxes(0) $way_cells(0)
+guide_cells way1 $way_boxes(1) $way_cells(1)
 
 # FIRST GLOBAL PLACEMENT
 # The scan enable is left free up to design repair, so that it gets a buffer tree.
