@@ -48,6 +48,13 @@ settings, so only the values that C0 changes are in it:
   of ``place_pin`` commands written by ``scripts/pin_plan.tcl`` from the
   release's top DEF (A0 and B0 have the same pins). ``place_pins`` would
   place them from C0's netlist and move most of them.
+* The slice splits each way across the channel (``split_ways``). A way's
+  cells that lie nearer, along nets of at most 16 pins, to its handle
+  macros than to its key macros are guided into the lane's continuation
+  between the handle macros, the rest into the lane. With either part free
+  to take either side, every net between them passes the mouth of the
+  lane, and at 1.000 ns way 1 sent 668 nets through a mouth that has 651
+  tracks at the router's reserve (run record mend-01).
 
 Without ``REVISION_SETTINGS`` the scripts do exactly what they did for the
 release. The A0 slice and top placed again after these changes gave DEF

@@ -78,6 +78,12 @@ region                  cells                                       boxes
 ``way0``, ``way1``      every other cell of the way                 the way's lane and its continuation
 ======================= =========================================== ============================================
 
+C0 splits each way (``split_ways``, C0 speed grade). Cells of a way nearer
+to its handle macros than to its key macros go to ``way0_handle`` or
+``way1_handle``, in the continuation, and those of them on an interface
+net to ``way0_handle_interface`` or ``way1_handle_interface``, in its upper
+18 um. The interface and way regions of the rest then cover the lane alone.
+
 The interface regions keep the nets that cross the key macros at the height
 of the channel. Without them the placer, which sees only the nets' boxes,
 put connected cells at the same height on both sides of a macro, and the
