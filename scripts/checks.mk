@@ -31,11 +31,11 @@ endef
 .PHONY: checks check-reset check-reset-netlist check-reset-bad check-scan check-scan-slice \
         check-scan-top check-scan-bad check-slvt check-slvt-bad check-utilization \
         check-utilization-bad check-clocks check-clocks-bad check-flat check-flat-placed \
-        check-flat-bad checks-bad check-eco check-eco-bad
+        check-flat-bad checks-bad check-eco check-eco-bad check-commit-status check-commit-status-bad
 checks: check-reset check-reset-netlist check-scan check-slvt check-utilization check-clocks check-flat \
-        check-eco check-entry-clock
+        check-eco check-entry-clock check-commit-status
 checks-bad: check-reset-bad check-scan-bad check-slvt-bad check-utilization-bad check-clocks-bad \
-            check-flat-bad check-eco-bad check-entry-clock-bad
+            check-flat-bad check-eco-bad check-entry-clock-bad check-commit-status-bad
 
 # CLOCK GATE TIMING
 # Sign-off times the clock gate from a copy of the kit's Liberty without the condition on its
@@ -131,6 +131,36 @@ check-reset-bad:
 	@printf '%s\n' $(addprefix $(RESET_BAD_DIR)/,$(RTL_FILES)) $(wildcard models/*.v) \
 	  tb/cells/ICGx2_ASAP7_75t_L.v $(RESET_TB) > $(RESET_BAD_DIR)/files.f
 	$(call expect_failure,$(RESET_BAD_DIR)/sim.log,reset check,timeout $(CHECK_TIMEOUT) $(call check_simulate,$(RESET_BAD_DIR)/files.f,reset_tb))
+
+# COMMIT STATUS BENCH
+# REFUSED and core status as the ring reads them across commits and resets. The sign-off
+# command runs the same bench beside the locked one, for coverage and mutants. The bad input
+# writes REFUSED high in every ring cycle in which the ring does not load it.
+COMMIT_BENCH     = tests/bench/fle_commit_status_tb.sv
+COMMIT_BENCH_DIR = $(CHECKS_DIR)/commit_status
+
+# $(1) folder, $(2) RTL folder
+define commit_bench_files
+	@mkdir -p $(1)
+	@printf '%s\n' $(wildcard models/*.v) tb/cells/ICGx2_ASAP7_75t_L.v \
+	  $(patsubst rtl/%,$(2)/%,$(RTL_FILES)) $(COMMIT_BENCH) > $(1)/files.f
+endef
+
+commit_bench_simulate = timeout $(CHECK_TIMEOUT) $(call check_simulate,$(1)/files.f,fle_commit_status_tb)
+
+check-commit-status:
+	$(call commit_bench_files,$(COMMIT_BENCH_DIR)/rtl,rtl)
+	$(call commit_bench_simulate,$(COMMIT_BENCH_DIR)/rtl) > $(COMMIT_BENCH_DIR)/rtl/sim.log 2>&1 \
+	  || (grep -m 20 "ERROR" $(COMMIT_BENCH_DIR)/rtl/sim.log; tail -5 $(COMMIT_BENCH_DIR)/rtl/sim.log; false)
+	@! grep -m 5 "^ERROR\|BENCH FAIL" $(COMMIT_BENCH_DIR)/rtl/sim.log
+	$(call require_line,$(COMMIT_BENCH_DIR)/rtl/sim.log,^BENCH PASS)
+
+check-commit-status-bad:
+	@rm -rf $(COMMIT_BENCH_DIR)/bad && mkdir -p $(COMMIT_BENCH_DIR)/bad
+	cp -r rtl $(COMMIT_BENCH_DIR)/bad/rtl
+	patch -s -d $(COMMIT_BENCH_DIR)/bad -p1 < tests/cases/refused_reg_stuck_high.patch
+	$(call commit_bench_files,$(COMMIT_BENCH_DIR)/bad,$(COMMIT_BENCH_DIR)/bad/rtl)
+	$(call expect_failure,$(COMMIT_BENCH_DIR)/bad/sim.log,REFUSED reads,$(call commit_bench_simulate,$(COMMIT_BENCH_DIR)/bad))
 
 # SCAN SHIFT
 # $(1) folder, $(2) level, $(3) netlists, $(4) chain file, $(5) netlist of the level,

@@ -92,3 +92,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# OWN BENCH
+# REFUSED and core status across commits and resets; counts for coverage and mutants
+[[extra_bench]]
+top = "fle_commit_status_tb"
+files = ["tests/bench/fle_commit_status_tb.sv"]
+plusargs = ["+run=commit_status"]
