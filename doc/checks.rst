@@ -30,6 +30,8 @@ target                    checks                                      limit
                                                                       core clock
 ``check-eco``             cells the B0 rounds touched, per level;     3% of the level's standard
                           pins and outline; SLVT share after it       cells; pins and outline equal
+``check-commit-status``   REFUSED and core status over the ring       ``BENCH PASS``, no error
+                          across commits and resets (RTL)
 ``checks``                all of the above
 ``checks-bad``            every check on its bad input                each must fail
 ========================= =========================================== ==============================
@@ -163,6 +165,18 @@ unannotated.
 
 Left out: the slices' own SDC exceptions, which the top's SDC does not repeat, and
 crosstalk.
+
+Commit status bench
+-------------------
+
+``tests/bench/fle_commit_status_tb.sv`` drives ``fle_top`` with idle lookup
+and AXI ports and reads the ring registers. It commits with the engine
+enabled and disabled, with and without a change of the secret, and reads
+REFUSED after each commit, after a ring reset and after a core reset, and
+CORE_STATUS 40 ring cycles after each. The sign-off command runs it too, as
+an extra bench of every top configuration, where it counts for coverage and
+mutants. The bad input ``tests/cases/refused_reg_stuck_high.patch`` sets
+REFUSED in every ring cycle in which the ring does not load it.
 
 B0 rounds
 ---------

@@ -363,6 +363,17 @@ lookups per cycle or more afterwards. With the mutant written into the RTL
 by hand, port 1 got 0.335 lookups per cycle and port 0 0.665, and the run failed.
 The sign-off's draw now catches it.
 
+The top's draw of the mended RTL (run record mend-01) holds one more
+control mutant, ``u_config.refused_reg`` stuck at 1 in its own hold path.
+REFUSED then reads 1 in every ring cycle but the one after a commit loads
+it, and the committed set is still loaded right, so only a read of REFUSED
+after an accepted commit shows it, which no locked run makes. The own
+bench ``tests/bench/fle_commit_status_tb.sv`` reads REFUSED after accepted
+and refused commits and after each reset (project checks, Commit status
+bench). The sign-off command runs it beside the locked bench, which
+catches the mutant (19 of 20 in control logic, 18 of 20 by the locked
+bench alone).
+
 Four mutants of the top's draw survived the testbench of sign-off run
 signoff-02, and the same four survive the present one (``signoff run
 signoff/fle_top.toml --only mutants``, 27 of 30 and 19 of 20 caught, 14
