@@ -123,6 +123,14 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `release-1.2`_ top B1       release      +97.2      0          +10.3       --           0     SIGNOFF PASS, 31 checks
 `release-1.2`_ slice C0     release      +53.2      0          +10.6       --           0     SIGNOFF PASS, 29 checks
 `release-1.2`_ top C0       release      +84.8      0          +8.6        --           0     SIGNOFF PASS, 30 checks
+`mend-01`_ slice A0          routed       +159.4     0          +10.5       --           0     SIGNOFF PASS, 28 checks
+`mend-01`_ top A0            routed       +141.7     0          +8.9        --           0     SIGNOFF PASS, 29 checks
+`mend-01`_ slice B0          routed       +114.4     0          +10.5       --           0     SIGNOFF PASS, 29 checks
+`mend-01`_ top B0            routed       +121.5     0          +8.9        --           0     SIGNOFF PASS, 30 checks
+`mend-01`_ slice B1          routed       +114.4     0          +10.5       --           0     SIGNOFF PASS, 29 checks
+`mend-01`_ top B1            routed       +121.5     0          +8.9        --           0     SIGNOFF PASS, 30 checks
+`mend-01`_ slice C0          routed       +30.1      0          +10.0       --           0     SIGNOFF PASS, 28 checks
+`mend-01`_ top C0            routed       +100.3     0          +5.2        --           0     SIGNOFF PASS, 29 checks
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -168,3 +176,5 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _b1-bench-01: b1-bench-01.rst
 .. _b1-eco-01: b1-eco-01.rst
 .. _release-1.2: release-1.2.rst
+
+.. _mend-01: mend-01.rst
