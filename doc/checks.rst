@@ -32,6 +32,8 @@ target                    checks                                      limit
                           pins and outline; SLVT share after it       cells; pins and outline equal
 ``check-commit-status``   REFUSED and core status over the ring       ``BENCH PASS``, no error
                           across commits and resets (RTL)
+``check-install-match``   install probes that find their own key in   ``BENCH PASS``, no error
+                          way 1 and in way 0 slot 1 (RTL)
 ``checks``                all of the above
 ``checks-bad``            every check on its bad input                each must fail
 ========================= =========================================== ==============================
@@ -177,6 +179,37 @@ CORE_STATUS 40 ring cycles after each. The sign-off command runs it too, as
 an extra bench of every top configuration, where it counts for coverage and
 mutants. The bad input ``tests/cases/refused_reg_stuck_high.patch`` sets
 REFUSED in every ring cycle in which the ring does not load it.
+
+Install match bench
+-------------------
+
+``tests/bench/fle_install_match_tb.sv`` drives ``fle_top`` with all of its
+keys in slice 0 and answers the read channel from its own bucket store. An
+install probe finds its own key only in a table that holds a key outside its
+buckets, so the bench commits a second secret while disabled and drained
+and enables again without the flush that software owes. The second secret
+differs from the first in bit 120, which moves bucket 0 of one key (the
+mover) and bucket 1 of a second (mover 2) and no other bucket.
+
+* The mover is filled into way 0 slot 0 under the first secret. Under the
+  second, a lookup of it misses and its read data is held back, while the
+  install of another key picks the mover as its victim (the pointer is at
+  way 0 slot 0) and moves it into way 1 of its other bucket. The held line
+  is then released, the install probe finds the mover in way 1 and must
+  overwrite that slot, so the next lookup is a HIT with the new handle.
+* Mover 2 takes the same path from way 1 into way 0 slot 1, after the
+  victim pointer has been moved on to way 1 slot 0.
+
+Every result, the bucket reads, the eight counters of slice 0 and
+STRAY_COUNT are compared with the expected values at each step. The sign-off
+command runs the bench as an extra bench of every slice configuration,
+where it counts for coverage and mutants. The bad input
+``tests/cases/install_match_way1_lost.patch`` loses every match whose lowest
+slot lies in way 1 (``~(s2_match | 4'b0010)`` in place of ``~s2_match`` in
+the install unit's slot choice). The install then writes no slot, and the
+next lookup of the mover returns its old handle. The second part has no bad
+input of its own in ``checks-bad``; a scratch copy of the RTL that loses a
+match in way 0 slot 1 alone failed it.
 
 B0 rounds
 ---------

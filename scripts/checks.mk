@@ -31,11 +31,12 @@ endef
 .PHONY: checks check-reset check-reset-netlist check-reset-bad check-scan check-scan-slice \
         check-scan-top check-scan-bad check-slvt check-slvt-bad check-utilization \
         check-utilization-bad check-clocks check-clocks-bad check-flat check-flat-placed \
-        check-flat-bad checks-bad check-eco check-eco-bad check-commit-status check-commit-status-bad
+        check-flat-bad checks-bad check-eco check-eco-bad check-commit-status check-commit-status-bad \
+        check-install-match check-install-match-bad
 checks: check-reset check-reset-netlist check-scan check-slvt check-utilization check-clocks check-flat \
-        check-eco check-entry-clock check-commit-status
+        check-eco check-entry-clock check-commit-status check-install-match
 checks-bad: check-reset-bad check-scan-bad check-slvt-bad check-utilization-bad check-clocks-bad \
-            check-flat-bad check-eco-bad check-entry-clock-bad check-commit-status-bad
+            check-flat-bad check-eco-bad check-entry-clock-bad check-commit-status-bad check-install-match-bad
 
 # CLOCK GATE TIMING
 # Sign-off times the clock gate from a copy of the kit's Liberty without the condition on its
@@ -161,6 +162,37 @@ check-commit-status-bad:
 	patch -s -d $(COMMIT_BENCH_DIR)/bad -p1 < tests/cases/refused_reg_stuck_high.patch
 	$(call commit_bench_files,$(COMMIT_BENCH_DIR)/bad,$(COMMIT_BENCH_DIR)/bad/rtl)
 	$(call expect_failure,$(COMMIT_BENCH_DIR)/bad/sim.log,REFUSED reads,$(call commit_bench_simulate,$(COMMIT_BENCH_DIR)/bad))
+
+# INSTALL MATCH BENCH
+# An install probe that finds its own key in way 1, then one that finds it in way 0 slot 1,
+# each reached through a secret change that is not followed by a flush and a victim move while
+# the key's fetch is held. The bad input loses every match whose lowest slot is in way 1, so
+# the first key keeps its old handle.
+MATCH_BENCH     = tests/bench/fle_install_match_tb.sv
+MATCH_BENCH_DIR = $(CHECKS_DIR)/install_match
+
+# $(1) folder, $(2) RTL folder
+define match_bench_files
+	@mkdir -p $(1)
+	@printf '%s\n' $(wildcard models/*.v) tb/cells/ICGx2_ASAP7_75t_L.v \
+	  $(patsubst rtl/%,$(2)/%,$(RTL_FILES)) $(MATCH_BENCH) > $(1)/files.f
+endef
+
+match_bench_simulate = timeout $(CHECK_TIMEOUT) $(call check_simulate,$(1)/files.f,fle_install_match_tb)
+
+check-install-match:
+	$(call match_bench_files,$(MATCH_BENCH_DIR)/rtl,rtl)
+	$(call match_bench_simulate,$(MATCH_BENCH_DIR)/rtl) > $(MATCH_BENCH_DIR)/rtl/sim.log 2>&1 \
+	  || (grep -m 20 "ERROR" $(MATCH_BENCH_DIR)/rtl/sim.log; tail -5 $(MATCH_BENCH_DIR)/rtl/sim.log; false)
+	@! grep -m 5 "^ERROR\|BENCH FAIL" $(MATCH_BENCH_DIR)/rtl/sim.log
+	$(call require_line,$(MATCH_BENCH_DIR)/rtl/sim.log,^BENCH PASS)
+
+check-install-match-bad:
+	@rm -rf $(MATCH_BENCH_DIR)/bad && mkdir -p $(MATCH_BENCH_DIR)/bad
+	cp -r rtl $(MATCH_BENCH_DIR)/bad/rtl
+	patch -s -d $(MATCH_BENCH_DIR)/bad -p1 < tests/cases/install_match_way1_lost.patch
+	$(call match_bench_files,$(MATCH_BENCH_DIR)/bad,$(MATCH_BENCH_DIR)/bad/rtl)
+	$(call expect_failure,$(MATCH_BENCH_DIR)/bad/sim.log,after its install: mover handle,$(call match_bench_simulate,$(MATCH_BENCH_DIR)/bad))
 
 # SCAN SHIFT
 # $(1) folder, $(2) level, $(3) netlists, $(4) chain file, $(5) netlist of the level,
