@@ -338,11 +338,12 @@ With the testbench of sign-off run signoff-02, the runs cover 98.6% of
 the slice's lines (581 of 589) and 97.6% of its branches (280 of 287), and
 99.2% of the lines and 98.6% of the branches of the whole design. They catch
 29 of 30 mutants over all modules and 19 of 20 in control logic in the
-slice's draw, and 27 of 30 and 19 of 20 in the top's. Not covered:
-the default state of the install unit, an install probe that finds its key
-already in the table (the miss-status table admits one entry per key), a
-victim that moves to the second slot of its other bucket while the first is
-taken, and two cases where a count drops by two in one cycle.
+slice's draw, and 27 of 30 and 19 of 20 in the top's. Not covered by
+the twelve runs: the default state of the install unit, an install probe
+that finds its key already in the table (the miss-status table admits one
+entry per key), a victim that moves to the second slot of its other bucket
+while the first is taken, and two cases where a count drops by two in one
+cycle.
 
 In the slice's draw three mutants survived the earlier testbench. Two
 cannot change an output, by the reasons below, and the sign-off's proof did
@@ -373,6 +374,26 @@ and refused commits and after each reset (project checks, Commit status
 bench). The sign-off command runs it beside the locked bench, which
 catches the mutant (19 of 20 in control logic, 18 of 20 by the locked
 bench alone).
+
+The slice's draws of B1 and C0 on the mended RTL held mutant 31,
+``u_install.s2_match[1]`` stuck at 1 at the input of ``~s2_match`` in
+``matched_slot = s2_match & (~s2_match + 1'b1)``. The complement's bit 1 is
+then 0, so a match whose lowest slot lies in way 1 is lost, and the install
+writes no slot at all, since it takes the matched slot whenever any slot
+matches. An install probe finds its own key only when the table holds that
+key outside the buckets that its lookup read, which no locked run brings
+about. The own bench ``tests/bench/fle_install_match_tb.sv`` does, through a
+secret change without the flush that software owes (project checks, Install
+match bench). With it as an extra bench of every slice configuration, the
+sign-off command's draw of B1's slice caught 30 of 30 over all modules,
+where it had caught 29 of 30 with survivor 31, and 19 of 20 in control
+logic with survivor 93 as before (``signoff run signoff/fle_slice_b1.toml
+--only lock,design,bench,coverage,mutants``, before and after the bench).
+A release run counts the locked bench alone, and there mutant 31 still
+survives (29 of 30). Note
+that the case rests on the install rule of the specification alone: the
+interface leaves the results after a secret change without a flush
+undefined.
 
 Four mutants of the top's draw survived the testbench of sign-off run
 signoff-02, and the same four survive the present one (``signoff run

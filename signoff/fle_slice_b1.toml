@@ -30,3 +30,23 @@ sdc = ["constraints/fle_slice.shift.sdc"]
 start = "build/layout_b0/fle_slice/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "B1 is a functional ECO on the routed B0 slice: it adds the saturation gates of VICTIM_DROPS in free sites and moves, removes and resizes no B0 cell, and ports, pins, outline and clock tree stay as B0 froze them"
+
+# OWN BENCH
+# Install probes that find their own key in the table; counts for coverage and mutants.
+# The bench drives the whole engine, so it names the top's RTL.
+[[extra_bench]]
+top = "fle_install_match_tb"
+files = [
+  "build/b1/src/rtl/fle_top.sv",
+  "build/b1/src/rtl/fle_top_config.sv",
+  "build/b1/src/rtl/fle_top_fetch.sv",
+  "build/b1/src/rtl/fle_top_hash.sv",
+  "build/b1/src/rtl/fle_top_ingress.sv",
+  "build/b1/src/rtl/fle_top_queue.sv",
+  "build/b1/src/rtl/fle_top_request_xbar.sv",
+  "build/b1/src/rtl/fle_top_reset.sv",
+  "build/b1/src/rtl/fle_top_result_xbar.sv",
+  "build/b1/src/rtl/fle_top_rr_arbiter.sv",
+  "tests/bench/fle_install_match_tb.sv",
+]
+plusargs = ["+run=install_match"]
