@@ -131,6 +131,14 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `mend-01`_ top B1            routed       +121.5     0          +8.9        --           0     SIGNOFF PASS, 30 checks
 `mend-01`_ slice C0          routed       +30.1      0          +10.0       --           0     SIGNOFF PASS, 28 checks
 `mend-01`_ top C0            routed       +100.3     0          +5.2        --           0     SIGNOFF PASS, 29 checks
+`mend-02`_ slice A0         routed       +159.4     0          +10.5       --           0     SIGNOFF PASS, 28 checks
+`mend-02`_ top A0           routed       +141.7     0          +8.9        --           0     SIGNOFF PASS, 29 checks
+`mend-02`_ slice B0         routed       +114.4     0          +10.5       --           0     SIGNOFF PASS, 29 checks
+`mend-02`_ top B0           routed       +121.5     0          +8.9        --           0     SIGNOFF PASS, 30 checks
+`mend-02`_ slice B1         routed       +114.4     0          +10.5       --           0     SIGNOFF PASS, 29 checks
+`mend-02`_ top B1           routed       +121.5     0          +8.9        --           0     SIGNOFF PASS, 30 checks
+`mend-02`_ slice C0         routed       +30.1      0          +10.0       --           0     SIGNOFF PASS, 28 checks
+`mend-02`_ top C0           routed       +100.3     0          +5.2        --           0     SIGNOFF PASS, 29 checks
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -178,3 +186,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _release-1.2: release-1.2.rst
 
 .. _mend-01: mend-01.rst
+.. _mend-02: mend-02.rst
