@@ -446,9 +446,13 @@ feed pitch                     supply   revision  VDD drop  VSS drop
 ============================== ======== ========= ========= =========
 
 The worst drop is at slice 3, whose straps end at the notch. Closer points
-gain little, because the rest is the spread through the top's M6 and M7 straps
-to the slice pins. At 0.63 V with TT power B0 has no margin left on VSS, which
-the grid over the slices would have to give in a new layout. At 0.7 V, the
+gain little, because most of the rest lies along the slice's own M5 pin
+straps, between the top's M6 landings and the middle of each strap, where
+the analysis draws the slice's current. With the M5 resistance scaled by
+0.01 the B0 figure falls to 0.63%, while M6, M7, or M8 and M9 made nearly
+ideal take 0.3% to 0.5% off each (run record mend-02). At 0.63 V with TT
+power B0 has no margin left on VSS, which the grid over the slices would
+have to give in a new layout. At 0.7 V, the
 supply at which sign-off judges the drop with the same power, the top takes
 about 2.0%.
 

@@ -16,6 +16,13 @@ an estimate.
 Revisions
 ---------
 
+The figures in these notes are those of release 1.2. The RTL of every
+revision was mended after it (the read data, status crossing and REFUSED
+outcomes of the interface), and every revision was laid out and signed off
+again on the mended RTL (run records mend-01 and mend-02). The packet that
+``make handoff`` builds from those layouts holds the mended RTL and passed
+its abstract and model checks, but no release has been made from it.
+
 A0 and B0 come from one layout. B0 is the A0 database after timing
 ECO rounds at the B0 period, which may touch at most 3% of each level's
 standard cells in all. In the release run one round added 397 hold buffers
