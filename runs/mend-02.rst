@@ -73,7 +73,7 @@ A0's slice had run on this machine and failed its levels check alone
 (``fail fle_slice: no run of its own has judged this GDS``), and it wrote
 the top's power without the slices (30.9 mW) into ``runs/signoff.csv``,
 which was restored from the commit. It was run again after the slice. The
-hand-off and, from 18:49 to 19:13, a dry run of the landing checks (11
+hand-off and, from 18:49 to 19:09, a dry run of the landing checks (11
 passed, 0 failed) ran beside the first runs, at a load of 15 to 23.
 
 ========== ============== ========== ========== ========= ========== ====== ===============
