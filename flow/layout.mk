@@ -280,26 +280,28 @@ check-floorplan-bad:
 
 # STATIC DROP OF THE ROUTED TOP
 # The routed top of each revision with every instance at its power on the workload, from the
-# sign-off power report, fed only at the feed points on its M9 straps. The recipe checks its
-# inputs instead of naming them as prerequisites, so that a missing layout stops the target
-# and never starts a layout run. The bad target doubles the slice's power report and passes
-# only when the check refuses it.
+# sign-off power report, fed only at the feed points on its M9 straps, and each slice's
+# current drawn along its supply straps. The recipe checks its inputs instead of naming them
+# as prerequisites, so that a missing layout stops the target and never starts a layout run.
+# ROUTED_SLICE_LEF points it at another view of the slice. The bad target runs twice, with the
+# slice's power report doubled and with a slice view whose supply pins have no shape, and
+# passes only when the check refuses both.
 DROP_DIR    = build/drop
 SIGNOFF_DIR = build/signoff
 
 # $(1) layout folder, $(2) sign-off folder suffix, $(3) results folder. The solver's own report
 # lines are held to the share as well.
 define routed_drop
-	@missing=0; for file in $(1)/fle_top/final.def $(1)/fle_slice/fle_slice.lef \
+	@missing=0; for file in $(1)/fle_top/final.def $(or $(ROUTED_SLICE_LEF),$(1)/fle_slice/fle_slice.lef) \
 	    $(SIGNOFF_DIR)/fle_top$(2)/power/instances.tsv $(SIGNOFF_DIR)/fle_top$(2)/report.json \
 	    $(or $(SLICE_POWER),$(SIGNOFF_DIR)/fle_slice$(2)/power/instances.tsv); do \
 	  if [ ! -s $$file ]; then echo "missing $$file"; missing=1; fi; done; [ $$missing = 0 ]
 	@rm -rf $(3) && mkdir -p $(3)
-	@RESULTS_DIR=$(3) LAYOUT_DEF=$(1)/fle_top/final.def SLICE_LEF=$(1)/fle_slice/fle_slice.lef \
+	@RESULTS_DIR=$(3) LAYOUT_DEF=$(1)/fle_top/final.def SLICE_LEF=$(or $(ROUTED_SLICE_LEF),$(1)/fle_slice/fle_slice.lef) \
 	TOP_POWER=$(SIGNOFF_DIR)/fle_top$(2)/power/instances.tsv SIGNOFF_REPORT=$(SIGNOFF_DIR)/fle_top$(2)/report.json \
 	SLICE_POWER=$(or $(SLICE_POWER),$(SIGNOFF_DIR)/fle_slice$(2)/power/instances.tsv) \
 	  $(OPENROAD) -no_init -threads 4 -exit flow/top/ir_routed.tcl > $(3)/ir.log 2>&1; status=$$?; \
-	grep -h "^power:\|^drop \|^feed \|^Error" $(3)/ir.log; \
+	grep -h "^slice straps:\|^power:\|^drop \|^feed \|^Error" $(3)/ir.log; \
 	awk -v limit="$$(sed -n 's/^set ir_limit_pct //p' flow/settings/ir.tcl)" '/^Net  *:/ { net = $$3 } \
 	  /^Percentage drop *:/ { if ($$NF != "%" || $$(NF - 1) !~ /^[0-9.]+$$/) { print "cannot read: " $$0; bad = 1 } \
 	    else { drop[net] = $$(NF - 1) } } \
@@ -325,6 +327,9 @@ top-ir-routed-bad:
 	awk -F '\t' -v OFS='\t' 'NR > 1 { $$6 = 2 * $$6 } { print }' $(SIGNOFF_DIR)/fle_slice/power/instances.tsv \
 	  > $(DROP_DIR)/slice_power_doubled.tsv
 	$(call expect_failure,$(DROP_DIR)/bad.log,differs from sign-off,$(MAKE) --no-print-directory top-ir-routed DROP_DIR=$(DROP_DIR)/bad SLICE_POWER=$(DROP_DIR)/slice_power_doubled.tsv)
+	awk '/^ *PIN (VDD|VSS)$$/ { pin = 1 } /^ *END (VDD|VSS)$$/ { pin = 0 } !(pin && /RECT/) { print }' \
+	  $(LAYOUT_DIR)/fle_slice/fle_slice.lef > $(DROP_DIR)/slice_no_straps.lef
+	$(call expect_failure,$(DROP_DIR)/bad_straps.log,no M5 supply strap,$(MAKE) --no-print-directory top-ir-routed DROP_DIR=$(DROP_DIR)/bad_straps ROUTED_SLICE_LEF=$(DROP_DIR)/slice_no_straps.lef)
 
 # FLAT STATIC DROP OF THE ROUTED TOP
 # The routed top with each slice instance replaced by the slice's own routed cells and grid,

@@ -13,3 +13,8 @@ set sram_mw {fakeram_256x128 8.0 fakeram7_256x32 3.0 fakeram7_64x28 1.5 fakeram7
 set slice_logic_mw 25.0
 set slice_clock_tree_mw 10.0
 set ir_limit_pct 2.5
+
+# SLICE MODEL
+# The longest piece of a slice supply strap at which the feed-point check draws the slice's
+# current: half the pitch of the top's M6 straps that land on the slice.
+set slice_piece_length 2.7

@@ -13,10 +13,56 @@ set_thread_count 4
 # straps with the same powers, so the routed top is analysed from its DEF in the solver that
 # sign-off runs. No Liberty is read, because every power comes from the sign-off report, and
 # with the kit's views loaded this solver read a drop of 65% on the same grid.
+# SLICE CURRENT ALONG ITS STRAPS
+# The solver draws a block's current at the middle of each of its supply pin shapes. The
+# slice's pins are its M5 straps, the full height of the slice, and its cells draw their
+# current all along them through the slice's own grid. Drawn at one node a strap, the whole
+# current of the slice would run along the straps to their middles, inside the slice, where
+# no cell draws it. So the solver reads a run-time copy of the slice's view in which each
+# supply strap is cut into abutting pieces no longer than slice_piece_length, which draws
+# the current evenly along the straps. The drop along the straps themselves belongs to the
+# slice's share, which the flat run reads (make top-ir-flat).
+proc cut_pin_straps {source target piece} {
+  set in [open $source]
+  set lines [split [read $in] \n]
+  close $in
+  set out [open $target w]
+  set pin ""
+  set layer ""
+  set straps 0
+  set pieces 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} { set pin $name }
+    if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} { set pin "" }
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} { set layer $name }
+    if {$pin in {VDD VSS} && $layer eq "M5"
+        && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x0 y0 x1 y1]} {
+      set height [expr {$y1 - $y0}]
+      if {$height > $piece && $height > $x1 - $x0} {
+        set count [expr {int(ceil($height / $piece))}]
+        for {set i 0} {$i < $count} {incr i} {
+          set bottom [expr {$y0 + $height * $i / $count}]
+          set top [expr {$i == $count - 1 ? $y1 : $y0 + $height * ($i + 1) / $count}]
+          puts $out [format "%sRECT %s %.4f %s %.4f ;" $indent $x0 $bottom $x1 $top]
+        }
+        incr straps
+        incr pieces $count
+        continue
+      }
+    }
+    puts $out $line
+  }
+  close $out
+  if {$straps == 0} { error "$source: no M5 supply strap of the slice to cut" }
+  puts [format "slice straps: %d cut into %d pieces of at most %.2f um" $straps $pieces $piece]
+}
+set slice_lef $results/fle_slice_pieces.lef
+cut_pin_straps $::env(SLICE_LEF) $slice_lef $slice_piece_length
+
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $lef_dir/$top_stage_master.lef
-read_lef $::env(SLICE_LEF)
+read_lef $slice_lef
 read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
