@@ -85,26 +85,22 @@ runs with the record, SIGNOFF PASS at both levels, in c0-signoff-02. Release
 figures, and gave SIGNOFF PASS in the release runs of both levels
 (release-1.1).
 
-Fed only at the 20 um feed points, the C0 top drops 2.59% and 2.61% at
-0.63 V, over its 2.5% share (``make top-ir-routed-c0`` fails, c0-signoff-02). Most of that
-figure lies in the slices' own M5 pin straps, because the drop solver draws
-each slice's current at one node in the middle of each strap (c0-ir-01).
-With every cell of the slices drawing its own current where it stands, the
-C0 top drops 1.89% and 1.72% at its worst cell and 1.46% and 1.37% at the
-slice pins (drop-flat-01).
+Fed only at the 20 um feed points, with each slice's current drawn evenly
+along its supply straps, the C0 top drops 0.87% and 0.89% at 0.63 V, within
+its 2.5% share (``make top-ir-routed-c0``, mend-03). With every cell of the
+slices drawing its own current where it stands, it drops 1.89% and 1.72%
+at its worst cell and 1.46% and 1.37% at the slice pins (drop-flat-01,
+mend-01). The check's earlier model, which drew each slice's current at the
+middle of each strap, read 2.59% and 2.61%, and three grid changes were
+tried on C0 against it (c0-grid-01 to c0-grid-03); none gave a layout that
+closes, and C0 keeps the grid of release 1.1 (integration notes, Drop).
 
-Three grid changes were tried on C0 to meet the check as it stands:
-
-* slice pin straps of 0.216 um instead of 0.12 um, where the slice's routing
-  no longer closed at a memory corner (c0-grid-01);
-* twice the M6 and M7 straps over the slices, 1.77% and 1.41%, with 26 M7
-  spacing violations where the channel meets a flipped slice (c0-grid-02);
-* twice the M6 straps alone, 2.09% and 1.70%, with 216 V6 cut violations at
-  the west edge of slice 3 (c0-grid-03).
-
-None gave a layout that closes, so C0 keeps the grid of release 1.1 and the
-check is a listed miss in the sign-off pending list. C0 is not signed off
-while that row stands, although the sign-off command passes at both levels.
+Inside the slices, C0's memories drop 0.63% and 0.61% below their nearest
+landing at 0.63 V, against the slice's 0.5% share, as the memories of the
+other revisions do (``make top-ir-flat-c0`` fails). That miss stands in
+the sign-off pending list, and C0 is not signed off in the
+specification's sense while it does, although the sign-off command passes
+at both levels.
 
 Targets
 -------

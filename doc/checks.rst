@@ -245,7 +245,8 @@ target                       checks                                    limit
                              per corner
 ``top-ir-routed``,           the routed top's static drop, fed only    2.5% per rail
 ``top-ir-routed-b0``,        at the feed points, every instance at its
-``top-ir-routed-c0``         sign-off power
+``top-ir-routed-c0``         sign-off power, each slice's current
+                             drawn along its supply straps
 ``top-ir-flat``,             the same drop on the flat view, every     3% per rail at any cell, 2.5%
 ``top-ir-flat-b0``,          cell of each slice at its own power       at the slice pins and the
 ``top-ir-flat-c0``                                                     top's cells, 0.5% inside a
@@ -258,11 +259,19 @@ and four made from the A0 slow models: one AXI setup arc 50 ps later
 (``tests/cases/top_model_arc_shifted.tcl``), one result output's shortest clock to output
 50 ps earlier (``tests/cases/top_model_hold_arc_shifted.tcl``), the model writer's own file
 without derates as the max model, and the max model read for hold too. The tolerance is
-derived in the integration notes (Timing model). ``top-ir-routed-bad``
-doubles the slice's power report and passes only when the check refuses a total that
-differs from sign-off's. The drop runs in the solver that sign-off runs, from the DEF,
-because the router's solver read about a third of sign-off's drop on the same grid (run
-record top-ir-02).
+derived in the integration notes (Timing model). The drop runs in the solver that sign-off
+runs, from the DEF, because the router's solver read about a third of sign-off's drop on the
+same grid (run record top-ir-02). The solver draws a block's current at the middle of each of
+its supply pin shapes, and the slice's pins are its M5 straps, the full height of the slice.
+``top-ir-routed`` therefore gives the solver a copy of the slice's LEF, written in its results
+folder, in which each supply strap is cut into abutting pieces of at most 2.7 um, half the
+pitch of the top's M6 straps that land on it, so that the slice's current is drawn evenly
+along its straps, as its cells draw it (integration notes, Static drop). The drop along the
+straps themselves is the slice's, and ``top-ir-flat`` reads it. ``top-ir-routed-bad`` runs A0
+twice: with the slice's power report doubled, where the check must refuse a total that differs
+from sign-off's, and with a slice LEF whose supply pins have no shapes, where it must find no
+strap to cut. It passes only when the check refuses both, which it does before the solver
+runs. ``ROUTED_SLICE_LEF`` points the targets at another slice LEF.
 
 ``top-ir-flat`` builds a flat view of the routed top in its results folder: the top's DEF with
 each slice instance replaced by the slice's own routed components and special wiring, placed

@@ -150,9 +150,12 @@ that is still open.
        top's drop is run at the first floorplan and the pitch and M8/M9
        widths are set from it.
      - Run records top-ir-01 (first floorplan), slice-ir-01 and top-ir-02.
-       The routed top fed every 40 um dropped 3.43% and 3.83% (A0), so the
-       pitch is 20 um: 2.44% and 2.46% for A0, 2.47% and 2.50% for B0
-       (``make top-ir-routed``).
+       The routed top fed every 40 um dropped 3.43% and 3.83% (A0) with
+       each slice's current drawn at the middle of its straps, so the pitch
+       is 20 um. With the slice's current drawn along its straps, the
+       routed top fed every 20 um drops 0.83% to 0.89% on every revision
+       (``make top-ir-routed``, mend-03), and the flat run, every cell at
+       its own power, reads the slice pins at 1.35% to 1.46% (mend-01).
    * - R14
      - A flow's fetch already carries its old record when software deletes
        it and invalidates the key. The miss entry stays valid, so lookups

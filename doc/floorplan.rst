@@ -429,10 +429,11 @@ own drop solver, which on the routed top reads about a third of the drop that
 sign-off's solver reads (run record top-ir-02), and from power allowances.
 
 The routed top was therefore fed at the points again in sign-off's solver, with
-every instance at its sign-off power on the workload (TT) drawn at 0.63 V. The
-40 um pitch was over the share on both rails, so the feed pitch is now 20 um
-(VSS points shifted by 10 um in both directions), 297 VDD and 288 VSS points in
-the L:
+every instance at its sign-off power on the workload (TT) drawn at 0.63 V and
+each slice's current at the middle of its M5 straps. The 40 um pitch was over
+the share on both rails, so the feed pitch is now 20 um (VSS points shifted by
+10 um in both directions), 297 VDD and 288 VSS points in the L (run record
+top-ir-02, layouts of release 1.0):
 
 ============================== ======== ========= ========= =========
 feed pitch                     supply   revision  VDD drop  VSS drop
@@ -445,16 +446,19 @@ feed pitch                     supply   revision  VDD drop  VSS drop
 16 um                          0.63 V   B0        2.35%     2.50%
 ============================== ======== ========= ========= =========
 
-The worst drop is at slice 3, whose straps end at the notch. Closer points
-gain little, because most of the rest lies along the slice's own M5 pin
+The worst drop was at slice 3, whose straps end at the notch. Closer points
+gained little, because most of the rest lay along the slice's own M5 pin
 straps, between the top's M6 landings and the middle of each strap, where
-the analysis draws the slice's current. With the M5 resistance scaled by
-0.01 the B0 figure falls to 0.63%, while M6, M7, or M8 and M9 made nearly
-ideal take 0.3% to 0.5% off each (run record mend-02). At 0.63 V with TT
-power B0 has no margin left on VSS, which the grid over the slices would
-have to give in a new layout. At 0.7 V, the
-supply at which sign-off judges the drop with the same power, the top takes
-about 2.0%.
+that model drew the slice's current: with the M5 resistance scaled by 0.01
+the B0 figure falls to 0.63%, while M6, M7, or M8 and M9 made nearly ideal
+take 0.3% to 0.5% off each (run record mend-02). The slice's cells draw
+their current all along the straps, so the check now cuts each strap into
+pieces of at most 2.7 um and draws the current evenly along them. At the
+20 um pitch the routed top then drops 0.83% and 0.85% (A0), 0.84% and 0.86%
+(B0, B1) and 0.87% and 0.89% (C0) at 0.63 V, the worst place a staging
+memory of the top (run record mend-03). The 40 um pitch was not tried again
+under this model. The flat run, with every cell of the slices at its own
+power, reads the slice pins at 1.35% to 1.46% (integration notes, Drop).
 
 Implementation
 --------------

@@ -304,19 +304,24 @@ straps, which stand for the upper grid of the chip:
 
 Inside the L that gives 297 VDD and 288 VSS points (run record top-ir-02).
 The chip's grid must feed the M9 straps at least this densely. Release 1.0
-gave a pitch of 40 um (80 and 68 points), at which the routed top drops more
-than its share (Drop, below).
+gave a pitch of 40 um (80 and 68 points), at which the routed top dropped
+3.43% and 3.83% under the feed-point check's earlier model of the slice,
+which drew each slice's current at the middle of its straps (run record
+top-ir-02); the pitch was not tried again under the present model (Drop,
+below).
 
 ============================================ ================== =====================
 figure                                       value              run record
 ============================================ ================== =====================
-power of the engine, workload at TT (0.7 V)  329.0 mW (A0),     signoff-03
-                                             334.1 mW (B0)
-current per rail                             470 mA (A0),       signoff-03
-                                             477 mA (B0)
-current per feed point, A0, at 0.63 V        1.76 mA VDD and    top-ir-02
-                                             1.81 mA VSS mean,
-                                             6.41 and 8.10 mA
+power of the engine, workload at TT (0.7 V)  331.9 mW (A0),     mend-02
+                                             337.1 mW (B0, B1),
+                                             349.8 mW (C0)
+current per rail                             474 mA (A0),       mend-02
+                                             482 mA (B0, B1),
+                                             500 mA (C0)
+current per feed point, A0, at 0.63 V        1.77 mA VDD and    mend-03
+                                             1.83 mA VSS mean,
+                                             3.73 and 4.52 mA
                                              worst
 ============================================ ================== =====================
 
@@ -327,76 +332,60 @@ The specification allows 3% static drop per rail. Because the drops of the
 two levels add, it is split as 0.5% inside a slice (below its M5 pins) and
 2.5% in the top (from M9 down to the slice pins and the top's cells).
 
-=============================================== =============== =============== ============
-analysis                                        VDD             VSS             run record
-=============================================== =============== =============== ============
-slice, sign-off, fed over its M5 pins (A0)      0.36%           0.34%           signoff-03
-top, sign-off, fed over all of its M9 straps    1.80%           1.70%           signoff-03
-(A0)
-top, feed points above, slices and staging      1.64%           2.21%           route-04
-memories only
-top, feed points above, with the top's cells    2.34%           2.39%           top-ir-01
-placed, on an earlier and smaller outline
-top, routed, points every 20 um, A0, 0.63 V     2.44%           2.46%           top-ir-02
-top, routed, points every 20 um, B0, 0.63 V     2.47%           2.50%           top-ir-02
-top, routed, points every 20 um, A0, 0.7 V      1.97%           1.99%           top-ir-02
-top, routed, points every 40 um, A0, 0.63 V     3.43%           3.83%           top-ir-02
-top, routed, points every 20 um, C0, 0.63 V     2.59%           2.61%           c0-signoff-02
-top, as above, slice current drawn evenly       0.98%           1.15%           c0-ir-01
-along its pin straps, C0, 0.63 V
-top, as above, A0 and B0, 0.63 V                0.83%, 0.84%    0.85%, 0.86%    c0-ir-01
-flat top, every slice cell at its own power,    1.74%           1.58%           drop-flat-01
-worst cell, A0, 0.63 V
-flat top, as above, B0 and C0                   1.79%, 1.89%    1.62%, 1.72%    drop-flat-01
-flat top, slice pins, A0, B0 and C0             1.34%, 1.37%,   1.26%, 1.29%,   drop-flat-01
-                                                1.46%           1.37%
-=============================================== =============== =============== ============
+=============================================== ============== ============== ============== ============
+analysis, VDD / VSS                             A0             B0 and B1      C0             run record
+=============================================== ============== ============== ============== ============
+slice, sign-off, fed over its M5 pins, 0.7 V    0.36%          0.37%          0.39%          mend-02
+top, sign-off, fed over all of its M9 straps,   1.82%          1.85%          1.91%          mend-02
+0.7 V
+top, feed points every 20 um, 0.63 V, each      0.83% / 0.85%  0.84% / 0.86%  0.87% / 0.89%  mend-03
+slice's current along its straps
+flat top, every slice cell at its own power,    1.35% / 1.26%  1.38% / 1.29%  1.46% / 1.37%  mend-01
+slice pins, 0.63 V
+flat top, inside a slice, below the nearest     0.58% / 0.57%  0.59% / 0.58%  0.63% / 0.61%  mend-01
+landing, 0.63 V (fails)
+=============================================== ============== ============== ============== ============
 
 Sign-off feeds a net over its supply pins on their highest layer, which at
 the top are the whole M9 straps, so its figure leaves out the spread from
-the feed points through M9 and M8. The rows of top-ir-02 feed the routed
-top only at the points above, with every instance at its sign-off power on
-the workload of its revision, in the solver that sign-off runs
-(``make top-ir-routed``, ``make top-ir-routed-b0``). At 0.63 V with that TT
-power, which draws 11% more current than at 0.7 V, the top is within its
-2.5% share, and B0's VSS has no margin left. At 0.7 V, the supply at which
-sign-off judges the drop, it takes about 2.0%. The worst node is slice 3,
-whose straps end at the notch. Feed points closer than 20 um gain little
-(2.35% and 2.50% for B0 at 16 um). The slice's figures are its own and add
-to the top's.
+the feed points through M9 and M8. Our check at the feed points
+(``make top-ir-routed`` and its revision targets) feeds the routed top only
+at the points above, with every instance at its sign-off power on the
+workload of its revision, at 0.63 V, in the solver that sign-off runs. At
+0.63 V the same power draws about 11% more current than at 0.7 V.
 
-Most of the top's figure at the feed points lies in the slices' own M5 pin
-straps, not in the top's grid: the solver draws each slice's current at one
-node in the middle of each of its pin straps, so that the whole current of
-the slice runs along them, up to 74 um. With the straps cut into 27 or 54
-pieces, so that the current is drawn evenly along them, the C0 top drops
-0.98% and 1.15% at its worst cell and 0.3% to 0.4% at the slice pins, and A0
-and B0 about 0.85% (run record c0-ir-01). Neither model is known to be
-nearer the silicon, and our check keeps the solver's: it passes for A0 and
-B0 and fails for C0 (2.59% and 2.61%).
+The solver draws a block's current at the middle of each of its supply pin
+shapes. The slice's pins are its M5 straps, 0.12 um wide and the full
+height of the slice, while its cells draw their current all along them
+through the slice's own rails and vias. Drawn at one node a strap, the
+whole current of a slice would run along up to 74 um of each strap inside
+the slice, where no cell draws it: that model read 2.46% to 2.61%, most of
+it in the straps (run records c0-ir-01 and mend-02). The check therefore
+cuts each supply strap of the slice's LEF into pieces of at most 2.7 um,
+half the pitch of the top's M6 straps that land on it, so that the current
+is drawn evenly along the straps. The worst place is then a staging memory
+of the top in every revision, and the worst cell of the top's own logic a
+clock buffer beside slice 3 (0.65% to 0.76%).
 
 The flat run takes the slice's model out of the question. It lays each
-slice's own routed cells, memories and grid into the top, so that every cell
-draws its own sign-off current where it stands, fed at the same points (``make top-ir-flat``, run
-record drop-flat-01). At 0.63 V the worst cell of C0 drops 1.89% on VDD and
-1.72% on VSS, within the 3% per rail, and A0 and B0 drop less. The slice
-pins, read where the top's V5 vias land on the M5 straps, drop at most
-1.46%, within the top's 2.5%. Both worst places sit at the slices' park
-memories, whose current the solver still draws at the middle of their pins.
-The slice's 0.5% is exceeded at this voltage by its memories, which drop
-0.53% to 0.63% below the landing nearest to them, while its standard cells
-stay at 0.46% or less. The slice's own sign-off judges its drop at 0.7 V
-(0.34% to 0.39%), where the same power draws less current and the flat
-figures would be about a fifth lower (0.43% to 0.51%, an estimate, not a
-run). The feed-point check is unchanged and still fails for C0, and the flat
-check fails on the memories for every revision.
+slice's own routed cells, memories and grid into the top, so that every
+cell draws its own sign-off current where it stands, fed at the same points
+(``make top-ir-flat``, run record drop-flat-01). It is the check of the
+slice pins, read where the top's V5 vias land on the M5 straps, against
+the top's 2.5%, and of every cell against the 3% per rail: the worst cell
+of A0 drops 1.75% and 1.59% (mend-02), and C0's drops most, 1.89% and
+1.72% on the layouts of release 1.1 (drop-flat-01). The slice pins read
+more in the flat run than the feed-point check's worst place, because a
+memory of the slice draws its current near a few landings.
 
-Three grid changes were tried on C0 to meet the feed-point check as it
-stands: wider slice pin straps, and twice the M6 straps over the slices with
-and without twice the M7 (run records c0-grid-01 to c0-grid-03). The last two
-bring the check to 1.8% to 2.1%, but none of the three gave a layout that
-closes, so C0 keeps its released grid. Both misses stand in the sign-off
-pending list, and C0 is not signed off while its row stands.
+The slice's 0.5% is exceeded at 0.63 V by its memories, which drop 0.53%
+to 0.63% below the landing nearest to them, while its standard cells stay
+at 0.46% or less. The solver draws a memory's current at the middle of
+each of its M4 pin bars, so the figure holds the bars' own resistance
+(drop-flat-01). The slice's own sign-off judges its drop at 0.7 V (0.36%
+to 0.39%), fed over the whole of its straps. This miss stands in the
+sign-off pending list, and no revision is signed off in the
+specification's sense while it does.
 
 Clocks
 ------
