@@ -139,6 +139,9 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `mend-02`_ top B1           routed       +121.5     0          +8.9        --           0     SIGNOFF PASS, 30 checks
 `mend-02`_ slice C0         routed       +30.1      0          +10.0       --           0     SIGNOFF PASS, 28 checks
 `mend-02`_ top C0           routed       +100.3     0          +5.2        --           0     SIGNOFF PASS, 29 checks
+`mend-03`_ top A0           routed       --         --         --          --           --    feed-point drop 0.83% / 0.85%
+`mend-03`_ top B0, B1       routed       --         --         --          --           --    feed-point drop 0.84% / 0.86%
+`mend-03`_ top C0           routed       --         --         --          --           --    feed-point drop 0.87% / 0.89%
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -187,3 +190,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 
 .. _mend-01: mend-01.rst
 .. _mend-02: mend-02.rst
+.. _mend-03: mend-03.rst
