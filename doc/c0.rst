@@ -85,12 +85,18 @@ runs with the record, SIGNOFF PASS at both levels, in c0-signoff-02. Release
 figures, and gave SIGNOFF PASS in the release runs of both levels
 (release-1.1).
 
+The table holds the first layout of the frozen RTL. On the mended RTL, C0
+was laid out again with the way 1 placement above (mend-01), and release
+1.3 gave SIGNOFF PASS at both levels in its release runs: setup +30.1 and
++100.3 ps, hold +10.0 and +5.2 ps, 29,255 and 49,642 cells, SLVT share
+4.03% and 2.92%, and flat timing at 1.000 ns with +6.0 ps of setup at the
+slow corner (release-1.3).
+
 Fed only at the 20 um feed points, with each slice's current drawn evenly
 along its supply straps, the C0 top drops 0.87% and 0.89% at 0.63 V, within
 its 2.5% share (``make top-ir-routed-c0``, mend-03). With every cell of the
-slices drawing its own current where it stands, it drops 1.89% and 1.72%
-at its worst cell and 1.46% and 1.37% at the slice pins (drop-flat-01,
-mend-01). The check's earlier model, which drew each slice's current at the
+slices drawing its own current where it stands, it drops 1.89% and 1.73%
+at its worst cell and 1.46% and 1.37% at the slice pins (release-1.3). The check's earlier model, which drew each slice's current at the
 middle of each strap, read 2.59% and 2.61%, and three grid changes were
 tried on C0 against it (c0-grid-01 to c0-grid-03); none gave a layout that
 closes, and C0 keeps the grid of release 1.1 (integration notes, Drop).

@@ -16,33 +16,27 @@ an estimate.
 Revisions
 ---------
 
-The figures in these notes are those of release 1.2. The RTL of every
-revision was mended after it (the read data, status crossing and REFUSED
-outcomes of the interface), and every revision was laid out and signed off
-again on the mended RTL (run records mend-01 and mend-02). The packet that
-``make handoff`` builds from those layouts holds the mended RTL and passed
-its abstract and model checks, but no release has been made from it.
+The figures in these notes are those of release 1.3, built from the mended
+RTL (the read data, status crossing and REFUSED outcomes of the interface),
+where a row names no other run record.
 
 A0 and B0 come from one layout. B0 is the A0 database after timing
 ECO rounds at the B0 period, which may touch at most 3% of each level's
-standard cells in all. In the release run one round added 397 hold buffers
-to the slice (1.33% of its cells) and touched no cell of the top (run record
-eco-b0-02).
+standard cells in all. On the mended RTL the round found both levels within
+their margins and touched no cell, so B0's databases are A0's, timed at
+1.111 ns (run records mend-01 and release-1.3).
 
 ========= ========== ========================================= ============================
 revision  period     how it is reached                         sign-off (run record)
 ========= ========== ========================================= ============================
 A0        1.156 ns   the routed database, built for 1.111 ns   SIGNOFF PASS, both levels
-          (865 MHz)                                            (signoff-03, release-1.1,
-                                                               release-1.2)
+          (865 MHz)                                            (mend-02, release-1.3)
 B0        1.111 ns   timing ECO rounds on the A0 database,     SIGNOFF PASS, both levels
-          (900 MHz)  at most 3% of each level's cells          (signoff-03, release-1.1,
-                                                               release-1.2)
+          (900 MHz)  at most 3% of each level's cells          (mend-02, release-1.3)
 B1        1.111 ns   a functional ECO on the B0 database:      SIGNOFF PASS, both levels
-          (900 MHz)  STRAY_COUNT and VICTIM_DROPS saturate     (b1-eco-01, release-1.2)
-C0        1.000 ns   the frozen RTL synthesized and laid out   SIGNOFF PASS, both levels
-          (1 GHz)    again, on the released outline and pins   (c0-signoff-02,
-                                                               release-1.1, release-1.2)
+          (900 MHz)  STRAY_COUNT and VICTIM_DROPS saturate     (mend-02, release-1.3)
+C0        1.000 ns   the RTL synthesized and laid out again,   SIGNOFF PASS, both levels
+          (1 GHz)    on the released outline and pins          (mend-02, release-1.3)
 ========= ========== ========================================= ============================
 
 B1 is the B0 database of each level with the counter patch of the ECO
@@ -60,44 +54,43 @@ outline, but its pins are placed anew, so the C0 slice views go only with
 the C0 top (``doc/c0.rst``).
 
 =============================== ============== ============== ============== ==============
-figure (signoff-03)             slice, A0      top, A0        slice, B0      top, B0
+figure (release-1.3)            slice, A0      top, A0        slice, B0      top, B0
 =============================== ============== ============== ============== ==============
-setup slack at SS               +149.3 ps      +117.1 ps      +104.1 ps      +96.9 ps
-hold slack at FF                +9.2 ps        +10.3 ps       +13.5 ps       +10.3 ps
-power, workload at TT           74.5 mW        329.0 mW       75.6 mW        334.1 mW
-static drop, VDD and VSS        0.36%, 0.34%   1.80%, 1.70%   0.37%, 0.35%   1.83%, 1.72%
+setup slack at SS               +159.4 ps      +141.7 ps      +114.4 ps      +121.5 ps
+hold slack at FF                +10.5 ps       +8.9 ps        +10.5 ps       +8.9 ps
+power, workload at TT           75.2 mW        331.9 mW       76.4 mW        337.1 mW
+static drop, VDD and VSS        0.36%, 0.34%   1.82%, 1.72%   0.37%, 0.35%   1.85%, 1.74%
 DRC markers judged by sign-off  0              0              0              0
-stock-rule markers, not judged  24,909         257,397        24,945         257,415
+stock-rule markers, not judged  24,917         261,493        24,917         261,493
 router's DRC markers            0              0              0              0
 =============================== ============== ============== ============== ==============
 
 =============================== ============== ==============
-figure (c0-signoff-02)          slice, C0      top, C0
+figure (release-1.3)            slice, C0      top, C0
 =============================== ============== ==============
-setup slack at SS, 1.000 ns     +53.2 ps       +84.8 ps
-hold slack at FF                +10.6 ps       +8.6 ps
-power, workload at TT           79.2 mW        350.4 mW
+setup slack at SS, 1.000 ns     +30.1 ps       +100.3 ps
+hold slack at FF                +10.0 ps       +5.2 ps
+power, workload at TT           79.1 mW        349.8 mW
 static drop, VDD and VSS        0.39%, 0.37%   1.91%, 1.80%
 DRC markers judged by sign-off  0              0
-stock-rule markers, not judged  24,779         258,132
+stock-rule markers, not judged  25,036         260,682
 router's DRC markers            0              0
 =============================== ============== ==============
 
-The top's power includes its four slices. The slice has 29,755 routed cells
-in A0, 30,152 in B0, 30,175 in B1 and 29,240 in C0, and the top 49,674 of its
-own in A0 and B0, 49,697 in B1 and 50,676 in C0. The release runs of 1.1
-and 1.2 recorded these figures again unchanged (release-1.1,
-release-1.2). B1's sign-off figures
-are B0's but for the cell counts, 2.1 um2 more cell area and 0.02% more wire
-at each level, and the top's setup slack, 0.3 ps better (b1-eco-01).
+The top's power includes its four slices. The slice has 29,824 routed cells
+in A0 and B0, 29,847 in B1 and 29,255 in C0, and the top 50,203 of its own
+in A0 and B0, 50,226 in B1 and 49,642 in C0. B0's round touched no cell on
+the mended RTL, so B0's databases are A0's, timed at 1.111 ns. B1's
+sign-off figures are B0's but for the cell counts, about 2 um2 more cell
+area at each level and 0.02% more wire (release-1.3).
 
 Sign-off runs the flow's KLayout deck on a draw of the die's 10 um windows
 (45 of the slice's 225 and 314 of the top's 1,568) and judges no marker in
 a rule that stock blocks of the kit break too, as the specification's ASAP7
-rule allows. Every marker that it found lies in such a rule, 8 rules in the
-slice (LIG.S.4-5, M1.S.2, M4.S.3, M4.S.4, M4.S.5, V0.S.1, V2.M3.AUX.2 and
-V4.M5.AUX.2) and 15 in the top (those and GATE.S.1, LIG.LISD.S.7, M5.S.5,
-V1.S.4, V5.M6.AUX.2, V6.M7.AUX.2 and V7.M8.AUX.2). No other rule has a
+rule allows. Every marker that it found lies in such a rule, 10 rules in
+the slice (LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M4.S.3, M4.S.4, M4.S.5,
+V0.S.1, V1.S.4, V2.M3.AUX.2 and V4.M5.AUX.2) and 15 in the top (those and
+GATE.S.1, M5.S.5, V5.M6.AUX.2, V6.M7.AUX.2 and V7.M8.AUX.2). No other rule has a
 marker in those windows. The router's own check of the routed wires found
 none.
 
@@ -335,14 +328,15 @@ two levels add, it is split as 0.5% inside a slice (below its M5 pins) and
 =============================================== ============== ============== ============== ============
 analysis, VDD / VSS                             A0             B0 and B1      C0             run record
 =============================================== ============== ============== ============== ============
-slice, sign-off, fed over its M5 pins, 0.7 V    0.36%          0.37%          0.39%          mend-02
-top, sign-off, fed over all of its M9 straps,   1.82%          1.85%          1.91%          mend-02
+slice, sign-off, fed over its M5 pins, 0.7 V    0.36% / 0.34%  0.37% / 0.35%  0.39% / 0.37%  release-1.3
+top, sign-off, fed over all of its M9 straps,   1.82% / 1.72%  1.85% / 1.74%  1.91% / 1.80%  release-1.3
 0.7 V
-top, feed points every 20 um, 0.63 V, each      0.83% / 0.85%  0.84% / 0.86%  0.87% / 0.89%  mend-03
-slice's current along its straps
-flat top, every slice cell at its own power,    1.35% / 1.26%  1.38% / 1.29%  1.46% / 1.37%  mend-01
-slice pins, 0.63 V
-flat top, inside a slice, below the nearest     0.58% / 0.57%  0.59% / 0.58%  0.63% / 0.61%  mend-01
+top, feed points every 20 um, 0.63 V, each      0.83% / 0.85%  0.84% / 0.86%  0.87% / 0.89%  mend-03,
+slice's current along its straps                                                             release-1.3
+flat top, every slice cell at its own power,    1.75% / 1.59%  1.79% / 1.63%  1.89% / 1.73%  release-1.3
+worst cell, 0.63 V
+flat top, slice pins, 0.63 V                    1.35% / 1.26%  1.38% / 1.29%  1.46% / 1.37%  release-1.3
+flat top, inside a slice, below the nearest     0.58% / 0.57%  0.59% / 0.58%  0.63% / 0.61%  release-1.3
 landing, 0.63 V (fails)
 =============================================== ============== ============== ============== ============
 
@@ -372,9 +366,8 @@ slice's own routed cells, memories and grid into the top, so that every
 cell draws its own sign-off current where it stands, fed at the same points
 (``make top-ir-flat``, run record drop-flat-01). It is the check of the
 slice pins, read where the top's V5 vias land on the M5 straps, against
-the top's 2.5%, and of every cell against the 3% per rail: the worst cell
-of A0 drops 1.75% and 1.59% (mend-02), and C0's drops most, 1.89% and
-1.72% on the layouts of release 1.1 (drop-flat-01). The slice pins read
+the top's 2.5%, and of every cell against the 3% per rail: C0's worst
+cell drops most, 1.89% and 1.73% (release-1.3). The slice pins read
 more in the flat run than the feed-point check's worst place, because a
 memory of the slice draws its current near a few landings.
 
@@ -800,7 +793,7 @@ Not checked
   they are empty cells, to be replaced by the real memories.
 * DRC ran the flow's KLayout deck on a draw of the die's 10 um windows, as
   sign-off does for ASAP7: 45 of 225 windows in the slice and 314 of 1,568
-  in the top (A0, run record signoff-03). The markers in rules that stock
+  in the top (release-1.3). The markers in rules that stock
   blocks break too (Revisions, above) were not judged, and the other
   windows were not run.
 * There is no LVS deck for ASAP7. Sign-off held each cell's layout to the

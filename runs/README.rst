@@ -142,6 +142,14 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 `mend-03`_ top A0           routed       --         --         --          --           --    feed-point drop 0.83% / 0.85%
 `mend-03`_ top B0, B1       routed       --         --         --          --           --    feed-point drop 0.84% / 0.86%
 `mend-03`_ top C0           routed       --         --         --          --           --    feed-point drop 0.87% / 0.89%
+`release-1.3`_ slice A0     release      +159.4     0          +10.5       --           0     SIGNOFF PASS, 28 checks
+`release-1.3`_ top A0       release      +141.7     0          +8.9        --           0     SIGNOFF PASS, 29 checks
+`release-1.3`_ slice B0     release      +114.4     0          +10.5       --           0     SIGNOFF PASS, 29 checks
+`release-1.3`_ top B0       release      +121.5     0          +8.9        --           0     SIGNOFF PASS, 30 checks
+`release-1.3`_ slice B1     release      +114.4     0          +10.5       --           0     SIGNOFF PASS, 29 checks
+`release-1.3`_ top B1       release      +121.5     0          +8.9        --           0     SIGNOFF PASS, 30 checks
+`release-1.3`_ slice C0     release      +30.1      0          +10.0       --           0     SIGNOFF PASS, 28 checks
+`release-1.3`_ top C0       release      +100.3     0          +5.2        --           0     SIGNOFF PASS, 29 checks
 =========================== ============ ========== ========== =========== ============ ===== ==============================
 
 .. _slice-place-01: slice-place-01.rst
@@ -191,3 +199,4 @@ run                         stage        WNS (ps)   TNS (ps)   hold (ps)   overf
 .. _mend-01: mend-01.rst
 .. _mend-02: mend-02.rst
 .. _mend-03: mend-03.rst
+.. _release-1.3: release-1.3.rst
