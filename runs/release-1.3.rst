@@ -8,8 +8,9 @@ commit 1d21164, whose ``build/`` was an empty folder at the start.
 ``make -j2 signoff SIGNOFF_OPTIONS=--release`` started there at 00:44:56.
 At 00:57:33, with the layouts built, the checkout was moved forward to
 commit 6ada445, which changes only notes and a run record, and
-``make -j2 handoff`` was started beside the sign-off runs, so that the
-packet carries the notes of that commit.
+``make -j2 handoff`` was started beside the sign-off runs; the packet was
+built again at commit 539c197 with the notes of this release (Hand-off,
+below).
 
 Layout
 ------
@@ -191,6 +192,16 @@ check-top-abstract-bad`` failed every bad input, as they must, in 29 s::
     FAIL top model (model_a0_slow_max_for_hold): 4 port groups differ by more than 5 ps
     FAIL top abstract (fle_top_bad.lef): 3 faults against final.def
 
+The integration notes that this packet carried still gave release 1.2's
+figures in their revision tables. Once this record and the notes of release
+1.3 were committed (commit 539c197), the checkout was moved forward to it
+and ``make -j3 handoff`` built the packet again from the same layouts,
+from 03:00:18 to 03:41:44, with a clean clone's landing checks beside it.
+It wrote the same 144 files (2.8 GB) with the notes of that commit, the
+same slacks in the plain timer and the same model and abstract checks,
+all passing. ``make -k check-top-model-bad check-top-abstract-bad`` then
+failed its five bad inputs again, as they must.
+
 Not run
 -------
 
@@ -198,3 +209,10 @@ Not run
 * ``saturate`` on the resynthesized B1 netlists; b1-eco-01 ran it.
 * The mutants that survive the locked bench alone (31, 96) were not run
   against the own benches in this campaign; mend-01 and mend-02 did.
+
+Landing checks
+--------------
+
+``.ci/run`` on a clean clone of commit 539c197, with an empty home, ran
+from 03:00:20 to 03:12:43 beside the second hand-off and ended with
+``ci: 11 passed, 0 failed``.
