@@ -755,14 +755,14 @@ inverter or a buffer so that a full shift returns ``scan_in`` unchanged.
 =============== ================ ===================== ================
 0 to 3          core, slice 0-3  ``core_clk``          8,661 each
 4 to 7          ring, slice 0-3  ``ring_clk``          158 each
-8               core, top        ``core_clk``          10,945
+8               core, top        ``core_clk``          10,952
 9               ring, top        ``ring_clk``          710
 =============== ================ ===================== ================
 
-The chains were counted in the scan chain files of the release run's
-layouts (signoff-03). The slice's chains hold its 8,821 registers less its two
-synchronizer first stages. The longest chain takes 109.5 us to load at
-10 ns.
+The chains were counted in the scan chain files of the routed slice and
+top of every revision of release 1.3 (A0, B0, B1 and C0), which agree. The
+slice's chains hold its 8,821 registers less its two synchronizer first
+stages. The longest chain takes 109.5 us to load at 10 ns.
 
 Configuration ring
 ------------------
